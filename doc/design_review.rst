@@ -1,0 +1,185 @@
+==========================
+PURUS-MLP design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and recomputed its budgets, and each finding below is a failing case that
+they could show. DR-1 to DR-10 come from the review of the first plan, and
+DR-11 to DR-16 from the same review of the revised plan. Every fix is in the
+PURUS-MLP specification and the PURUS-MLP interface.
+
+The last column names the testbench run (by its plusargs), the project's own
+test or the sign-off item that covers each case. Coverage is as planned, and
+the results are entered as the runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-1
+     - One lane at lane_hi with writes offered in every cycle. A freed write
+       FIFO entry needs 7.7 to 9.5 ns to come back round the credit loop, but
+       four entries are used up in 6.7 ns, so DFI carries only 70 to 87% of one
+       half-burst per lane clock. Four entries also fall short at lane_lo.
+     - serious
+     - Six FIFO entries, the top of the accepted range, which cover the loop
+       at both rates. The loop is derived in the specification.
+     - ``+test=workload`` and ``+test=lane_lo`` with the lane clock's phase
+       moved, ``dfi_rate_pct`` of 100
+     - not run
+   * - DR-2
+     - Both lanes of a channel streaming reads at lane_hi in phase. With each
+       burst written on its own, each bank is busy on 3 of 5 core cycles and
+       reads fit in 2 of 5, which is 0.4 lines a cycle against 0.6 delivered.
+       The rings fill and the tag ports close.
+     - serious
+     - The bank holds a line's first burst in a register and writes the whole
+       line in one cycle, so each bank is written on 0.3 of the cycles and 0.7
+       are left for reads.
+     - ``+test=workload`` and ``+test=lane_lo``, lanes in phase and offset,
+       ``line_rate_pct`` of 100 and ``tagN_ready`` high after warm-up
+     - not run
+   * - DR-3
+     - Idle lanes and three complete lines in one bank, behind a single line
+       output register. A second read lands while ``lineC_ready`` is low and
+       overwrites the first line. Waiting for each read halves the rate.
+     - serious
+     - A three-line output buffer per channel. Reads are issued from
+       registered state when free entries exceed the reads in flight, and
+       ``lineC_ready`` only pops the buffer.
+     - ``+test=backpressure`` (every line once and in order), and
+       ``+test=workload`` for one line a cycle
+     - not run
+   * - DR-4
+     - A core reset with six tags outstanding on a lane. The PHY keeps
+       returning the six lines, and a tag accepted just after the reset takes
+       the first stale line, shifting every later line by one.
+     - serious
+     - Tags are refused after a core or lane reset until the read bus has been
+       quiet for ``QUIET_WINDOW`` lane cycles. A burst with no outstanding tag
+       is dropped and counted.
+     - ``+test=reset_core``, with a tag offered in the first cycle after the
+       reset
+     - not run
+   * - DR-5
+     - A core reset while a lane runs at lane_lo. The rate select, kept in the
+       core side, returns to lane_hi and the mux switches undrained while the
+       PHY still sends at the lo rate.
+     - serious
+     - The select sits beside the mux and only the lane reset clears it. A core
+       or cfg reset never changes a lane's rate.
+     - ``+test=reset_core`` at each rate, ``+test=reset_cfg``
+     - not run
+   * - DR-6
+     - The top's shift mode. The lane views carried only lane_hi and lane_lo,
+       so every lane scan pin was an unclocked endpoint at the top and the scan
+       routes were never timed.
+     - serious
+     - The lane's view SDC creates lane_hi, lane_lo and scan_clk with
+       ``test_mode`` free, so every lane pin has arcs for each clock that can
+       reach it.
+     - sign-off timing of the top's shift mode at SS and FF, and the scan shift
+       simulation through every chain
+     - not run
+   * - DR-7
+     - Hold into the SRAMs at FF. A register's 40 ps clock-to-output against
+       50 ps of hold and 8 ps of uncertainty fails on all 4,512 SRAM inputs at
+       equal clock arrival, which would need thousands of buffers.
+     - minor
+     - The SRAM clock pins hang on a branch 60 to 80 ps ahead of the registers
+       that write them. Remaining hold buffers count in the top's size.
+     - sign-off hold at FF on the routed top, and the buffer count on SRAM
+       input nets in the runs table
+     - not run
+   * - DR-8
+     - A lane reset between the two bursts of a line. The first burst held in
+       the bank kept real data, and only the second was poisoned.
+     - minor
+     - A poisoned burst poisons its whole line, including a first burst already
+       held in the bank.
+     - ``+test=reset_lane``, with the reset placed between the two bursts
+     - not run
+   * - DR-9
+     - The write latency was given for the first half-burst only, so a check
+       written for two lane cycles fails on every second half.
+     - minor
+     - Two lane cycles for the first half-burst and three for the second,
+       against the limit of five.
+     - the testbench's latency assertion, in ``+test=workload`` and
+       ``+test=lane_lo``
+     - not run
+   * - DR-10
+     - Two syndrome copies drive 136 correctors each, not the fanout stated.
+     - minor
+     - Four copies of the 10-bit syndrome, 68 correctors each.
+     - fanout of the R3 registers in the synthesized lane, and R3 to R4 setup
+       slack at SS in func_hi
+     - not run
+   * - DR-11
+     - A rate switch while the top still holds write credits. Writes already
+       granted sit in the top's port registers and reach the FIFO after the
+       lane has changed its clock.
+     - serious
+     - The top closes the lane's ports and waits for empty port registers, a
+       full credit counter and no tag outstanding before it asks the lane to
+       switch.
+     - ``+test=rate_switch`` and the rate-switch pulse test (tests/rate_switch)
+     - not run
+   * - DR-12
+     - The PHY is not told of the new rate. The lane changes its clock, and the
+       PHY keeps driving and sampling DFI at the old rate.
+     - serious
+     - ``laneN_rate_lo`` tells the PHY the rate and ``laneN_rate_ack`` confirms
+       it. The top reopens the ports only when both match the target.
+     - ``+test=rate_switch`` with a late acknowledge, and tests/rate_switch
+     - not run
+   * - DR-13
+     - Both lanes of a channel accept a tag in the same cycle. The order queue
+       takes one entry a cycle, so one tag's place in the release order is
+       lost or undefined.
+     - serious
+     - The order queue takes two entries a cycle, and the even lane's tag
+       counts as the earlier one.
+     - ``+test=ordering``
+     - not run
+   * - DR-14
+     - Ordinary Gray pointers at six entries. The wrap from gray(11) to
+       gray(0) changes three bits, and a synchronizer sampling during it can
+       return a pointer that frees entries never read.
+     - serious
+     - A cyclic Gray code of twelve states from the middle of the 4-bit
+       sequence, gray(2) to gray(13), whose wrap changes one bit.
+     - ``+test=workload`` and ``+test=lane_lo`` (every pointer wraps many
+       times), and the sign-off crossing check
+     - not run
+   * - DR-15
+     - A lane reset leaves the top's credit counter for the lane at its old
+       value, while the lane's FIFO has been flushed, so credits are counted
+       twice and the FIFO can overflow.
+     - serious
+     - ``ctl_link_up`` low forces the top's counter to zero, and the lane grants
+       exactly ``FIFO_DEPTH`` credits when the link comes up.
+     - ``+test=reset_lane`` in mid-traffic, with a write offered in the first
+       cycle after the reset
+     - not run
+   * - DR-16
+     - A core reset during an AXI4-Lite access to a lane register. The lane's
+       response never comes, and the AXI4-Lite bus hangs.
+     - serious
+     - The cfg block sees the core side's reset state, completes a pending
+       lane access with SLVERR and answers lane accesses during the reset with
+       SLVERR at once.
+     - ``+test=reset_core`` with a lane register access in flight, and
+       ``+test=registers``
+     - not run
+
+The review also found that six FIFO entries and the 100 um bank column
+no longer fitted the first outline. The outline estimate was raised to 690 by
+198 um, and it is derived again from the first synthesis.

@@ -1,0 +1,537 @@
+====================
+PURUS-MLP interface
+====================
+
+PURUS-MLP (``mlp_top``) meets the four LPDDR6 PHYs on its south edge, the
+memory controller's core logic on its north edge, and the AXI4-Lite bus and
+the test controller on its west edge. The design behind these ports is
+explained in the PURUS-MLP specification, and the ports of ``mlp_lane`` are
+listed at the end for integration.
+
+Every port is sampled and launched on the rising edge of its clock. Budgets are
+the outside delay as a share of that clock's period, counted from the mean
+clock arrival at the port registers. The drivers and loads assumed at the pins
+are derived in the PURUS-MLP specification, section Port budgets, drivers and
+loads. In the tables N is a lane (0 to 7) and C a channel (0 to 3), and lane N
+is bank N%2 of channel N/2.
+
+Ports of mlp_top
+================
+
+DFI and PHY, lane N
+-------------------
+
+These sit on the south edge inside lane N's span, with the clock and reset
+pins between the write and read groups.
+
+=====================  ===  =====  ============  =====  ======
+Port                   Dir  Width  Clock         Edge   Budget
+=====================  ===  =====  ============  =====  ======
+``dfiN_wrdata``        out  144    lane clock N  south  65%
+``dfiN_wrdata_en``     out  1      lane clock N  south  65%
+``dfiN_rddata``        in   144    lane clock N  south  65%
+``dfiN_rddata_valid``  in   1      lane clock N  south  65%
+``laneN_rate_lo``      out  1      lane clock N  south  none
+``laneN_rate_ack``     in   1      asynchronous  south  none
+``laneN_hi_clk``       in   1      clock         south  none
+``laneN_lo_clk``       in   1      clock         south  none
+``laneN_rst_n``        in   1      asynchronous  south  none
+=====================  ===  =====  ============  =====  ======
+
+The lane clock N is ``laneN_hi_clk`` or ``laneN_lo_clk``, whichever the lane
+runs on (SDC names ``lane_hi_N`` and ``lane_lo_N``). ``laneN_rate_lo`` is 1
+while the lane runs on the lo clock. ``laneN_rate_ack`` is a level from the PHY,
+1 while the PHY's DFI side runs at the lo rate.
+
+Write and tag, lane N
+---------------------
+
+These sit on the north edge above lane N.
+
+==============  ===  =====  ========  =====  ======
+Port            Dir  Width  Clock     Edge   Budget
+==============  ===  =====  ========  =====  ======
+``wrN_valid``   in   1      core_clk  north  45%
+``wrN_ready``   out  1      core_clk  north  45%
+``wrN_data``    in   256    core_clk  north  45%
+``wrN_meta``    in   6      core_clk  north  45%
+``tagN_valid``  in   1      core_clk  north  45%
+``tagN_ready``  out  1      core_clk  north  45%
+``tagN_id``     in   8      core_clk  north  45%
+==============  ===  =====  ========  =====  ======
+
+Line, channel C
+---------------
+
+These sit on the north edge above channel C.
+
+===============  ===  =====  ========  =====  ======
+Port             Dir  Width  Clock     Edge   Budget
+===============  ===  =====  ========  =====  ======
+``lineC_valid``  out  1      core_clk  north  45%
+``lineC_ready``  in   1      core_clk  north  45%
+``lineC_data``   out  512    core_clk  north  45%
+``lineC_id``     out  8      core_clk  north  45%
+``lineC_meta``   out  12     core_clk  north  45%
+``lineC_flags``  out  8      core_clk  north  45%
+===============  ===  =====  ========  =====  ======
+
+Core, AXI4-Lite and test
+------------------------
+
+``core_clk`` and ``core_rst_n`` sit at the centre of the north edge, and the
+rest on the west edge.
+
+================  ===  =====  ============  =====  ======
+Port              Dir  Width  Clock         Edge   Budget
+================  ===  =====  ============  =====  ======
+``core_clk``      in   1      clock         north  none
+``core_rst_n``    in   1      asynchronous  north  none
+``cfg_clk``       in   1      clock         west   none
+``cfg_rst_n``     in   1      asynchronous  west   none
+``axil_awvalid``  in   1      cfg_clk       west   50%
+``axil_awready``  out  1      cfg_clk       west   50%
+``axil_awaddr``   in   12     cfg_clk       west   50%
+``axil_wvalid``   in   1      cfg_clk       west   50%
+``axil_wready``   out  1      cfg_clk       west   50%
+``axil_wdata``    in   32     cfg_clk       west   50%
+``axil_wstrb``    in   4      cfg_clk       west   50%
+``axil_bvalid``   out  1      cfg_clk       west   50%
+``axil_bready``   in   1      cfg_clk       west   50%
+``axil_bresp``    out  2      cfg_clk       west   50%
+``axil_arvalid``  in   1      cfg_clk       west   50%
+``axil_arready``  out  1      cfg_clk       west   50%
+``axil_araddr``   in   12     cfg_clk       west   50%
+``axil_rvalid``   out  1      cfg_clk       west   50%
+``axil_rready``   in   1      cfg_clk       west   50%
+``axil_rdata``    out  32     cfg_clk       west   50%
+``axil_rresp``    out  2      cfg_clk       west   50%
+``irq``           out  1      cfg_clk       west   50%
+``scan_clk``      in   1      clock         west   none
+``scan_en``       in   1      scan_clk      west   none
+``test_mode``     in   1      static        west   none
+``scan_in``       in   208    scan_clk      west   none
+``scan_out``      out  208    scan_clk      west   none
+================  ===  =====  ============  =====  ======
+
+Every port is registered at the edge except ``lineC_ready``, which pops the
+line buffer in the same cycle. ``test_mode`` is held at 0 in functional use.
+Lane N's scan chains are bits 20N to 20N+19 of ``scan_in`` and ``scan_out``,
+and the top's own chains are bits 160 to 207.
+
+Handshakes
+==========
+
+Valid and ready
+---------------
+
+A transfer takes place on a rising edge of ``core_clk`` at which valid and
+ready are both high. The source holds valid and its payload from the cycle it
+raises valid until the transfer. Ready may rise and fall at any time, and
+valid must never wait for ready. ``wrN_ready`` and ``tagN_ready`` are
+registered outputs. ``lineC_ready`` is the only input that acts in the same
+cycle.
+
+``wrN_ready`` is high while the top holds a write credit for lane N, lane N's
+link is up, no rate switch is in progress for the lane and the core side is out
+of reset. One transfer is one burst.
+
+``tagN_ready`` is high while lane N accepts tags (its link is up and its quiet
+window has passed), bank N%2 of its channel has a free slot, fewer than 32 of
+the lane's tags are outstanding, no rate switch is in progress for the lane and
+the core side is out of reset. A tag is outstanding from its acceptance until
+its line is complete in the bank. One tag stands for one line, read as two
+consecutive bursts on the lane's sub-channel. The memory controller must not
+send a read to the DRAM before its tag has been accepted, since read data
+that finds no outstanding tag is dropped.
+
+``lineC_valid`` is high while a complete line waits at the head of channel C's
+buffer. Lines leave in the order in which their tags were accepted on the
+channel, over both lanes. When the two lanes of a channel accept a tag in the
+same cycle, the even lane's tag counts as the earlier one. Lines of different
+IDs are not reordered.
+
+DFI
+---
+
+A write burst is driven as two half-bursts in consecutive lane cycles, half 0
+first, with ``dfiN_wrdata_en`` high in both. Bursts may follow back to back.
+The lane's fixed write latency, for which the PHY's write latency is
+programmed, is given in the PURUS-MLP specification, section Lane pipeline.
+
+A read burst arrives as two consecutive cycles of ``dfiN_rddata_valid``, half 0
+first, and bursts may follow back to back. The PHY cannot be stalled, and the
+lane never refuses read data. It pairs the halves by counting valid cycles
+from its reset.
+
+The rate handshake with the PHY is given in the PURUS-MLP specification,
+section Rate switch. At the ports, ``laneN_rate_lo`` changes once per switch
+while the lane's write and read traffic is drained, and the top keeps the
+lane's ports closed until ``laneN_rate_ack`` equals ``laneN_rate_lo``. A lane
+reset returns ``laneN_rate_lo`` to 0, as the PHY returns to the hi rate with
+the same reset.
+
+Codeword and half-bursts
+========================
+
+Layout
+------
+
+===============  ========================================
+Field            Bits
+===============  ========================================
+payload[261:0]   ``{meta[5:0], data[255:0]}``
+codeword[271:0]  ``{check[9:0], meta[5:0], data[255:0]}``
+half 0           ``codeword[135:0]``
+half 1           ``codeword[271:136]``
+DFI half-burst   ``{crc8[7:0], half[135:0]}``
+===============  ========================================
+
+So ``dfiN_wrdata[135:0]`` carries the half and ``dfiN_wrdata[143:136]`` its
+CRC, and ``dfiN_rddata`` alike.
+
+CRC-8
+-----
+
+The CRC has polynomial x^8 + x^2 + x + 1 (0x07), initial value 0x00, no
+reflection and no final XOR. It is computed over the 136 bits of the half, fed
+from bit 135 down to bit 0. For each bit b, the feedback is ``crc[7] ^ b``, the
+register shifts left by one, and 0x07 is XORed in when the feedback is 1.
+
+================  ====
+Half (136 bits)   CRC
+================  ====
+all zero          0x00
+only bit 0 set    0x07
+only bit 1 set    0x0E
+only bit 135 set  0x15
+all ones          0x1B
+================  ====
+
+SEC-DED
+-------
+
+The host code is an extended Hamming code over the 262 payload bits, with 10
+check bits. Payload bit i (0 to 261) has the 9-bit column value H(i), the i-th
+integer (counting from 0) of the increasing sequence of integers of 3 and more
+that are not powers of two: H(0) = 3, H(1) = 5, H(2) = 6, H(3) = 7, H(4) = 9,
+and so on to H(261) = 271.
+
+* ``check[j]`` for j = 0 to 8 is the XOR of the payload bits i whose H(i) has
+  bit j set.
+* ``check[9]`` is the XOR of all 262 payload bits and ``check[8:0]``, so the
+  whole codeword has even parity.
+
+================  ==========
+Payload           check[9:0]
+================  ==========
+all zero          0x000
+only bit 0 set    0x203
+only bit 261 set  0x10F
+all ones          0x3FF
+================  ==========
+
+On a read, s[8:0] is the check recomputed from the received payload XOR the
+received ``check[8:0]``, and p is the XOR of all 272 received bits.
+
+=  =====================  ========================================
+p  s                      Result
+=  =====================  ========================================
+0  0                      clean
+1  0                      corrected, ``check[9]`` was wrong
+1  a power of two 2^k     corrected, ``check[k]`` was wrong
+1  H(i)                   corrected, payload bit i is flipped back
+1  any other (above 271)  uncorrectable
+0  not 0                  uncorrectable (double error)
+=  =====================  ========================================
+
+An uncorrectable burst passes its payload unchanged. A CRC error flags its
+half, and the half's bits still go through the SEC-DED decode. For example, a
+burst whose payload bit 1 arrives flipped has s = 5 and p = 1, so bit 1 is
+flipped back and the burst is flagged corrected.
+
+Lines
+=====
+
+A line is two bursts of one tag on one lane, 64 bytes and their metadata.
+
+===============  ================================================================
+Port             Content
+===============  ================================================================
+``lineC_data``   ``[255:0]`` first burst, ``[511:256]`` second burst
+``lineC_meta``   ``{meta1[5:0], meta0[5:0]}``, the metadata of the two bursts
+``lineC_id``     the ID given with the tag
+``lineC_flags``  ``{ecc_uncorrectable[1:0], ecc_corrected[1:0], crc_error[3:0]}``
+===============  ================================================================
+
+The ECC flag bit index is the burst (0 first). The CRC flag bit index is the
+half-burst in arrival order (0 to 3). Corrected and uncorrectable are never both
+set for one burst, except in a poisoned line.
+
+A poisoned line has data 0, meta 0, flags 0xFF and its own ID, a combination
+that cannot occur otherwise. A line is poisoned when a lane reset catches its
+tag outstanding, including a line whose first burst already arrived.
+
+Registers
+=========
+
+Access
+------
+
+The block is an AXI4-Lite slave on ``cfg_clk`` with 12-bit byte addresses and
+32-bit data. Address bits [1:0] are ignored, and every write writes the whole
+word, so ``axil_wstrb`` is not used. The block serves one access at a time and
+takes a write when both its address and its data are valid, raising
+``axil_awready`` and ``axil_wready`` in the same cycle. Responses are OKAY
+(0b00), or SLVERR (0b10) for a lane register access that meets a core reset.
+Unmapped addresses respond OKAY, read 0 and ignore writes.
+
+Map
+---
+
+==============  ===============  ======  ==========  =================================================
+Address         Name             Access  Reset       Content
+==============  ===============  ======  ==========  =================================================
+0x000           ``ID``           RO      0x4D4C5001  identification
+0x004           ``IRQ_STATUS``   W1C     0           bit 4N+k: lane N raised event k
+0x008           ``IRQ_ENABLE``   RW      0           bit 4N+k enables bit 4N+k of ``IRQ_STATUS``
+0x00C           ``RATE_STATUS``  RO      see below   rate, switch and link state of each lane
+0x010           ``RATE_SWITCH``  WO      none        starts rate switches, reads 0
+0x100 + 0x40 N  lane N window    below   below       lane N's registers, word a at 0x100 + 0x40 N + 4a
+==============  ===============  ======  ==========  =================================================
+
+The events k of lane N are 0 for a burst with any CRC error, 1 for a corrected
+burst, 2 for an uncorrectable burst and 3 for an unexpected burst. ``irq`` is
+registered and is high one ``cfg_clk`` cycle after any bit of ``IRQ_STATUS &
+IRQ_ENABLE`` is set. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are reset by
+``cfg_rst_n``.
+
+=======  =======================================
+Bits     ``RATE_STATUS``
+=======  =======================================
+[7:0]    lane N runs on the lo clock
+[15:8]   a rate switch is in progress for lane N
+[23:16]  the PHY of lane N reports the lo rate
+[31:24]  lane N's link is up
+=======  =======================================
+
+A write to ``RATE_SWITCH`` starts a switch for each lane N whose bit N of
+``[7:0]`` is set, to the lo rate if bit 8+N is 1 and to the hi rate if it is
+0. It is ignored for a lane that is already switching.
+
+Lane registers
+--------------
+
+Each lane has 16 words in its window. Words 6 to 15 read 0 and ignore writes.
+The lane registers live in the lane's core side, so a core reset clears them
+and a lane reset or cfg reset does not.
+
+====  =====================  ==================  =====  ==================================================
+Word  Name                   Access              Reset  Content
+====  =====================  ==================  =====  ==================================================
+0     ``CRC_ERRORS``         RO, a write clears  0      half-bursts with a CRC error
+1     ``ECC_CORRECTED``      RO, a write clears  0      bursts corrected
+2     ``ECC_UNCORRECTABLE``  RO, a write clears  0      bursts uncorrectable
+3     ``UNEXPECTED``         RO, a write clears  0      read bursts dropped for want of an outstanding tag
+4     ``QUIET_WINDOW``       RW [15:0]           256    quiet lane cycles needed before tags after a reset
+5     ``STATUS``             RO                  none   lane state, below
+====  =====================  ==================  =====  ==================================================
+
+The counters are 32 bits wide and saturate at 0xFFFFFFFF. Poisoned bursts are
+not counted. A ``QUIET_WINDOW`` of 0 lets tags in as soon as the link is up.
+
+======  =============================================================
+Bits    ``STATUS``
+======  =============================================================
+[0]     the lane runs on the lo clock
+[1]     the PHY reports the lo rate
+[2]     the link is up
+[3]     the lane accepts tags
+[4]     the quiet window has passed since the last core or lane reset
+[13:8]  tags outstanding (0 to 32)
+======  =============================================================
+
+Where requests meet
+===================
+
+Traffic
+-------
+
+=====================================================  ===================================================================
+Case                                                   Outcome
+=====================================================  ===================================================================
+tag offered while the ring is full or 32 tags are out  ``tagN_ready`` is low, and the tag waits until a slot or tag frees
+write offered while the top holds no credit            ``wrN_ready`` is low, and the write waits
+tags accepted on both lanes of a channel in one cycle  both are taken, and the even lane's line leaves first
+bank write and line read on one bank in one cycle      the write wins, and the read goes a cycle later
+write and tag on one lane in one cycle                 independent, both are taken
+read burst with no outstanding tag                     dropped, counted in ``UNEXPECTED``, event 3 raised
+read burst during the quiet window after a reset       dropped, counted in ``UNEXPECTED``, event 3 raised
+half-burst with a CRC error                            flagged in its line and counted, data still decoded, event 0 raised
+=====================================================  ===================================================================
+
+Rate switch
+-----------
+
+=====================================================  =================================================================
+Case                                                   Outcome
+=====================================================  =================================================================
+writes and tags offered to the lane during the switch  ``wrN_ready`` and ``tagN_ready`` are low, and the transfers wait
+writes and tags accepted before the switch             completed at the old rate, none lost or repeated
+read data arriving during the switch                   no tag is outstanding, so it is dropped and counted as unexpected
+the other lanes                                        not affected
+``RATE_SWITCH`` for a lane already switching           ignored for that lane
+``RATE_SWITCH`` to the rate the lane runs              the lane is drained and reopened, the clock does not change
+``RATE_SWITCH`` while the core side is in reset        ignored
+core reset during a switch                             the switch ends, and the rate does not change
+lane reset during a switch                             the switch ends, and the lane comes back on the hi clock
+=====================================================  =================================================================
+
+Registers
+---------
+
+=======================================================  ============================================================
+Case                                                     Outcome
+=======================================================  ============================================================
+read and write of one register waiting in one cycle      the write is served first, so the read returns the new value
+W1C of an ``IRQ_STATUS`` bit and a new event in a cycle  the event wins, and the bit stays set
+counter cleared by a write and an event in one cycle     the clear acts first, and the event is counted
+lane register access cut by a core reset                 completed with SLVERR, read data 0
+lane register access while the core side is in reset     SLVERR at once, read data 0
+access offered while the cfg side is in reset            not accepted, since the ready outputs are low
+access in progress when ``cfg_rst_n`` is asserted        dropped without a response
+=======================================================  ============================================================
+
+Resets
+======
+
+Each reset pin is asynchronous and active low, and is synchronized by two flops
+in its own domain. No port accepts a transfer while the logic behind it is in
+reset, and each port's ready stays low until that logic has left reset. A
+transfer offered in the first cycle after a reset pin is released therefore
+waits with valid held, and is then accepted normally. The PHY's read data
+cannot be refused, so read data that arrives while the lane side is in reset is
+ignored and not counted. What each reset does inside is given in the PURUS-MLP
+specification, section Reset of each domain alone.
+
+Core reset
+----------
+
+==================  ================  ============================================================
+Port                During the reset  After it
+==================  ================  ============================================================
+``wrN_ready``       low               rises once the lane's link is up and its credits are granted
+``tagN_ready``      low               rises once the lane's quiet window has passed
+``lineC_valid``     low               rises with the first line completed after the reset
+``dfiN_wrdata_en``  low               follows new writes
+``dfiN_rddata``     ignored           bursts with no outstanding tag are dropped and counted
+``laneN_rate_lo``   unchanged         unchanged
+lane registers      SLVERR            SLVERR or normal in the first cycles, then normal
+==================  ================  ============================================================
+
+A core reset loses the writes accepted but not yet driven on DFI and the lines
+not yet released. Reads already issued keep arriving from the PHY, and are
+dropped and counted as unexpected. A lane register access made in the first
+cycles after the release either returns SLVERR or completes normally with the
+right value. It never hangs and never returns stale data.
+
+Cfg reset
+---------
+
+=================================  ================  ====================================
+Port                               During the reset  After it
+=================================  ================  ====================================
+``axil_awready``, ``axil_wready``  low               rise when the block is out of reset
+``axil_arready``                   low               rises when the block is out of reset
+``axil_bvalid``, ``axil_rvalid``   low               normal
+``irq``                            low               low until a new enabled event
+traffic and DFI ports              not affected      not affected
+=================================  ================  ====================================
+
+A cfg reset changes no rate and loses no traffic. ``IRQ_STATUS`` and
+``IRQ_ENABLE`` come out of it at 0. Events during the reset are counted in the
+lane counters but do not set ``IRQ_STATUS``.
+
+Lane reset
+----------
+
+==================  ====================  ============================================================
+Port                During the reset      After it
+==================  ====================  ============================================================
+``wrN_ready``       low                   rises once the lane's link is up and its credits are granted
+``tagN_ready``      low                   rises once the lane's quiet window has passed
+``dfiN_wrdata_en``  low                   follows new writes
+``dfiN_rddata``     ignored               bursts with no outstanding tag are dropped and counted
+``laneN_rate_lo``   0                     0, the lane runs on the hi clock
+``lineC_valid``     poisoned lines leave  normal
+==================  ====================  ============================================================
+
+A reset of lane N loses the writes accepted for the lane but not yet driven on
+DFI. Every tag of lane N still outstanding comes out as a poisoned line on the
+channel's line output, in its order, ahead of any line of a tag accepted
+later. The other lanes and the lane counters are not affected.
+
+A core or lane reset that arrives between the two half-bursts of a write burst
+ends the burst after its first half. The half is not repeated, and the PHY must
+drop an incomplete burst.
+
+Ports of mlp_lane
+=================
+
+The lane has the DFI and PHY ports of the top without the index. Its north
+ports face the top and are all registered on the lane's side, on M3 and M5.
+
+====================  ===  =====  ============  =====  ======================================================================
+Port                  Dir  Width  Clock         Edge   Meaning
+====================  ===  =====  ============  =====  ======================================================================
+``dfi_wrdata``        out  144    lane_clk      south  write half-burst
+``dfi_wrdata_en``     out  1      lane_clk      south  write half-burst valid
+``dfi_rddata``        in   144    lane_clk      south  read half-burst
+``dfi_rddata_valid``  in   1      lane_clk      south  read half-burst valid
+``lane_rate_lo``      out  1      lane_clk      south  the lane runs on the lo clock
+``lane_rate_ack``     in   1      asynchronous  south  the PHY runs at the lo rate
+``lane_hi_clk``       in   1      clock         south  hi rate clock
+``lane_lo_clk``       in   1      clock         south  lo rate clock
+``lane_rst_n``        in   1      asynchronous  south  lane reset
+``core_clk``          in   1      clock         north  core clock
+``core_rst_n``        in   1      asynchronous  north  core reset
+``wr_valid``          in   1      core_clk      north  write burst valid
+``wr_data``           in   256    core_clk      north  write data
+``wr_meta``           in   6      core_clk      north  write metadata
+``wr_credit``         out  1      core_clk      north  one pulse per FIFO entry granted
+``tag_valid``         in   1      core_clk      north  tag valid
+``tag_id``            in   8      core_clk      north  tag ID
+``tag_open``          out  1      core_clk      north  the lane accepts tags
+``rd_valid``          out  1      core_clk      north  read burst valid
+``rd_data``           out  256    core_clk      north  read data
+``rd_meta``           out  6      core_clk      north  read metadata
+``rd_id``             out  8      core_clk      north  ID of the burst's tag
+``rd_flags``          out  4      core_clk      north  ``{uncorrectable, corrected, crc_error_half1, crc_error_half0}``
+``rd_last``           out  1      core_clk      north  second burst of a line
+``ctl_link_up``       out  1      core_clk      north  both lane sides out of reset, FIFOs flushed
+``ctl_req_valid``     in   1      core_clk      north  register request
+``ctl_req_write``     in   1      core_clk      north  the request is a write
+``ctl_req_addr``      in   4      core_clk      north  register word
+``ctl_req_wdata``     in   32     core_clk      north  write data
+``ctl_rsp_valid``     out  1      core_clk      north  register response
+``ctl_rsp_rdata``     out  32     core_clk      north  read data, 0 for a write
+``ctl_rate_req``      in   1      core_clk      north  switch request, held until done
+``ctl_rate_target``   in   1      core_clk      north  target rate, 1 for lo
+``ctl_rate_lo``       out  1      core_clk      north  ``rate_select`` synchronized to core_clk
+``ctl_phy_lo``        out  1      core_clk      north  ``lane_rate_ack`` synchronized to core_clk
+``ctl_event``         out  4      core_clk      north  one-cycle pulses ``{unexpected, uncorrectable, corrected, crc_error}``
+``scan_clk``          in   1      clock         north  scan clock
+``scan_en``           in   1      scan_clk      north  shift enable
+``test_mode``         in   1      static        north  test mode
+``scan_in``           in   20     scan_clk      north  chain inputs
+``scan_out``          out  20     scan_clk      north  chain outputs
+====================  ===  =====  ============  =====  ======================================================================
+
+The register bus takes one request at a time, and the response comes exactly
+two core cycles after the request, for writes too. ``ctl_event[0]`` pulses once
+for a burst with a CRC error in either half.
+
+When ``ctl_link_up`` rises, the lane grants exactly ``FIFO_DEPTH`` credits and
+then one for every FIFO entry it reads. While the link is down the lane
+discards any write it receives. The top counts each lane's outstanding tags
+itself and never sends more than 32.
