@@ -1,0 +1,101 @@
+// Reset handshake between the lane's two sides. A reset on either side raises a request
+// that holds until the other side echoes it back. While a request or its echo is seen,
+// both sides stop moving their FIFO pointers, and each side clears its pointers only once
+// it knows the other side has stopped, so neither ever sees the other's pointers jump.
+module lane_link (
+  input  logic core_clk,
+  input  logic core_reset,
+  input  logic lane_clk,
+  input  logic lane_reset,
+  output logic core_stop,
+  output logic core_pointer_reset,
+  output logic link_up,
+  output logic lane_stop,
+  output logic lane_pointer_reset
+);
+
+  logic core_request;
+  logic lane_request_seen;
+  logic core_request_echo;
+  logic lane_running_seen;
+  logic lane_request;
+  logic core_request_seen;
+  logic lane_request_echo;
+  logic lane_running;
+
+  // core side
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      core_request <= 1'b1;
+    end else if (core_request_echo) begin
+      core_request <= 1'b0;
+    end
+  end
+
+  sync_bit u_lane_request_sync (
+    .clk     (core_clk),
+    .reset   (core_reset),
+    .data_in (lane_request),
+    .data_out(lane_request_seen)
+  );
+
+  sync_bit u_core_echo_sync (
+    .clk     (core_clk),
+    .reset   (core_reset),
+    .data_in (core_request_seen),
+    .data_out(core_request_echo)
+  );
+
+  sync_bit u_lane_running_sync (
+    .clk     (core_clk),
+    .reset   (core_reset),
+    .data_in (lane_running),
+    .data_out(lane_running_seen)
+  );
+
+  assign core_pointer_reset = lane_request_seen | core_request_echo;
+  assign core_stop = core_reset | core_request | core_pointer_reset;
+
+  always_ff @(posedge core_clk) begin
+    if (core_stop) begin
+      link_up <= 1'b0;
+    end else begin
+      link_up <= lane_running_seen;
+    end
+  end
+
+  // lane side
+  always_ff @(posedge lane_clk) begin
+    if (lane_reset) begin
+      lane_request <= 1'b1;
+    end else if (lane_request_echo) begin
+      lane_request <= 1'b0;
+    end
+  end
+
+  sync_bit u_core_request_sync (
+    .clk     (lane_clk),
+    .reset   (lane_reset),
+    .data_in (core_request),
+    .data_out(core_request_seen)
+  );
+
+  sync_bit u_lane_echo_sync (
+    .clk     (lane_clk),
+    .reset   (lane_reset),
+    .data_in (lane_request_seen),
+    .data_out(lane_request_echo)
+  );
+
+  assign lane_pointer_reset = core_request_seen | lane_request_echo;
+  assign lane_stop = lane_reset | lane_request | lane_pointer_reset;
+
+  always_ff @(posedge lane_clk) begin
+    if (lane_stop) begin
+      lane_running <= 1'b0;
+    end else begin
+      lane_running <= 1'b1;
+    end
+  end
+
+endmodule
