@@ -2,11 +2,15 @@
 // that holds until the other side echoes it back. While a request or its echo is seen,
 // both sides stop moving their FIFO pointers, and each side clears its pointers only once
 // it knows the other side has stopped, so neither ever sees the other's pointers jump.
+// The link then rises once the lane side runs with its write pipeline empty and the PHY
+// reports the rate that the lane runs.
 module lane_link (
   input  logic core_clk,
   input  logic core_reset,
   input  logic lane_clk,
   input  logic lane_reset,
+  input  logic write_idle,
+  input  logic rates_agree,
   output logic core_stop,
   output logic core_pointer_reset,
   output logic link_up,
@@ -56,11 +60,15 @@ module lane_link (
   assign core_pointer_reset = lane_request_seen | core_request_echo;
   assign core_stop = core_reset | core_request | core_pointer_reset;
 
+  // A core reset can fall between a rate flip and the PHY's acknowledgement, so the link
+  // waits for the two rates to agree. Once up it stays up through a rate switch, for which
+  // the top closes its own ports. The round trip keeps the link low for at least six core
+  // cycles, and the top needs three to flush a write and a tag out of its port registers.
   always_ff @(posedge core_clk) begin
     if (core_stop) begin
       link_up <= 1'b0;
     end else begin
-      link_up <= lane_running_seen;
+      link_up <= lane_running_seen & (link_up | rates_agree);
     end
   end
 
@@ -90,11 +98,12 @@ module lane_link (
   assign lane_pointer_reset = core_request_seen | lane_request_echo;
   assign lane_stop = lane_reset | lane_request | lane_pointer_reset;
 
+  // A codeword that L1 read before a core reset is still driven whole, and the link waits for it
   always_ff @(posedge lane_clk) begin
     if (lane_stop) begin
       lane_running <= 1'b0;
     end else begin
-      lane_running <= 1'b1;
+      lane_running <= lane_running | write_idle;
     end
   end
 

@@ -1,7 +1,7 @@
 // Read path from the DFI pins to the read FIFO, one stage per lane cycle. R1 registers the
 // pins, R2 checks each half's CRC and builds the codeword in place, R3 registers the payload
 // with four copies of the syndrome, and R4 corrects the payload into the FIFO entry.
-// Halves are paired by counting valid cycles from the lane reset, half 0 first.
+// Halves pair up within each run of valid cycles, half 0 first.
 module lane_read_path (
   input  logic                                   clk,
   input  logic                                   reset,
@@ -67,12 +67,15 @@ module lane_read_path (
 
   assign half_crc_error = half_crc != r1_data[mlp_pkg::DFI_BITS-1:HALF_BITS];
 
+  // A reset can cut a burst after its first half while the PHY goes on returning reads.
+  // The pairing restarts in every cycle without valid, so the lone half is dropped there
+  // and cannot tear the bursts that follow.
   always_ff @(posedge clk) begin
     if (reset) begin
       second_half <= 1'b0;
       codeword_valid <= 1'b0;
     end else begin
-      second_half <= second_half ^ r1_valid;
+      second_half <= r1_valid & ~second_half;
       codeword_valid <= r1_valid & second_half;
     end
   end

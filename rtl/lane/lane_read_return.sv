@@ -1,7 +1,7 @@
 // C1: pops every burst the read FIFO shows, gives it the oldest outstanding tag and
 // registers it at the north edge. A burst with no tag is dropped and counted. While the
-// link is down, and until the queue is empty after it, the outstanding tags come back
-// as poisoned bursts instead, one a cycle, and tag_open stays low.
+// link is down or its quiet window runs, and until the queue is empty after that, the
+// outstanding tags come back as poisoned bursts instead, one a cycle, and tag_open stays low.
 module lane_read_return (
   input  logic                                  clk,
   input  logic                                  reset,
@@ -77,6 +77,8 @@ module lane_read_return (
   assign entry_corrected = fifo_data[PAYLOAD_BITS+2];
   assign entry_crc_error = fifo_data[PAYLOAD_BITS+:2];
 
+  // A tag that the top sent before it saw tag_open fall can still be in the port register
+  // when the link comes back. Poison mode holds until that tag is queued and drained too.
   always_ff @(posedge clk) begin
     if (reset) begin
       second_burst <= 1'b0;
@@ -85,7 +87,7 @@ module lane_read_return (
       if (advance) begin
         second_burst <= ~second_burst;
       end
-      poison_mode <= ~link_up | (poison_mode & head_valid);
+      poison_mode <= ~link_up | ~quiet_seen | (poison_mode & (head_valid | tag_valid_in));
     end
   end
 

@@ -126,6 +126,8 @@ module mlp_lane
     .core_reset        (core_reset),
     .lane_clk          (lane_clk),
     .lane_reset        (lane_reset),
+    .write_idle        (write_idle),
+    .rates_agree       (ctl_rate_lo == ctl_phy_lo),
     .core_stop         (core_stop),
     .core_pointer_reset(core_pointer_reset),
     .link_up           (ctl_link_up),
@@ -135,12 +137,13 @@ module mlp_lane
 
   // rate
   lane_rate_select u_rate_select (
-    .clk        (lane_clk),
-    .reset      (lane_reset),
-    .want_lo    (want_lo),
-    .want_hi    (want_hi),
-    .lane_idle  (write_idle & read_idle),
-    .rate_select(rate_select)
+    .clk         (lane_clk),
+    .reset       (lane_reset),
+    .want_lo     (want_lo),
+    .want_hi     (want_hi),
+    .lane_idle   (write_idle & read_idle),
+    .quiet_passed(quiet_passed),
+    .rate_select (rate_select)
   );
 
   assign lane_rate_lo = rate_select;
