@@ -162,6 +162,7 @@ module mlp_channel
     .start      (rate_start[0]),
     .target     (rate_target[0]),
     .drained    (drained[0]),
+    .link_up    (lane_link_up[0]),
     .rate_lo    (lane_rate_lo[0]),
     .phy_lo     (lane_phy_lo[0]),
     .close      (close[0]),
@@ -175,6 +176,7 @@ module mlp_channel
     .start      (rate_start[1]),
     .target     (rate_target[1]),
     .drained    (drained[1]),
+    .link_up    (lane_link_up[1]),
     .rate_lo    (lane_rate_lo[1]),
     .phy_lo     (lane_phy_lo[1]),
     .close      (close[1]),
@@ -244,12 +246,13 @@ module mlp_channel
   assign landing_id = landing_bank ? read_id[1] : read_id[0];
   assign landing_flags = landing_bank ? read_flags[1] : read_flags[0];
 
-  // Line output
+  // Line output. The buffer leaves with the port readies, a cycle ahead of the rest of
+  // the channel, so that lineC_valid is low in every cycle that the logic behind it is in reset.
   mlp_line_buffer #(
     .WIDTH(LINE_BITS)
   ) u_line_buffer (
     .clk        (clk),
-    .reset      (reset),
+    .reset      (reset | port_reset),
     .read_issued(|read_issued),
     .read_line  ({landing_id, landing_meta, landing_flags, landing_data}),
     .ready      (line_ready),
