@@ -1,0 +1,2118 @@
+`timescale 1ns/1ps
+// Self-checking testbench of mlp_top
+module mlp_tb;
+  import mlp_ref_pkg::*;
+
+  localparam int LANES = 8;
+  localparam int CHANNELS = 4;
+  localparam real HI_PERIOD = 0.833333;
+  localparam real LO_PERIOD = 1.125;
+  localparam real CORE_PERIOD = 1.0;
+  localparam logic [31:0] ID_VALUE = 32'h4D4C5001;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic lane_hi_clk [LANES];
+  logic lane_lo_clk [LANES];
+  logic lane_rst_n [LANES];
+  logic phy_clk [LANES];
+
+  // DFI and PHY rate
+  logic [143:0] dfi_wrdata [LANES];
+  logic dfi_wrdata_en [LANES];
+  logic [143:0] dfi_rddata [LANES];
+  logic dfi_rddata_valid [LANES];
+  logic lane_rate_lo [LANES];
+  logic lane_rate_ack [LANES];
+
+  // Write and tag ports
+  logic wr_valid [LANES];
+  logic wr_ready [LANES];
+  logic [255:0] wr_data [LANES];
+  logic [5:0] wr_meta [LANES];
+  logic tag_valid [LANES];
+  logic tag_ready [LANES];
+  logic [7:0] tag_id [LANES];
+
+  // Line outputs
+  logic line_valid [CHANNELS];
+  logic line_ready [CHANNELS];
+  logic [511:0] line_data [CHANNELS];
+  logic [7:0] line_id [CHANNELS];
+  logic [11:0] line_meta [CHANNELS];
+  logic [7:0] line_flags [CHANNELS];
+
+  // AXI4-Lite
+  logic axil_awvalid = 1'b0;
+  logic axil_awready;
+  logic [11:0] axil_awaddr = '0;
+  logic axil_wvalid = 1'b0;
+  logic axil_wready;
+  logic [31:0] axil_wdata = '0;
+  logic [3:0] axil_wstrb = '0;
+  logic axil_bvalid;
+  logic axil_bready = 1'b0;
+  logic [1:0] axil_bresp;
+  logic axil_arvalid = 1'b0;
+  logic axil_arready;
+  logic [11:0] axil_araddr = '0;
+  logic axil_rvalid;
+  logic axil_rready = 1'b0;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+  logic irq;
+
+  // Test pins, idle in every run
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [207:0] scan_in = '0;
+  logic [207:0] scan_out;
+
+  // Run control
+  string test_name;
+  int seed;
+  int error_count = 0;
+  bit started = 0;
+  bit clocks_configured = 0;
+  bit finishing = 0;
+  longint core_cycles = 0;
+  longint last_progress_cycle = 0;
+
+  function automatic void fail(string reason);
+    error_count++;
+    $display("BENCH FAIL %t %s", $realtime, reason);
+    if (error_count >= 20) begin
+      $display("BENCH FAIL stopped after %0d errors", error_count);
+      $fatal(1, "too many errors");
+    end
+  endfunction
+
+  // Random numbers
+  logic [31:0] rng_state = 32'h2545F491;
+
+  function automatic logic [31:0] rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  // Written in steps, since Verilator returned 0 for the one-line form
+  function automatic int rand_below(int limit);
+    logic [31:0] value;
+    logic [31:0] bound;
+    value = rand32();
+    bound = limit;
+    value = value % bound;
+    return int'(value);
+  endfunction
+
+  function automatic payload_t rand_payload();
+    logic [31:0] top_word;
+    payload_t value;
+    for (int i = 0; i < 8; i++) begin
+      value[i * 32 +: 32] = rand32();
+    end
+    top_word = rand32();
+    value[261:256] = top_word[5:0];
+    return value;
+  endfunction
+
+  // Clocks
+
+  // cfg_clk rises with every second core_clk rising edge
+  initial begin
+    forever begin
+      #0.5;
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #0.5;
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0 scan_clk = ~scan_clk;
+    end
+  end
+
+  real hi_phase [LANES];
+  real lo_phase [LANES];
+  real hi_stretch [LANES];
+  real lo_stretch [LANES];
+  logic phy_lo [LANES];
+
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_clocks
+    // Both PHY clocks of a lane from one process, so that their edges interleave exactly.
+    // A stretch lengthens one low phase and moves the clock's phase against core_clk.
+    initial begin
+      real next_hi;
+      real next_lo;
+      real next_edge;
+      logic hi_level;
+      logic lo_level;
+      hi_level = 1'b0;
+      lo_level = 1'b0;
+      lane_hi_clk[n] = 1'b0;
+      lane_lo_clk[n] = 1'b0;
+      phy_clk[n] = 1'b0;
+      wait (clocks_configured);
+      next_hi = $realtime + hi_phase[n];
+      next_lo = $realtime + lo_phase[n];
+      forever begin
+        next_edge = (next_hi < next_lo) ? next_hi : next_lo;
+        if (next_edge > $realtime) begin
+          #(next_edge - $realtime);
+        end
+        if (next_hi <= next_edge) begin
+          hi_level = ~hi_level;
+          lane_hi_clk[n] = hi_level;
+          next_hi = next_hi + HI_PERIOD / 2.0;
+          if (!hi_level) begin
+            next_hi = next_hi + hi_stretch[n];
+            hi_stretch[n] = 0.0;
+          end
+        end
+        if (next_lo <= next_edge) begin
+          lo_level = ~lo_level;
+          lane_lo_clk[n] = lo_level;
+          next_lo = next_lo + LO_PERIOD / 2.0;
+          if (!lo_level) begin
+            next_lo = next_lo + lo_stretch[n];
+            lo_stretch[n] = 0.0;
+          end
+        end
+        phy_clk[n] = phy_lo[n] ? lo_level : hi_level;
+      end
+    end
+  end
+
+  // Design under test
+
+  for (genvar n = 0; n < LANES; n++) begin : g_ack
+    assign lane_rate_ack[n] = phy_lo[n];
+  end
+
+  mlp_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .dfi0_wrdata(dfi_wrdata[0]),
+    .dfi0_wrdata_en(dfi_wrdata_en[0]),
+    .dfi0_rddata(dfi_rddata[0]),
+    .dfi0_rddata_valid(dfi_rddata_valid[0]),
+    .lane0_hi_clk(lane_hi_clk[0]),
+    .lane0_lo_clk(lane_lo_clk[0]),
+    .lane0_rst_n(lane_rst_n[0]),
+    .lane0_rate_lo(lane_rate_lo[0]),
+    .lane0_rate_ack(lane_rate_ack[0]),
+    .wr0_valid(wr_valid[0]),
+    .wr0_ready(wr_ready[0]),
+    .wr0_data(wr_data[0]),
+    .wr0_meta(wr_meta[0]),
+    .tag0_valid(tag_valid[0]),
+    .tag0_ready(tag_ready[0]),
+    .tag0_id(tag_id[0]),
+    .dfi1_wrdata(dfi_wrdata[1]),
+    .dfi1_wrdata_en(dfi_wrdata_en[1]),
+    .dfi1_rddata(dfi_rddata[1]),
+    .dfi1_rddata_valid(dfi_rddata_valid[1]),
+    .lane1_hi_clk(lane_hi_clk[1]),
+    .lane1_lo_clk(lane_lo_clk[1]),
+    .lane1_rst_n(lane_rst_n[1]),
+    .lane1_rate_lo(lane_rate_lo[1]),
+    .lane1_rate_ack(lane_rate_ack[1]),
+    .wr1_valid(wr_valid[1]),
+    .wr1_ready(wr_ready[1]),
+    .wr1_data(wr_data[1]),
+    .wr1_meta(wr_meta[1]),
+    .tag1_valid(tag_valid[1]),
+    .tag1_ready(tag_ready[1]),
+    .tag1_id(tag_id[1]),
+    .dfi2_wrdata(dfi_wrdata[2]),
+    .dfi2_wrdata_en(dfi_wrdata_en[2]),
+    .dfi2_rddata(dfi_rddata[2]),
+    .dfi2_rddata_valid(dfi_rddata_valid[2]),
+    .lane2_hi_clk(lane_hi_clk[2]),
+    .lane2_lo_clk(lane_lo_clk[2]),
+    .lane2_rst_n(lane_rst_n[2]),
+    .lane2_rate_lo(lane_rate_lo[2]),
+    .lane2_rate_ack(lane_rate_ack[2]),
+    .wr2_valid(wr_valid[2]),
+    .wr2_ready(wr_ready[2]),
+    .wr2_data(wr_data[2]),
+    .wr2_meta(wr_meta[2]),
+    .tag2_valid(tag_valid[2]),
+    .tag2_ready(tag_ready[2]),
+    .tag2_id(tag_id[2]),
+    .dfi3_wrdata(dfi_wrdata[3]),
+    .dfi3_wrdata_en(dfi_wrdata_en[3]),
+    .dfi3_rddata(dfi_rddata[3]),
+    .dfi3_rddata_valid(dfi_rddata_valid[3]),
+    .lane3_hi_clk(lane_hi_clk[3]),
+    .lane3_lo_clk(lane_lo_clk[3]),
+    .lane3_rst_n(lane_rst_n[3]),
+    .lane3_rate_lo(lane_rate_lo[3]),
+    .lane3_rate_ack(lane_rate_ack[3]),
+    .wr3_valid(wr_valid[3]),
+    .wr3_ready(wr_ready[3]),
+    .wr3_data(wr_data[3]),
+    .wr3_meta(wr_meta[3]),
+    .tag3_valid(tag_valid[3]),
+    .tag3_ready(tag_ready[3]),
+    .tag3_id(tag_id[3]),
+    .dfi4_wrdata(dfi_wrdata[4]),
+    .dfi4_wrdata_en(dfi_wrdata_en[4]),
+    .dfi4_rddata(dfi_rddata[4]),
+    .dfi4_rddata_valid(dfi_rddata_valid[4]),
+    .lane4_hi_clk(lane_hi_clk[4]),
+    .lane4_lo_clk(lane_lo_clk[4]),
+    .lane4_rst_n(lane_rst_n[4]),
+    .lane4_rate_lo(lane_rate_lo[4]),
+    .lane4_rate_ack(lane_rate_ack[4]),
+    .wr4_valid(wr_valid[4]),
+    .wr4_ready(wr_ready[4]),
+    .wr4_data(wr_data[4]),
+    .wr4_meta(wr_meta[4]),
+    .tag4_valid(tag_valid[4]),
+    .tag4_ready(tag_ready[4]),
+    .tag4_id(tag_id[4]),
+    .dfi5_wrdata(dfi_wrdata[5]),
+    .dfi5_wrdata_en(dfi_wrdata_en[5]),
+    .dfi5_rddata(dfi_rddata[5]),
+    .dfi5_rddata_valid(dfi_rddata_valid[5]),
+    .lane5_hi_clk(lane_hi_clk[5]),
+    .lane5_lo_clk(lane_lo_clk[5]),
+    .lane5_rst_n(lane_rst_n[5]),
+    .lane5_rate_lo(lane_rate_lo[5]),
+    .lane5_rate_ack(lane_rate_ack[5]),
+    .wr5_valid(wr_valid[5]),
+    .wr5_ready(wr_ready[5]),
+    .wr5_data(wr_data[5]),
+    .wr5_meta(wr_meta[5]),
+    .tag5_valid(tag_valid[5]),
+    .tag5_ready(tag_ready[5]),
+    .tag5_id(tag_id[5]),
+    .dfi6_wrdata(dfi_wrdata[6]),
+    .dfi6_wrdata_en(dfi_wrdata_en[6]),
+    .dfi6_rddata(dfi_rddata[6]),
+    .dfi6_rddata_valid(dfi_rddata_valid[6]),
+    .lane6_hi_clk(lane_hi_clk[6]),
+    .lane6_lo_clk(lane_lo_clk[6]),
+    .lane6_rst_n(lane_rst_n[6]),
+    .lane6_rate_lo(lane_rate_lo[6]),
+    .lane6_rate_ack(lane_rate_ack[6]),
+    .wr6_valid(wr_valid[6]),
+    .wr6_ready(wr_ready[6]),
+    .wr6_data(wr_data[6]),
+    .wr6_meta(wr_meta[6]),
+    .tag6_valid(tag_valid[6]),
+    .tag6_ready(tag_ready[6]),
+    .tag6_id(tag_id[6]),
+    .dfi7_wrdata(dfi_wrdata[7]),
+    .dfi7_wrdata_en(dfi_wrdata_en[7]),
+    .dfi7_rddata(dfi_rddata[7]),
+    .dfi7_rddata_valid(dfi_rddata_valid[7]),
+    .lane7_hi_clk(lane_hi_clk[7]),
+    .lane7_lo_clk(lane_lo_clk[7]),
+    .lane7_rst_n(lane_rst_n[7]),
+    .lane7_rate_lo(lane_rate_lo[7]),
+    .lane7_rate_ack(lane_rate_ack[7]),
+    .wr7_valid(wr_valid[7]),
+    .wr7_ready(wr_ready[7]),
+    .wr7_data(wr_data[7]),
+    .wr7_meta(wr_meta[7]),
+    .tag7_valid(tag_valid[7]),
+    .tag7_ready(tag_ready[7]),
+    .tag7_id(tag_id[7]),
+    .line0_valid(line_valid[0]),
+    .line0_ready(line_ready[0]),
+    .line0_data(line_data[0]),
+    .line0_id(line_id[0]),
+    .line0_meta(line_meta[0]),
+    .line0_flags(line_flags[0]),
+    .line1_valid(line_valid[1]),
+    .line1_ready(line_ready[1]),
+    .line1_data(line_data[1]),
+    .line1_id(line_id[1]),
+    .line1_meta(line_meta[1]),
+    .line1_flags(line_flags[1]),
+    .line2_valid(line_valid[2]),
+    .line2_ready(line_ready[2]),
+    .line2_data(line_data[2]),
+    .line2_id(line_id[2]),
+    .line2_meta(line_meta[2]),
+    .line2_flags(line_flags[2]),
+    .line3_valid(line_valid[3]),
+    .line3_ready(line_ready[3]),
+    .line3_data(line_data[3]),
+    .line3_id(line_id[3]),
+    .line3_meta(line_meta[3]),
+    .line3_flags(line_flags[3]),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_awaddr(axil_awaddr),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_bresp(axil_bresp),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_araddr(axil_araddr),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .irq(irq),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Expected traffic
+  class write_item;
+    payload_t payload;
+    int epoch;
+    real accepted_at;
+    bit idle;
+  endclass
+
+  write_item write_expected [LANES][$];
+  int write_epoch [LANES];
+  int writes_checked [LANES];
+  int writes_dropped [LANES];
+
+  line_item line_expected [CHANNELS][$];
+  line_item phy_pending [LANES][$];
+  read_burst phy_extra [LANES][$];
+  int line_sequence = 0;
+  int lines_checked [CHANNELS];
+  int poisoned_checked = 0;
+
+  // traffic knobs
+  bit write_enable [LANES];
+  int write_budget [LANES];
+  bit tag_enable [LANES];
+  int tag_budget [LANES];
+  int tag_cap = 16;
+  bit paired_tags = 0;
+  int paired_same_cycle = 0;
+  int line_ready_mode [CHANNELS];
+  int line_ready_percent = 50;
+  real read_latency_ns [LANES];
+
+  // error injection, percent of bursts
+  int inject_single = 0;
+  int inject_double = 0;
+  int inject_crc = 0;
+  int inject_link = 0;
+  int inject_crc_both = 0;
+
+  // PHY controls
+  bit phy_hold [LANES];
+  bit phy_hold_after_first [LANES];
+  bit phy_paused_mid_line [LANES];
+  line_item phy_current [LANES];
+  read_burst phy_extra_current [LANES];
+  int phy_extra_half [LANES];
+  logic [143:0] write_first_half [LANES];
+  bit write_half_pending [LANES];
+  int halves_dropped [LANES];
+  real last_core_reset = -100.0;
+  real write_first_time [LANES];
+
+  // expected lane counters and interrupt status
+  longint expect_crc [LANES];
+  longint expect_corrected [LANES];
+  longint expect_uncorrectable [LANES];
+  longint expect_unexpected [LANES];
+  logic [31:0] irq_expected = '0;
+  bit irq_seen_high = 0;
+
+  // rate switch bookkeeping
+  bit switch_requested [LANES];
+  logic rate_expected [LANES];
+
+  // throughput windows
+  bit measure_dfi = 0;
+  longint phy_cycles [LANES];
+  longint write_halves [LANES];
+  longint read_halves [LANES];
+  bit measure_lines = 0;
+  longint line_wait_cycles [CHANNELS];
+  longint line_moves [CHANNELS];
+
+  real core_reset_release = 0.0;
+  real first_tag_after_reset [LANES];
+  real stale_first [LANES];
+  real stale_last [LANES];
+  payload_t write_bits_seen = '0;
+  logic [523:0] line_bits_seen = '0;
+  int idle_writes_timed = 0;
+  int idle_lines_timed = 0;
+
+  // reset tracking in core cycles
+  int core_reset_cycles = 0;
+  int lane_reset_cycles [LANES];
+
+  function automatic real lane_period(int lane);
+    return (phy_lo[lane] === 1'b1) ? LO_PERIOD : HI_PERIOD;
+  endfunction
+
+  // Read bursts
+
+  function automatic read_burst make_burst(bit clean);
+    inject_t inject;
+    int roll;
+    int where_a;
+    int where_b;
+    int half_hit;
+    payload_t payload;
+    inject = INJECT_NONE;
+    roll = rand_below(100);
+    if (!clean) begin
+      if (roll < inject_single) begin
+        inject = INJECT_SINGLE;
+      end else if (roll < inject_single + inject_double) begin
+        inject = INJECT_DOUBLE;
+      end else if (roll < inject_single + inject_double + inject_crc) begin
+        inject = INJECT_CRC_FIELD;
+      end else if (roll < inject_single + inject_double + inject_crc + inject_link) begin
+        inject = INJECT_LINK_BIT;
+      end else if (roll < inject_single + inject_double + inject_crc + inject_link + inject_crc_both) begin
+        inject = INJECT_CRC_BOTH;
+      end
+    end
+    where_a = rand_below(CODEWORD_BITS);
+    where_b = (where_a + 1 + rand_below(CODEWORD_BITS - 1)) % CODEWORD_BITS;
+    half_hit = rand_below(2);
+
+    // A function's result given straight to a constructor arrives as zero in Verilator, so it goes through a variable
+    payload = rand_payload();
+    make_burst = new(payload, inject, where_a, where_b, half_hit);
+  endfunction
+
+  // Write check at the PHY
+
+  function automatic void check_write_burst(int lane, logic [143:0] first, logic [143:0] second);
+    codeword_t codeword;
+    write_item item;
+    real limit;
+    if (crc8(first[135:0]) !== first[143:136]) begin
+      fail($sformatf("lane %0d write burst %0d: half 0 CRC %02h, expected %02h",
+                     lane, writes_checked[lane], first[143:136], crc8(first[135:0])));
+    end
+    if (crc8(second[135:0]) !== second[143:136]) begin
+      fail($sformatf("lane %0d write burst %0d: half 1 CRC %02h, expected %02h",
+                     lane, writes_checked[lane], second[143:136], crc8(second[135:0])));
+    end
+    codeword = {second[135:0], first[135:0]};
+    forever begin
+      if (write_expected[lane].size() == 0) begin
+        fail($sformatf("lane %0d write burst on DFI with no write outstanding (payload %h)", lane, codeword[261:0]));
+        return;
+      end
+      item = write_expected[lane][0];
+      if (encode(item.payload) === codeword) begin
+        break;
+      end
+      if (item.epoch < write_epoch[lane]) begin
+        // accepted before a reset, so the flush may have taken it
+        void'(write_expected[lane].pop_front());
+        writes_dropped[lane]++;
+        continue;
+      end
+      if (item.payload === codeword[261:0]) begin
+        fail($sformatf("lane %0d write burst %0d: check bits %h, expected %h",
+                       lane, writes_checked[lane], codeword[271:262], encode(item.payload) >> 262));
+      end else begin
+        fail($sformatf("lane %0d write burst %0d: payload %h, expected %h",
+                       lane, writes_checked[lane], codeword[261:0], item.payload));
+      end
+      void'(write_expected[lane].pop_front());
+      return;
+    end
+    void'(write_expected[lane].pop_front());
+    writes_checked[lane]++;
+    write_bits_seen |= codeword[261:0];
+    last_progress_cycle = core_cycles;
+
+    // An idle write crosses the port register, W1 and W2 (five core cycles with margin), the
+    // pointer synchronizer (three lane cycles) and the lane's write latency (limit five lane cycles).
+    if (item.idle) begin
+      idle_writes_timed++;
+      limit = 5.0 * CORE_PERIOD + 8.0 * lane_period(lane);
+      if (write_first_time[lane] - item.accepted_at > limit) begin
+        fail($sformatf("lane %0d idle write took %0.3f ns from port to DFI, limit %0.3f ns",
+                       lane, write_first_time[lane] - item.accepted_at, limit));
+      end
+    end
+  endfunction
+
+  // PHY model, one per lane, on the clock of its current rate
+
+  task automatic phy_reset(int lane);
+    line_item line;
+    while (phy_pending[lane].size() > 0) begin
+      line = phy_pending[lane].pop_front();
+      line.poisoned = 1;
+    end
+    phy_current[lane] = null;
+    phy_extra_current[lane] = null;
+    phy_extra[lane].delete();
+    phy_hold[lane] = 0;
+    phy_hold_after_first[lane] = 0;
+    write_half_pending[lane] = 0;
+    dfi_rddata_valid[lane] = 1'b0;
+  endtask
+
+  task automatic count_burst(int lane, line_item line, int burst);
+    read_burst sent;
+    sent = line.bursts[burst];
+    if (line.stale) begin
+      if (stale_first[lane] == 0.0) begin
+        stale_first[lane] = $realtime - core_reset_release;
+      end
+      stale_last[lane] = $realtime - core_reset_release;
+      expect_unexpected[lane]++;
+      irq_expected[4 * lane + 3] = 1'b1;
+      return;
+    end
+    if (sent.flags[1:0] != 2'b00) begin
+      expect_crc[lane] += crc_halves(sent);
+      irq_expected[4 * lane] = 1'b1;
+    end
+    if (sent.flags[2]) begin
+      expect_corrected[lane]++;
+      irq_expected[4 * lane + 1] = 1'b1;
+    end
+    if (sent.flags[3]) begin
+      expect_uncorrectable[lane]++;
+      irq_expected[4 * lane + 2] = 1'b1;
+    end
+  endtask
+
+  task automatic phy_step(int lane);
+    line_item line;
+    int channel;
+    if (lane_rst_n[lane] !== 1'b1) begin
+      phy_reset(lane);
+      return;
+    end
+    if (measure_dfi) begin
+      phy_cycles[lane]++;
+    end
+
+    // write half-bursts, paired by counting from reset
+    if (dfi_wrdata_en[lane] === 1'b1) begin
+      if (measure_dfi) begin
+        write_halves[lane]++;
+      end
+      if (lane_rate_lo[lane] !== phy_lo[lane]) begin
+        fail($sformatf("lane %0d drove a write half-burst at rate_lo %b while the PHY runs at %b",
+                       lane, lane_rate_lo[lane], phy_lo[lane]));
+      end
+      if (!write_half_pending[lane]) begin
+        write_first_half[lane] = dfi_wrdata[lane];
+        write_first_time[lane] = $realtime;
+        write_half_pending[lane] = 1;
+      end else begin
+        write_half_pending[lane] = 0;
+        check_write_burst(lane, write_first_half[lane], dfi_wrdata[lane]);
+      end
+    end else if (dfi_wrdata_en[lane] !== 1'b0 && started) begin
+      fail($sformatf("lane %0d dfi_wrdata_en is %b", lane, dfi_wrdata_en[lane]));
+    end else if (write_half_pending[lane]) begin
+      // a core reset may end a burst after its first half, and the PHY drops it
+      if ($realtime - last_core_reset > 12.0) begin
+        fail($sformatf("lane %0d sent half 0 of a write burst without half 1", lane));
+      end else begin
+        halves_dropped[lane]++;
+      end
+      write_half_pending[lane] = 0;
+    end
+
+    // read half-bursts: continue a burst, or start one at a burst boundary
+    if (phy_extra_current[lane] != null) begin
+      dfi_rddata[lane] = phy_extra_current[lane].halves[phy_extra_half[lane]];
+      dfi_rddata_valid[lane] = 1'b1;
+      phy_extra_half[lane]++;
+      if (phy_extra_half[lane] == 2) begin
+        phy_extra_current[lane] = null;
+      end
+    end else if (phy_current[lane] != null && (phy_current[lane].halves_sent % 2 == 1 || !phy_hold[lane])) begin
+      line = phy_current[lane];
+      if (line.halves_sent % 2 == 0) begin
+        count_burst(lane, line, line.halves_sent / 2);
+      end
+      dfi_rddata[lane] = line.bursts[line.halves_sent / 2].halves[line.halves_sent % 2];
+      dfi_rddata_valid[lane] = 1'b1;
+      line.halves_sent++;
+      if (line.halves_sent == 2 && phy_hold_after_first[lane]) begin
+        phy_hold_after_first[lane] = 0;
+        phy_hold[lane] = 1;
+        phy_paused_mid_line[lane] = 1;
+      end
+      if (line.halves_sent == 4) begin
+        line.completed_at = $realtime;
+        void'(phy_pending[lane].pop_front());
+        phy_current[lane] = null;
+        channel = lane / 2;
+        if (!line.stale && line_ready_mode[channel] == 1 && line_expected[channel].size() > 0) begin
+          if (line_expected[channel][0] == line) begin
+            line.idle = 1;
+          end
+        end
+      end
+    end else if (!phy_hold[lane] && phy_extra[lane].size() > 0) begin
+      phy_extra_current[lane] = phy_extra[lane].pop_front();
+      expect_unexpected[lane]++;
+      irq_expected[4 * lane + 3] = 1'b1;
+      dfi_rddata[lane] = phy_extra_current[lane].halves[0];
+      dfi_rddata_valid[lane] = 1'b1;
+      phy_extra_half[lane] = 1;
+    end else if (!phy_hold[lane] && phy_current[lane] == null && phy_pending[lane].size() > 0 &&
+                 phy_pending[lane][0].ready_at <= $realtime) begin
+      line = phy_pending[lane][0];
+      phy_current[lane] = line;
+      count_burst(lane, line, 0);
+      dfi_rddata[lane] = line.bursts[0].halves[0];
+      dfi_rddata_valid[lane] = 1'b1;
+      line.halves_sent = 1;
+    end else begin
+      // idle bus: the data pins carry noise, which the lane must ignore
+      dfi_rddata_valid[lane] = 1'b0;
+      dfi_rddata[lane] = {rand32(), rand32(), rand32(), rand32(), rand32()};
+    end
+    if (measure_dfi && dfi_rddata_valid[lane]) begin
+      read_halves[lane]++;
+    end
+  endtask
+
+  for (genvar n = 0; n < LANES; n++) begin : g_phy
+    always @(negedge phy_clk[n]) begin
+      phy_step(n);
+    end
+
+    // The PHY follows lane_rate_lo after its own delay and resets to lane_hi with the lane
+    initial begin
+      logic target;
+      phy_lo[n] = 1'b0;
+      forever begin
+        @(lane_rate_lo[n] or lane_rst_n[n]);
+        if (lane_rst_n[n] !== 1'b1) begin
+          phy_lo[n] = 1'b0;
+          continue;
+        end
+        if (lane_rate_lo[n] !== 1'b0 && lane_rate_lo[n] !== 1'b1) begin
+          continue;
+        end
+        if (lane_rate_lo[n] === phy_lo[n]) begin
+          continue;
+        end
+        target = lane_rate_lo[n];
+        #(20.0 + 3.0 * n);
+        if (lane_rst_n[n] !== 1'b1) begin
+          phy_lo[n] = 1'b0;
+        end else if (lane_rate_lo[n] === target) begin
+          phy_lo[n] = target;
+        end
+      end
+    end
+
+    // The rate moves only for a requested switch or a lane reset
+    always @(lane_rate_lo[n]) begin
+      if (started && !switch_requested[n] && lane_rst_n[n] === 1'b1 && lane_rate_lo[n] !== 1'b0) begin
+        fail($sformatf("lane %0d rate_lo changed to %b with no switch requested", n, lane_rate_lo[n]));
+      end
+      if (started && !switch_requested[n] && lane_rst_n[n] === 1'b1 && lane_rate_lo[n] === 1'b0 &&
+          rate_expected[n] !== 1'b0) begin
+        fail($sformatf("lane %0d rate_lo fell with no switch requested and no lane reset", n));
+      end
+    end
+  end
+
+  // Core-side ports, monitors first and then the drivers
+
+  logic prev_line_valid [CHANNELS];
+  logic prev_line_ready [CHANNELS];
+  logic [511:0] prev_line_data [CHANNELS];
+  logic [7:0] prev_line_id [CHANNELS];
+  logic [7:0] prev_line_flags [CHANNELS];
+
+  task automatic record_write(int lane);
+    write_item item;
+    item = new();
+    item.payload = {wr_meta[lane], wr_data[lane]};
+    item.epoch = write_epoch[lane];
+    item.accepted_at = $realtime;
+    item.idle = write_expected[lane].size() == 0 && !switch_requested[lane] && lane_rst_n[lane] === 1'b1 &&
+                core_reset_cycles == 0 && lane_rate_lo[lane] === phy_lo[lane];
+    write_expected[lane].push_back(item);
+    last_progress_cycle = core_cycles;
+  endtask
+
+  task automatic record_tag(int lane);
+    line_item line;
+    read_burst first;
+    read_burst second;
+    first = make_burst(0);
+    second = make_burst(0);
+    line = new(lane, line_sequence, tag_id[lane], first, second);
+    line_sequence++;
+    if (core_reset_release > 0.0 && first_tag_after_reset[lane] == 0.0) begin
+      first_tag_after_reset[lane] = $realtime - core_reset_release;
+    end
+    line.accepted_at = $realtime;
+    line.ready_at = $realtime + read_latency_ns[lane];
+    line_expected[lane / 2].push_back(line);
+    if (lane_rst_n[lane] !== 1'b1) begin
+      line.poisoned = 1;
+    end else begin
+      phy_pending[lane].push_back(line);
+    end
+    last_progress_cycle = core_cycles;
+  endtask
+
+  function automatic string line_text(line_item line);
+    return $sformatf("lane %0d line %0d id %02h meta %03h flags %02h", line.lane, line.sequence_number,
+                     line.id, line.meta(), line.flags());
+  endfunction
+
+  task automatic check_line(int channel);
+    line_item line;
+    real limit;
+    logic [511:0] data;
+    if (line_expected[channel].size() == 0) begin
+      fail($sformatf("line %0d released a line with no request outstanding (id %02h flags %02h)",
+                     channel, line_id[channel], line_flags[channel]));
+      return;
+    end
+    line = line_expected[channel].pop_front();
+    lines_checked[channel]++;
+    last_progress_cycle = core_cycles;
+    data = line.data();
+    if (line_id[channel] !== line.id || line_meta[channel] !== line.meta() || line_flags[channel] !== line.flags() ||
+        line_data[channel] !== data) begin
+      fail($sformatf("line %0d output %0d: seen id %02h meta %03h flags %02h data %h..%h, expected %s data %h..%h",
+                     channel, lines_checked[channel] - 1, line_id[channel], line_meta[channel], line_flags[channel],
+                     line_data[channel][511:480], line_data[channel][31:0], line_text(line),
+                     data[511:480], data[31:0]));
+    end
+    if (line.poisoned) begin
+      poisoned_checked++;
+    end
+    line_bits_seen |= {line.meta(), data};
+
+    // An idle line crosses R1..R4 (limit five lane cycles), the FIFO synchronizer and C1,
+    // the bank write, the SRAM read and the output buffer: twelve core cycles with margin.
+    if (line.idle) begin
+      idle_lines_timed++;
+      limit = 5.0 * lane_period(line.lane) + 12.0 * CORE_PERIOD;
+      if ($realtime - line.completed_at > limit) begin
+        fail($sformatf("line %0d: idle line took %0.3f ns from its last half-burst to the output, limit %0.3f ns",
+                       channel, $realtime - line.completed_at, limit));
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    core_cycles++;
+
+    // reset ages, in core cycles
+    if (core_rst_n === 1'b0) begin
+      core_reset_cycles++;
+      last_core_reset = $realtime;
+    end else begin
+      core_reset_cycles = 0;
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_rst_n[n] === 1'b0) begin
+        lane_reset_cycles[n]++;
+      end else begin
+        lane_reset_cycles[n] = 0;
+      end
+    end
+
+    if (started) begin
+      // accepted writes and tags; the even lane of a channel is taken first
+      for (int n = 0; n < LANES; n++) begin
+        if (wr_valid[n] && wr_ready[n] === 1'b1) begin
+          record_write(n);
+        end
+      end
+      for (int n = 0; n < LANES; n++) begin
+        if (tag_valid[n] && tag_ready[n] === 1'b1) begin
+          record_tag(n);
+        end
+      end
+      if (paired_tags) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (tag_valid[2 * c] && tag_ready[2 * c] && tag_valid[2 * c + 1] && tag_ready[2 * c + 1]) begin
+            paired_same_cycle++;
+          end
+        end
+      end
+
+      // no port moves while the logic behind it is in reset, nor while the PHY runs at another rate
+      for (int n = 0; n < LANES; n++) begin
+        if (wr_ready[n] !== 1'b0 && wr_ready[n] !== 1'b1) begin
+          fail($sformatf("wr%0d_ready is %b", n, wr_ready[n]));
+        end
+        if (tag_ready[n] !== 1'b0 && tag_ready[n] !== 1'b1) begin
+          fail($sformatf("tag%0d_ready is %b", n, tag_ready[n]));
+        end
+        if (core_reset_cycles >= 4 && (wr_ready[n] || tag_ready[n])) begin
+          fail($sformatf("lane %0d: write or tag port ready during a core reset", n));
+        end
+        if (lane_reset_cycles[n] >= 12 && (wr_ready[n] || tag_ready[n])) begin
+          fail($sformatf("lane %0d: write or tag port ready during the lane's reset", n));
+        end
+        // a lane reset takes the PHY to lane_hi at once and the lane two lane cycles later
+        if (lane_rate_lo[n] !== phy_lo[n] && lane_rst_n[n] === 1'b1 && lane_reset_cycles[n] == 0 &&
+            ((wr_valid[n] && wr_ready[n]) || (tag_valid[n] && tag_ready[n]))) begin
+          fail($sformatf("lane %0d: port accepted a transfer before the PHY acknowledged rate %b",
+                         n, lane_rate_lo[n]));
+        end
+      end
+
+      // line outputs
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (line_valid[c] !== 1'b0 && line_valid[c] !== 1'b1) begin
+          fail($sformatf("line%0d_valid is %b", c, line_valid[c]));
+        end
+        if (core_reset_cycles >= 4 && line_valid[c] === 1'b1) begin
+          fail($sformatf("line%0d_valid high during a core reset", c));
+        end
+        if (prev_line_valid[c] === 1'b1 && prev_line_ready[c] === 1'b0 && core_reset_cycles == 0) begin
+          if (line_valid[c] !== 1'b1 || line_data[c] !== prev_line_data[c] || line_id[c] !== prev_line_id[c] ||
+              line_flags[c] !== prev_line_flags[c]) begin
+            fail($sformatf("line %0d dropped or changed a line while ready was low", c));
+          end
+        end
+        if (measure_lines && line_ready[c] && line_expected[c].size() > 0) begin
+          line_wait_cycles[c]++;
+          if (line_valid[c]) begin
+            line_moves[c]++;
+          end
+        end
+        if (line_valid[c] === 1'b1 && line_ready[c]) begin
+          check_line(c);
+        end
+        prev_line_valid[c] = line_valid[c];
+        prev_line_ready[c] = line_ready[c];
+        prev_line_data[c] = line_data[c];
+        prev_line_id[c] = line_id[c];
+        prev_line_flags[c] = line_flags[c];
+      end
+
+      if (irq === 1'b1) begin
+        irq_seen_high = 1;
+      end
+    end
+
+    drive_ports();
+  end
+
+  // Reads the PHY owes for tags of the current link; stale ones do not hold back new tags
+  function automatic int fresh_pending(int lane);
+    int count;
+    count = 0;
+    foreach (phy_pending[lane][k]) begin
+      if (!phy_pending[lane][k].stale) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic drive_ports();
+    bit free;
+    bit first_free;
+    bit second_free;
+    logic [7:0] id;
+    for (int n = 0; n < LANES; n++) begin
+      // writes are held until taken
+      free = !wr_valid[n] || wr_ready[n] === 1'b1;
+      if (free) begin
+        if (started && write_enable[n] && write_budget[n] != 0) begin
+          wr_valid[n] <= 1'b1;
+          wr_data[n] <= {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+          wr_meta[n] <= 6'(rand32());
+          if (write_budget[n] > 0) begin
+            write_budget[n]--;
+          end
+        end else begin
+          wr_valid[n] <= 1'b0;
+        end
+      end
+    end
+
+    if (paired_tags) begin
+      // both lanes of a channel offer one ID in the same cycle
+      for (int c = 0; c < CHANNELS; c++) begin
+        first_free = !tag_valid[2 * c] || tag_ready[2 * c] === 1'b1;
+        second_free = !tag_valid[2 * c + 1] || tag_ready[2 * c + 1] === 1'b1;
+        if (first_free && second_free) begin
+          if (started && tag_enable[2 * c] && fresh_pending(2 * c) < tag_cap) begin
+            id = 8'(rand32());
+            tag_valid[2 * c] <= 1'b1;
+            tag_valid[2 * c + 1] <= 1'b1;
+            tag_id[2 * c] <= id;
+            tag_id[2 * c + 1] <= id;
+          end else begin
+            tag_valid[2 * c] <= 1'b0;
+            tag_valid[2 * c + 1] <= 1'b0;
+          end
+        end else if (first_free) begin
+          tag_valid[2 * c] <= 1'b0;
+        end else if (second_free) begin
+          tag_valid[2 * c + 1] <= 1'b0;
+        end
+      end
+    end else begin
+      // a tag not yet taken may be withdrawn when its lane stops reading
+      for (int n = 0; n < LANES; n++) begin
+        free = !tag_valid[n] || tag_ready[n] === 1'b1 || !tag_enable[n];
+        if (free) begin
+          if (started && tag_enable[n] && tag_budget[n] != 0 && fresh_pending(n) < tag_cap) begin
+            tag_valid[n] <= 1'b1;
+            tag_id[n] <= 8'(rand32());
+            if (tag_budget[n] > 0) begin
+              tag_budget[n]--;
+            end
+          end else begin
+            tag_valid[n] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      case (line_ready_mode[c])
+        0: line_ready[c] <= 1'b0;
+        1: line_ready[c] <= 1'b1;
+        default: line_ready[c] <= rand_below(100) < line_ready_percent;
+      endcase
+    end
+  endtask
+
+  // AXI4-Lite master
+
+  // The ready and response outputs are sampled on each cfg_clk edge, and the master acts
+  // on the following falling edge. A task resumed by the rising edge itself may already see
+  // the values launched by that edge in Verilator, so no decision is taken there.
+  logic seen_awready;
+  logic seen_wready;
+  logic seen_bvalid;
+  logic [1:0] seen_bresp;
+  logic seen_arready;
+  logic seen_rvalid;
+  logic [31:0] seen_rdata;
+  logic [1:0] seen_rresp;
+
+  always @(posedge cfg_clk) begin
+    seen_awready <= axil_awready;
+    seen_wready <= axil_wready;
+    seen_bvalid <= axil_bvalid;
+    seen_bresp <= axil_bresp;
+    seen_arready <= axil_arready;
+    seen_rvalid <= axil_rvalid;
+    seen_rdata <= axil_rdata;
+    seen_rresp <= axil_rresp;
+  end
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+    bit address_done;
+    bit data_done;
+    int waited;
+    @(negedge cfg_clk);
+    axil_awvalid = 1'b1;
+    axil_awaddr = address;
+    axil_wvalid = 1'b1;
+    axil_wdata = data;
+    axil_wstrb = 4'hF;
+    axil_bready = 1'b1;
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
+    response = 2'bxx;
+    forever begin
+      @(negedge cfg_clk);
+      waited++;
+      if (seen_bvalid === 1'b1 && axil_bready) begin
+        if (!(address_done && data_done)) begin
+          fail($sformatf("AXI write to %03h: response before address and data were taken", address));
+        end
+        response = seen_bresp;
+        axil_bready = 1'b0;
+        break;
+      end
+      if (axil_awvalid && seen_awready === 1'b1) begin
+        address_done = 1;
+        axil_awvalid = 1'b0;
+      end
+      if (axil_wvalid && seen_wready === 1'b1) begin
+        data_done = 1;
+        axil_wvalid = 1'b0;
+      end
+      if (waited > 400) begin
+        fail($sformatf("AXI write to %03h got no response", address));
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_bready = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                           input bit at_once = 0);
+    bit address_done;
+    int waited;
+    if (!at_once) begin
+      @(negedge cfg_clk);
+    end
+    axil_arvalid = 1'b1;
+    axil_araddr = address;
+    axil_rready = 1'b1;
+    address_done = 0;
+    waited = 0;
+    data = 'x;
+    response = 2'bxx;
+    forever begin
+      @(negedge cfg_clk);
+      waited++;
+      if (axil_arvalid && seen_arready === 1'b1) begin
+        address_done = 1;
+        axil_arvalid = 1'b0;
+      end
+      if (seen_rvalid === 1'b1 && axil_rready) begin
+        if (!address_done) begin
+          fail($sformatf("AXI read of %03h: data before the address was taken", address));
+        end
+        data = seen_rdata;
+        response = seen_rresp;
+        axil_rready = 1'b0;
+        break;
+      end
+      if (waited > 400) begin
+        fail($sformatf("AXI read of %03h got no response", address));
+        axil_arvalid = 1'b0;
+        axil_rready = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axil_write(address, data, response);
+    if (response !== OKAY) begin
+      fail($sformatf("AXI write to %03h: response %b, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic read_ok(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response !== OKAY) begin
+      fail($sformatf("AXI read of %03h: response %b, expected OKAY", address, response));
+    end
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                             input string what);
+    logic [31:0] data;
+    read_ok(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s (%03h): read %h, expected %h under mask %h", what, address, data, expected, mask));
+    end
+  endtask
+
+  function automatic logic [11:0] lane_register(int lane, int index);
+    return 12'(12'h100 + 12'h40 * lane + 4 * index);
+  endfunction
+
+  // Sequences
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_link_up();
+    logic [31:0] status;
+    for (int tries = 0; tries < 200; tries++) begin
+      read_ok(12'h00C, status);
+      if (status[31:24] == 8'hFF) begin
+        return;
+      end
+      core_wait(20);
+    end
+    fail($sformatf("links not up: RATE_STATUS %h", status));
+  endtask
+
+  task automatic switch_rate(logic [7:0] lanes, logic [7:0] targets, output bit seen_in_progress);
+    logic [31:0] status;
+    bit done;
+    seen_in_progress = 0;
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) begin
+        switch_requested[n] = 1;
+      end
+    end
+    write_ok(12'h010, {16'h0, targets, lanes});
+    done = 0;
+    for (int tries = 0; tries < 300 && !done; tries++) begin
+      read_ok(12'h00C, status);
+      if ((status[15:8] & lanes) != 0) begin
+        seen_in_progress = 1;
+      end
+      done = (status[15:8] & lanes) == 0 && (status[7:0] & lanes) == (targets & lanes) &&
+             (status[23:16] & lanes) == (targets & lanes);
+    end
+    if (!done) begin
+      fail($sformatf("rate switch of lanes %02h to %02h not finished: RATE_STATUS %h", lanes, targets, status));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) begin
+        switch_requested[n] = 0;
+        rate_expected[n] = targets[n];
+        if (lane_rate_lo[n] !== targets[n] || phy_lo[n] !== targets[n]) begin
+          fail($sformatf("lane %0d after the switch: rate_lo %b, PHY %b, expected %b",
+                         n, lane_rate_lo[n], phy_lo[n], targets[n]));
+        end
+      end
+    end
+  endtask
+
+  task automatic traffic(bit writes, bit tags);
+    for (int n = 0; n < LANES; n++) begin
+      write_enable[n] = writes;
+      write_budget[n] = -1;
+      tag_enable[n] = tags;
+      tag_budget[n] = -1;
+    end
+  endtask
+
+  task automatic wait_tags_started();
+    for (int tries = 0; tries < 3000; tries++) begin
+      bit all_started;
+      all_started = 1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (lines_checked[c] + line_expected[c].size() < 8) begin
+          all_started = 0;
+        end
+      end
+      if (all_started) begin
+        return;
+      end
+      core_wait(1);
+    end
+    fail("read traffic did not start");
+  endtask
+
+  task automatic start_window();
+    for (int n = 0; n < LANES; n++) begin
+      phy_cycles[n] = 0;
+      write_halves[n] = 0;
+      read_halves[n] = 0;
+    end
+    measure_dfi = 1;
+  endtask
+
+  function automatic int window_rate(bit reads, logic [7:0] lanes);
+    int lowest;
+    int rate;
+    lowest = 100;
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n] && phy_cycles[n] > 0) begin
+        rate = int'((write_halves[n] * 100) / phy_cycles[n]);
+        if (rate < lowest) begin
+          lowest = rate;
+        end
+        $display("  lane %0d: %0d lane cycles, %0d write and %0d read half-bursts", n, phy_cycles[n],
+                 write_halves[n], read_halves[n]);
+        if (reads) begin
+          rate = int'((read_halves[n] * 100) / phy_cycles[n]);
+          if (rate < lowest) begin
+            lowest = rate;
+          end
+        end
+      end
+    end
+    return lowest;
+  endfunction
+
+  task automatic fill_line_buffers(output int fewest);
+    int quiet;
+    longint last_count;
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_ready_mode[c] = 0;
+    end
+    wait_tags_started();
+    quiet = 0;
+    last_count = line_sequence;
+    while (quiet < 150) begin
+      core_wait(1);
+      if (line_sequence != last_count) begin
+        quiet = 0;
+        last_count = line_sequence;
+      end else begin
+        quiet++;
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      tag_enable[n] = 0;
+    end
+    for (int tries = 0; tries < 2000; tries++) begin
+      bit empty;
+      empty = 1;
+      for (int n = 0; n < LANES; n++) begin
+        if (phy_pending[n].size() > 0) begin
+          empty = 0;
+        end
+      end
+      if (empty) begin
+        break;
+      end
+      core_wait(1);
+    end
+    core_wait(40);
+    fewest = 1 << 30;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (line_expected[c].size() < fewest) begin
+        fewest = line_expected[c].size();
+      end
+    end
+  endtask
+
+  task automatic measure_drain(output int rate);
+    int lowest;
+    bit waiting;
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_wait_cycles[c] = 0;
+      line_moves[c] = 0;
+      line_ready_mode[c] = 1;
+    end
+    measure_lines = 1;
+    for (int tries = 0; tries < 2000; tries++) begin
+      core_wait(1);
+      waiting = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (line_expected[c].size() > 0) begin
+          waiting = 1;
+        end
+      end
+      if (!waiting) begin
+        break;
+      end
+    end
+    measure_lines = 0;
+    lowest = 100;
+    for (int c = 0; c < CHANNELS; c++) begin
+      $display("  line %0d: %0d lines in %0d cycles with lines waiting", c, line_moves[c], line_wait_cycles[c]);
+      if (line_wait_cycles[c] > 0 && int'((line_moves[c] * 100) / line_wait_cycles[c]) < lowest) begin
+        lowest = int'((line_moves[c] * 100) / line_wait_cycles[c]);
+      end
+    end
+    rate = lowest;
+  endtask
+
+  task automatic check_counters(logic [7:0] lanes);
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) begin
+        read_expect(lane_register(n, 0), '1, 32'(expect_crc[n]), $sformatf("lane %0d CRC_ERRORS", n));
+        read_expect(lane_register(n, 1), '1, 32'(expect_corrected[n]), $sformatf("lane %0d ECC_CORRECTED", n));
+        read_expect(lane_register(n, 2), '1, 32'(expect_uncorrectable[n]), $sformatf("lane %0d ECC_UNCORRECTABLE", n));
+        read_expect(lane_register(n, 3), '1, 32'(expect_unexpected[n]), $sformatf("lane %0d UNEXPECTED", n));
+      end
+    end
+  endtask
+
+  task automatic finish_traffic();
+    bit busy;
+    traffic(0, 0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_ready_mode[c] = 1;
+    end
+    for (int tries = 0; tries < 4000; tries++) begin
+      core_wait(1);
+      busy = 0;
+      for (int n = 0; n < LANES; n++) begin
+        if (phy_pending[n].size() > 0 || write_half_pending[n] || wr_valid[n]) begin
+          busy = 1;
+        end
+        foreach (write_expected[n][k]) begin
+          if (write_expected[n][k].epoch == write_epoch[n]) begin
+            busy = 1;
+          end
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (line_expected[c].size() > 0) begin
+          busy = 1;
+        end
+      end
+      if (!busy) begin
+        break;
+      end
+    end
+    core_wait(50);
+    for (int n = 0; n < LANES; n++) begin
+      foreach (write_expected[n][k]) begin
+        if (write_expected[n][k].epoch == write_epoch[n]) begin
+          fail($sformatf("lane %0d: %0d accepted writes never reached DFI", n, write_expected[n].size() - k));
+          break;
+        end
+      end
+      if (phy_pending[n].size() > 0) begin
+        fail($sformatf("lane %0d: PHY still holds %0d reads", n, phy_pending[n].size()));
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (line_expected[c].size() > 0) begin
+        fail($sformatf("line %0d: %0d lines never released, first %s", c, line_expected[c].size(),
+                       line_text(line_expected[c][0])));
+      end
+    end
+  endtask
+
+  // Core reset: the PHY keeps the reads it owes and returns them once the reset is over
+  task automatic pulse_core_reset(int cycles, bit cut_lane_access);
+    logic [31:0] data;
+    logic [1:0] response;
+    for (int n = 0; n < LANES; n++) begin
+      phy_hold[n] = 1;
+    end
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    if (cut_lane_access) begin
+      // taken before the cfg side sees the reset, answered after
+      axil_read(lane_register(3, 0), data, response);
+      if (response !== SLVERR || data !== 32'h0) begin
+        fail($sformatf("lane register read cut by a core reset: response %b data %h, expected SLVERR and 0",
+                       response, data));
+      end
+      axil_read(lane_register(6, 4), data, response);
+      if (response !== SLVERR || data !== 32'h0) begin
+        fail($sformatf("lane register read during a core reset: response %b data %h, expected SLVERR and 0",
+                       response, data));
+      end
+      axil_write(lane_register(6, 4), 32'h40, response);
+      if (response !== SLVERR) begin
+        fail($sformatf("lane register write during a core reset: response %b, expected SLVERR", response));
+      end
+      // a switch asked for during the reset is ignored
+      write_ok(12'h010, 32'h0000_4040);
+    end
+    while (core_reset_cycles < cycles) begin
+      @(posedge core_clk);
+    end
+    core_rst_n <= 1'b1;
+
+    // everything owed before the reset is now stale
+    for (int n = 0; n < LANES; n++) begin
+      write_epoch[n]++;
+      foreach (phy_pending[n][k]) begin
+        phy_pending[n][k].stale = 1;
+      end
+      expect_crc[n] = 0;
+      expect_corrected[n] = 0;
+      expect_uncorrectable[n] = 0;
+      expect_unexpected[n] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_expected[c].delete();
+    end
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int rate;
+    int fewest;
+    traffic(1, 1);
+    wait_tags_started();
+    core_wait(300);
+    start_window();
+    core_wait(700);
+    // move every lane clock's phase against core_clk halfway through
+    for (int n = 0; n < LANES; n++) begin
+      hi_stretch[n] = 0.05 + 0.045 * n;
+    end
+    core_wait(700);
+    measure_dfi = 0;
+    rate = window_rate(1, 8'hFF);
+    $display("FIGURE dfi_rate_pct %0d", rate);
+    if (rate < 100) begin
+      fail($sformatf("DFI moved %0d%% of a half-burst per lane clock, expected 100%%", rate));
+    end
+
+    fill_line_buffers(fewest);
+    $display("  fewest lines held in a channel: %0d", fewest);
+    if (fewest < 128) begin
+      fail($sformatf("a channel held only %0d lines with its output stopped, expected 128", fewest));
+    end
+    measure_drain(rate);
+    $display("FIGURE line_rate_pct %0d", rate);
+    if (rate < 100) begin
+      fail($sformatf("line outputs moved %0d%% of a line per cycle while lines waited, expected 100%%", rate));
+    end
+  endtask
+
+  task automatic run_lane_lo();
+    int rate;
+    bit seen;
+    switch_rate(8'hFF, 8'hFF, seen);
+    read_expect(12'h00C, 32'hFFFFFFFF, 32'hFFFF00FF, "RATE_STATUS at lane_lo");
+    traffic(1, 1);
+    wait_tags_started();
+    core_wait(300);
+    start_window();
+    core_wait(1200);
+    measure_dfi = 0;
+    rate = window_rate(1, 8'hFF);
+    $display("lane_lo dfi_rate_pct %0d", rate);
+    if (rate < 100) begin
+      fail($sformatf("DFI at lane_lo moved %0d%% of a half-burst per lane clock, expected 100%%", rate));
+    end
+  endtask
+
+  task automatic run_rate_switch();
+    bit seen;
+    int rate;
+    traffic(1, 1);
+    wait_tags_started();
+    core_wait(200);
+    switch_rate(8'h0F, 8'h0F, seen);
+    if (!seen) begin
+      fail("RATE_STATUS never showed the switch to lane_lo in progress");
+    end
+    core_wait(300);
+    start_window();
+    core_wait(300);
+    measure_dfi = 0;
+    rate = window_rate(0, 8'h0F);
+    $display("  lanes 0-3 at lane_lo after the switch: %0d%%", rate);
+
+    // both directions at once: lanes 0-3 back to lane_hi, lanes 4-7 to lane_lo
+    switch_rate(8'hFF, 8'hF0, seen);
+    core_wait(300);
+    switch_rate(8'hF0, 8'h00, seen);
+    core_wait(300);
+    read_expect(12'h00C, 32'h00FFFFFF, 32'h00000000, "RATE_STATUS back at lane_hi");
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit seen;
+    longint stale;
+    switch_rate(8'hAA, 8'hAA, seen);
+    traffic(1, 1);
+    wait_tags_started();
+    core_wait(400);
+
+    // lane 0 starts a switch that cannot drain while its reads are held, and the reset ends it
+    phy_hold[0] = 1;
+    switch_requested[0] = 1;
+    write_ok(12'h010, 32'h0000_0101);
+    core_wait(20);
+    read_expect(12'h00C, 32'h0000_0100, 32'h0000_0100, "RATE_STATUS with lane 0 switching");
+
+    // lines wait at every output when the reset comes
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_ready_mode[c] = 0;
+    end
+    core_wait(20);
+    pulse_core_reset(16, 1);
+    core_reset_release = $realtime;
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_ready_mode[c] = 1;
+    end
+
+    // The PHY returns the stale reads as soon as each lane's link is up again (its write port
+    // opens), so that they meet the quiet window and all of them are counted.
+    fork
+      begin
+        for (int tries = 0; tries < 2000; tries++) begin
+          @(posedge core_clk);
+          for (int n = 0; n < LANES; n++) begin
+            if (wr_ready[n] === 1'b1) begin
+              phy_hold[n] = 0;
+            end
+          end
+        end
+      end
+    join_none
+
+    // first cycle after the reset: writes and tags are still offered, and a register access is made
+    axil_read(lane_register(0, 5), data, response);
+    if (response !== OKAY && response !== SLVERR) begin
+      fail($sformatf("lane register read right after a core reset: response %b", response));
+    end
+    read_expect(12'h00C, 32'h000000FF, 32'h000000AA, "RATE_STATUS right after a core reset");
+    core_wait(360);
+    switch_requested[0] = 0;
+    core_wait(1200);
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_rate_lo[n] !== rate_expected[n]) begin
+        fail($sformatf("lane %0d rate_lo %b after a core reset, expected %b", n, lane_rate_lo[n], rate_expected[n]));
+      end
+    end
+    finish_traffic();
+    stale = 0;
+    for (int n = 0; n < LANES; n++) begin
+      stale += expect_unexpected[n];
+    end
+    $display("  stale read bursts after the core reset: %0d", stale);
+    for (int n = 0; n < LANES; n++) begin
+      $display("  lane %0d: stale bursts from %0.1f to %0.1f ns after the core reset, first new tag at %0.1f ns",
+               n, stale_first[n], stale_last[n], first_tag_after_reset[n]);
+    end
+    if (stale == 0) begin
+      fail("no read was outstanding at the core reset, so the run proved nothing");
+    end
+    check_counters(8'hFF);
+    read_expect(12'h004, '1, irq_expected, "IRQ_STATUS after a core reset");
+    read_expect(12'h00C, '1, 32'hFF0000AA | 32'h00AA0000, "RATE_STATUS after a core reset");
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit seen;
+    switch_rate(8'hF0, 8'hF0, seen);
+    write_ok(12'h008, 32'hFFFFFFFF);
+    inject_single = 10;
+    inject_double = 5;
+    inject_crc = 5;
+    traffic(1, 1);
+    wait_tags_started();
+    core_wait(300);
+    inject_single = 0;
+    inject_double = 0;
+    inject_crc = 0;
+    core_wait(200);
+    if (irq !== 1'b1) begin
+      fail("irq low with events enabled and pending");
+    end
+    read_expect(12'h004, '1, irq_expected, "IRQ_STATUS before the cfg reset");
+
+    // a lane register read taken just before the cfg reset is dropped, and its late
+    // response must not answer the first read after the reset
+    write_ok(lane_register(4, 4), 32'h77);
+    @(negedge cfg_clk);
+    axil_arvalid = 1'b1;
+    axil_araddr = lane_register(4, 4);
+    axil_rready = 1'b1;
+    do begin
+      @(negedge cfg_clk);
+    end while (seen_arready !== 1'b1);
+    axil_arvalid = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (6) @(negedge cfg_clk);
+    axil_rready = 1'b0;
+    cfg_rst_n = 1'b1;
+    irq_expected = '0;
+    // first cycle after the reset
+    axil_read(12'h000, data, response, 1);
+    if (response !== OKAY || data !== ID_VALUE) begin
+      fail($sformatf("ID right after a cfg reset: %h response %b", data, response));
+    end
+    read_expect(12'h008, '1, 32'h0, "IRQ_ENABLE after a cfg reset");
+    read_expect(12'h004, '1, 32'h0, "IRQ_STATUS after a cfg reset");
+    if (irq !== 1'b0) begin
+      fail("irq high after a cfg reset");
+    end
+    read_expect(12'h00C, '1, 32'hFFF0_00F0, "RATE_STATUS after a cfg reset");
+    read_expect(lane_register(1, 4), '1, 32'd256, "lane 1 QUIET_WINDOW after a cfg reset");
+    write_ok(lane_register(4, 4), 32'd256);
+    core_wait(600);
+    finish_traffic();
+    check_counters(8'hFF);
+  endtask
+
+  task automatic run_reset_lane();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit seen;
+    int rate;
+    switch_rate(8'h20, 8'h20, seen);
+    traffic(1, 1);
+    wait_tags_started();
+    core_wait(300);
+
+    // stop lanes 2 and 5 between the two bursts of a line, then reset them
+    phy_paused_mid_line[2] = 0;
+    phy_paused_mid_line[5] = 0;
+    phy_hold_after_first[2] = 1;
+    phy_hold_after_first[5] = 1;
+    for (int tries = 0; tries < 500 && !(phy_paused_mid_line[2] && phy_paused_mid_line[5]); tries++) begin
+      core_wait(1);
+    end
+    if (!(phy_paused_mid_line[2] && phy_paused_mid_line[5])) begin
+      fail("PHY of lane 2 or 5 never stopped inside a line");
+    end
+    tag_enable[2] = 0;
+    tag_enable[5] = 0;
+    switch_requested[2] = 1;
+    write_ok(12'h010, 32'h0000_0404);
+    core_wait(30);
+    read_expect(12'h00C, 32'h0000_0400, 32'h0000_0400, "RATE_STATUS with lane 2 switching");
+    lane_rst_n[2] = 1'b0;
+    lane_rst_n[5] = 1'b0;
+    core_wait(30);
+    if (lane_rate_lo[5] !== 1'b0) begin
+      fail($sformatf("lane 5 rate_lo %b during its reset, expected lane_hi", lane_rate_lo[5]));
+    end
+    @(posedge core_clk);
+    lane_rst_n[2] = 1'b1;
+    lane_rst_n[5] = 1'b1;
+    write_epoch[2]++;
+    write_epoch[5]++;
+    rate_expected[5] = 1'b0;
+    tag_enable[2] = 1;
+    tag_enable[5] = 1;
+    // first cycle after the reset
+    axil_read(lane_register(2, 5), data, response);
+    if (response !== OKAY) begin
+      fail($sformatf("lane 2 STATUS right after its reset: response %b", response));
+    end
+    core_wait(600);
+    read_expect(12'h00C, 32'hFFFFFFFF, 32'hFF000000, "RATE_STATUS after lane resets");
+    switch_requested[2] = 0;
+
+    // the restored credits must carry full write rate again
+    start_window();
+    core_wait(600);
+    measure_dfi = 0;
+    rate = window_rate(0, 8'h24);
+    $display("  write rate of the reset lanes: %0d%%", rate);
+    if (rate < 100) begin
+      fail($sformatf("lanes 2 and 5 write at %0d%% after their reset, expected 100%%", rate));
+    end
+    finish_traffic();
+    $display("  poisoned lines checked: %0d", poisoned_checked);
+    if (poisoned_checked < 2) begin
+      fail("the lane resets left no poisoned line to check");
+    end
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] status;
+    bit any_crc;
+    bit any_corrected;
+    bit any_uncorrectable;
+    write_ok(12'h008, 32'hFFFFFFFF);
+    inject_single = 12;
+    inject_double = 6;
+    inject_crc = 6;
+    inject_link = 6;
+    inject_crc_both = 4;
+    traffic(1, 1);
+    wait_tags_started();
+    core_wait(1000);
+    inject_single = 0;
+    inject_double = 0;
+    inject_crc = 0;
+    inject_link = 0;
+    inject_crc_both = 0;
+
+    // unexpected bursts once every lane is idle
+    for (int n = 0; n < LANES; n++) begin
+      tag_enable[n] = 0;
+    end
+    for (int tries = 0; tries < 2000; tries++) begin
+      bit idle;
+      idle = 1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (line_expected[c].size() > 0) begin
+          idle = 0;
+        end
+      end
+      if (idle) begin
+        break;
+      end
+      core_wait(1);
+    end
+    core_wait(20);
+    for (int n = 0; n < LANES; n++) begin
+      for (int k = 0; k <= n % 3; k++) begin
+        read_burst extra;
+        extra = make_burst(1);
+        phy_extra[n].push_back(extra);
+      end
+    end
+    core_wait(200);
+    for (int n = 0; n < LANES; n++) begin
+      tag_enable[n] = 1;
+    end
+    core_wait(300);
+    finish_traffic();
+
+    any_crc = 0;
+    any_corrected = 0;
+    any_uncorrectable = 0;
+    for (int n = 0; n < LANES; n++) begin
+      any_crc |= expect_crc[n] > 0;
+      any_corrected |= expect_corrected[n] > 0;
+      any_uncorrectable |= expect_uncorrectable[n] > 0;
+    end
+    for (int n = 0; n < LANES; n++) begin
+      $display("  lane %0d expects %0d CRC, %0d corrected, %0d uncorrectable, %0d unexpected", n, expect_crc[n],
+               expect_corrected[n], expect_uncorrectable[n], expect_unexpected[n]);
+    end
+    if (!(any_crc && any_corrected && any_uncorrectable)) begin
+      fail("error injection did not reach every counter");
+    end
+    check_counters(8'hFF);
+    if (!irq_seen_high) begin
+      fail("irq never rose with every event enabled");
+    end
+    read_ok(12'h004, status);
+    if (status !== irq_expected) begin
+      fail($sformatf("IRQ_STATUS %h, expected %h", status, irq_expected));
+    end
+    write_ok(12'h004, status);
+    read_expect(12'h004, '1, 32'h0, "IRQ_STATUS after clearing");
+    core_wait(4);
+    if (irq !== 1'b0) begin
+      fail("irq still high after IRQ_STATUS was cleared");
+    end
+
+    // counters clear on write
+    write_ok(lane_register(3, 0), 32'h0);
+    write_ok(lane_register(3, 1), 32'h0);
+    write_ok(lane_register(3, 2), 32'h0);
+    write_ok(lane_register(3, 3), 32'h0);
+    expect_crc[3] = 0;
+    expect_corrected[3] = 0;
+    expect_uncorrectable[3] = 0;
+    expect_unexpected[3] = 0;
+    check_counters(8'h08);
+  endtask
+
+  task automatic run_backpressure();
+    int fewest;
+    int rate;
+    traffic(0, 1);
+    fill_line_buffers(fewest);
+    $display("  fewest lines held in a channel: %0d", fewest);
+    line_ready_percent = 40;
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_ready_mode[c] = 2;
+    end
+    core_wait(200);
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_ready_mode[c] = 1;
+    end
+    core_wait(4);
+    measure_drain(rate);
+    $display("backpressure line_rate_pct %0d", rate);
+    if (rate < 100) begin
+      fail($sformatf("with ready high the lines left at %0d%% of one a cycle, expected 100%%", rate));
+    end
+  endtask
+
+  task automatic run_ordering();
+    int rate;
+    // odd lanes answer much sooner, yet the even lane's line leaves first
+    for (int n = 0; n < LANES; n++) begin
+      read_latency_ns[n] = (n % 2 == 0) ? 60.0 : 8.0;
+    end
+    paired_tags = 1;
+    traffic(0, 1);
+    core_wait(900);
+    paired_tags = 0;
+    $display("  same-cycle tag pairs: %0d", paired_same_cycle);
+    if (paired_same_cycle < 40) begin
+      fail($sformatf("only %0d tag pairs were taken in one cycle", paired_same_cycle));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      read_latency_ns[n] = 20.0;
+    end
+
+    // in-phase lanes at full read rate
+    traffic(1, 1);
+    core_wait(300);
+    start_window();
+    core_wait(900);
+    measure_dfi = 0;
+    rate = window_rate(1, 8'hFF);
+    $display("  in-phase read and write rate: %0d%%", rate);
+    if (rate < 100) begin
+      fail($sformatf("in-phase lanes moved %0d%% of a half-burst per lane clock, expected 100%%", rate));
+    end
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit seen;
+    read_expect(12'h000, '1, ID_VALUE, "ID");
+    write_ok(12'h000, 32'h0);
+    read_expect(12'h000, '1, ID_VALUE, "ID after a write");
+    read_expect(12'h004, '1, 32'h0, "IRQ_STATUS at reset");
+    read_expect(12'h008, '1, 32'h0, "IRQ_ENABLE at reset");
+    write_ok(12'h008, 32'hA5C3_0F69);
+    read_expect(12'h008, '1, 32'hA5C3_0F69, "IRQ_ENABLE");
+    write_ok(12'h008, 32'h0);
+    read_expect(12'h008, '1, 32'h0, "IRQ_ENABLE cleared");
+    read_expect(12'h00C, '1, 32'hFF00_0000, "RATE_STATUS at reset");
+    read_expect(12'h010, '1, 32'h0, "RATE_SWITCH");
+    write_ok(12'h014, 32'hFFFF_FFFF);
+    read_expect(12'h014, '1, 32'h0, "unmapped 014");
+    read_expect(12'h0FC, '1, 32'h0, "unmapped 0FC");
+    read_expect(12'h300, '1, 32'h0, "unmapped 300");
+    read_expect(12'hFFC, '1, 32'h0, "unmapped FFC");
+
+    for (int n = 0; n < LANES; n++) begin
+      for (int a = 0; a < 4; a++) begin
+        read_expect(lane_register(n, a), '1, 32'h0, $sformatf("lane %0d counter %0d at reset", n, a));
+      end
+      read_expect(lane_register(n, 4), '1, 32'd256, $sformatf("lane %0d QUIET_WINDOW at reset", n));
+      read_expect(lane_register(n, 5), 32'h0000_3F1F, 32'h0000_001C, $sformatf("lane %0d STATUS", n));
+    end
+    write_ok(lane_register(4, 4), 32'hFFFF_0040);
+    read_expect(lane_register(4, 4), '1, 32'h0040, "lane 4 QUIET_WINDOW");
+    write_ok(lane_register(4, 4), 32'd256);
+    read_expect(lane_register(7, 6), '1, 32'h0, "lane 7 register 6");
+    read_expect(lane_register(7, 15), '1, 32'h0, "lane 7 register 15");
+    write_ok(lane_register(7, 9), 32'h1234_5678);
+
+    // outstanding tags counted by the lane
+    phy_hold[1] = 1;
+    tag_enable[1] = 1;
+    tag_budget[1] = 5;
+    core_wait(60);
+    read_expect(lane_register(1, 5), 32'h0000_3F00, 32'h0000_0500, "lane 1 STATUS with five tags outstanding");
+    phy_hold[1] = 0;
+    core_wait(60);
+    read_expect(lane_register(1, 5), 32'h0000_3F00, 32'h0, "lane 1 STATUS after its lines");
+
+    // single writes and reads on idle lanes, for the latency checks
+    for (int n = 0; n < LANES; n++) begin
+      write_enable[n] = 1;
+      write_budget[n] = 1;
+      tag_enable[n] = 1;
+      tag_budget[n] = 1;
+    end
+    core_wait(80);
+    for (int n = 0; n < LANES; n++) begin
+      write_budget[n] = 3;
+      tag_budget[n] = 2;
+    end
+    core_wait(80);
+    $display("  idle writes timed %0d, idle lines timed %0d", idle_writes_timed, idle_lines_timed);
+    if (idle_writes_timed < 8 || idle_lines_timed < 8) begin
+      fail("the idle latency checks did not run on every lane");
+    end
+
+    // a switch request for a lane already switching is ignored
+    switch_requested[0] = 1;
+    write_ok(12'h010, 32'h0000_0101);
+    write_ok(12'h010, 32'h0000_0001);
+    switch_rate(8'h01, 8'h01, seen);
+    read_expect(12'h00C, '1, 32'hFF01_0001, "RATE_STATUS with lane 0 at lane_lo");
+    read_expect(lane_register(0, 5), 32'h0000_0007, 32'h0000_0007, "lane 0 STATUS at lane_lo");
+    switch_rate(8'h01, 8'h00, seen);
+    read_expect(12'h00C, '1, 32'hFF00_0000, "RATE_STATUS back at lane_hi");
+
+    // a switch to the rate the lane already runs drains and reopens it, and its clock stays
+    write_ok(12'h010, 32'h0000_0008);
+    for (int tries = 0; tries < 100; tries++) begin
+      read_ok(12'h00C, data);
+      if (data[11] == 1'b0) begin
+        break;
+      end
+    end
+    read_expect(12'h00C, '1, 32'hFF00_0000, "RATE_STATUS after a switch of lane 3 to lane_hi");
+    write_budget[3] = 4;
+    tag_budget[3] = 2;
+    core_wait(100);
+  endtask
+
+  // Main
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    rng_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    if (rng_state == 0) begin
+      rng_state = 32'h1;
+    end
+
+    // lane clock phases: the two lanes of a channel in phase for ordering, spread otherwise
+    for (int n = 0; n < LANES; n++) begin
+      if (test_name == "ordering") begin
+        hi_phase[n] = 0.11 * (n / 2) + 0.05;
+        lo_phase[n] = 0.13 * (n / 2) + 0.07;
+      end else begin
+        hi_phase[n] = 0.001 * rand_below(833) + 0.01;
+        lo_phase[n] = 0.001 * rand_below(1125) + 0.01;
+      end
+      hi_stretch[n] = 0.0;
+      lo_stretch[n] = 0.0;
+      lane_rst_n[n] = 1'b0;
+      dfi_rddata_valid[n] = 1'b0;
+      dfi_rddata[n] = '0;
+      wr_valid[n] = 1'b0;
+      wr_data[n] = '0;
+      wr_meta[n] = '0;
+      tag_valid[n] = 1'b0;
+      tag_id[n] = '0;
+      read_latency_ns[n] = 20.0;
+      rate_expected[n] = 1'b0;
+      switch_requested[n] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_ready[c] = 1'b1;
+      line_ready_mode[c] = 1;
+    end
+    clocks_configured = 1;
+
+    // all resets together, released at different times
+    #20;
+    cfg_rst_n = 1'b1;
+    #3;
+    core_rst_n = 1'b1;
+    for (int n = 0; n < LANES; n++) begin
+      #0.7;
+      lane_rst_n[n] = 1'b1;
+    end
+    core_wait(10);
+    started = 1;
+    wait_link_up();
+
+    $display("run %s, seed %0d", test_name, seed);
+    case (test_name)
+      "workload": run_workload();
+      "lane_lo": run_lane_lo();
+      "rate_switch": run_rate_switch();
+      "reset_core": run_reset_core();
+      "reset_cfg": run_reset_cfg();
+      "reset_lane": run_reset_lane();
+      "errors": run_errors();
+      "backpressure": run_backpressure();
+      "ordering": run_ordering();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_traffic();
+
+    // the stimulus must reach every data and meta bit
+    if (write_bits_seen !== '1 && writes_checked[0] + writes_checked[7] > 50) begin
+      fail($sformatf("write payload bits never set: %h", ~write_bits_seen));
+    end
+    if (line_bits_seen !== '1 && lines_checked[0] + lines_checked[3] > 50) begin
+      fail($sformatf("line bits never set: %h", ~line_bits_seen));
+    end
+
+    $display("FIGURE cycles %0d", core_cycles);
+    for (int n = 0; n < LANES; n++) begin
+      if (writes_dropped[n] > 0 || halves_dropped[n] > 0) begin
+        $display("  lane %0d: %0d writes taken by a reset, %0d write bursts cut after half 0", n,
+                 writes_dropped[n], halves_dropped[n]);
+      end
+    end
+    $display("  writes checked %0d %0d %0d %0d %0d %0d %0d %0d, lines checked %0d %0d %0d %0d",
+             writes_checked[0], writes_checked[1], writes_checked[2], writes_checked[3], writes_checked[4],
+             writes_checked[5], writes_checked[6], writes_checked[7],
+             lines_checked[0], lines_checked[1], lines_checked[2], lines_checked[3]);
+    finishing = 1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in %s", error_count, test_name);
+      $error("bench failed");
+    end
+    $finish;
+  end
+
+  // Watchdogs
+
+  initial begin
+    #30000;
+    fail("watchdog: run did not end within 30 us");
+    $fatal(1, "watchdog");
+  end
+
+  always @(posedge core_clk) begin
+    if (started && !finishing && core_cycles - last_progress_cycle > 3000) begin
+      bit owed;
+      owed = 0;
+      for (int n = 0; n < LANES; n++) begin
+        if (write_expected[n].size() > 0 || phy_pending[n].size() > 0) begin
+          owed = 1;
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (line_expected[c].size() > 0) begin
+          owed = 1;
+        end
+      end
+      if (owed) begin
+        fail("watchdog: no transfer for 3000 core cycles with work outstanding");
+        $fatal(1, "watchdog");
+      end
+    end
+  end
+
+  // Reference model self-check
+  initial begin
+    payload_t payload;
+    codeword_t codeword;
+    decode_t result;
+    half_t half;
+    half = '0;
+    half[71:0] = 72'h31_32_33_34_35_36_37_38_39;
+    if (crc8(half) !== 8'hF4) begin
+      fail($sformatf("model: CRC-8 of the check string is %02h, expected F4", crc8(half)));
+    end
+    if (column(0) != 9'd3 || column(4) != 9'd9 || column(261) != 9'd271 || column_index(271) != 261) begin
+      fail("model: SEC-DED column table wrong");
+    end
+    for (int k = 0; k < 50; k++) begin
+      payload = rand_payload();
+      codeword = encode(payload);
+      if (^codeword !== 1'b0) begin
+        fail("model: codeword parity odd");
+      end
+      result = decode(codeword);
+      if (result.payload !== payload || result.corrected || result.uncorrectable) begin
+        fail("model: clean codeword not clean");
+      end
+      codeword[k * 5] = ~codeword[k * 5];
+      result = decode(codeword);
+      if (result.payload !== payload || !result.corrected || result.uncorrectable) begin
+        fail($sformatf("model: single error at bit %0d not corrected", k * 5));
+      end
+      codeword[k * 5 + 1] = ~codeword[k * 5 + 1];
+      result = decode(codeword);
+      if (!result.uncorrectable || result.corrected) begin
+        fail($sformatf("model: double error at bits %0d and %0d not flagged", k * 5, k * 5 + 1));
+      end
+    end
+  end
+
+endmodule
