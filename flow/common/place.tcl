@@ -1,0 +1,45 @@
+# Global placement, scan stitch, design repair and legalization
+
+source flow/common/views.tcl
+source flow/common/checks.tcl
+read_views
+read_db $::env(RESULTS)/floorplan.odb
+set faults [read_sdc_counted $::env(SDC_FILE)]
+set_wire_values
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+file mkdir $::env(RESULTS)/reports
+if {[env_list PLACE_THREADS] ne ""} {
+  set_thread_count $::env(PLACE_THREADS)
+}
+
+# Timing-driven global placement
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW)
+
+# Scan chains by location, then port buffers, repair and legalization
+source flow/common/scan_stitch.tcl
+buffer_ports
+global_connect
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Flow checks
+incr faults [check_constraints]
+incr faults [check_macros]
+incr faults [check_supplies]
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db $::env(RESULTS)/placed.odb
+write_def $::env(RESULTS)/placed.def
+write_verilog $::env(RESULTS)/placed.v
+if {$faults > 0} {
+  puts "Placement: $faults faults"
+  exit 1
+}

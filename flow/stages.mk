@@ -1,0 +1,67 @@
+# Stages of one level, from RTL to global placement. Each target is a file, so a
+# change to an input reruns only the stages from there on.
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/flow/common/platform.mk
+include $(DESIGN_CONFIG)
+
+export PROJECT_ROOT
+export NUM_CORES
+export RESULTS = $(PROJECT_ROOT)/build/$(DESIGN_NAME)
+export SYNTH_RESULTS = $(RESULTS)
+export SYNTH_REPORTS = $(RESULTS)/reports
+export SYNTH_LIB_FILES = $(SLOW_LIB_FILES) $(SYNTH_MACRO_LIBS)
+export SYNTH_LEF_FILES = $(SC_LEF)
+export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF*
+export SYNTH_EFFORT
+export SYNTH_SDC_FILE = $(SYNTH_SDC)
+
+COMMON = $(addprefix flow/common/,views.tcl checks.tcl)
+FLOORPLAN_SCRIPTS = $(COMMON) $(addprefix flow/common/,floorplan.tcl pins.tcl scan_swap.tcl) $(wildcard $(dir $(DESIGN_CONFIG))*.tcl)
+PLACE_SCRIPTS = $(COMMON) $(addprefix flow/common/,place.tcl scan_stitch.tcl)
+LOGS = $(RESULTS)/logs
+PNR = cd $(PROJECT_ROOT) && mkdir -p $(LOGS) && $(PNR_CMD)
+
+PYTHON_EXE ?= python3
+
+.PHONY: synth floorplan place timing abstract check equivalence picture
+
+synth: $(RESULTS)/synth.v
+floorplan: $(RESULTS)/floorplan.odb
+place: $(RESULTS)/placed.odb
+timing: $(RESULTS)/reports/timing_summary.txt
+abstract: $(RESULTS)/$(DESIGN_NAME).lef
+picture: $(RESULTS)/placed.png
+
+$(RESULTS)/synth.v: $(VERILOG_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(DESIGN_CONFIG)
+	mkdir -p $(LOGS)
+	$(SYNTH_CMD) 2>&1 | tee $(LOGS)/synth.log
+
+$(RESULTS)/floorplan.odb: $(RESULTS)/synth.v $(SDC_FILE) $(FLOORPLAN_SCRIPTS) $(DESIGN_CONFIG) $(ADDITIONAL_LEFS)
+	$(PNR) flow/common/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+$(RESULTS)/placed.odb: $(RESULTS)/floorplan.odb $(PLACE_SCRIPTS) $(ADDITIONAL_LIBS)
+	$(PNR) flow/common/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+$(RESULTS)/reports/timing_summary.txt: $(RESULTS)/placed.odb $(COMMON) flow/common/report_timing.tcl $(MODE_SDC_FILES) $(ADDITIONAL_LIBS)
+	for mode in $(MODES); do \
+	  export MODE=$$mode; $(PNR) flow/common/report_timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log || exit 1; \
+	done
+	cat $(foreach mode,$(MODES),$(RESULTS)/reports/timing_$(mode)_summary.txt) > $@
+
+$(RESULTS)/$(DESIGN_NAME).lef: $(RESULTS)/placed.odb $(VIEW_SDC) flow/common/abstract.tcl
+	$(PNR) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+$(RESULTS)/placed.png: $(RESULTS)/placed.odb scripts/layout_picture.py scripts/check_floorplan.py
+	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/placed.def $@ $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(ADDITIONAL_LEFS)
+
+check: $(RESULTS)/placed.odb
+	cd $(PROJECT_ROOT) && python3 scripts/check_floorplan.py --config $(DESIGN_CONFIG) \
+	  --def $(RESULTS)/placed.def --floorplan-def $(RESULTS)/floorplan.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(ADDITIONAL_LEFS) | tee $(RESULTS)/reports/check_floorplan.txt
+
+include $(PROJECT_ROOT)/tools/equivalence.mk
