@@ -6,12 +6,18 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it and recomputed its budgets, and each finding below is a failing case that
 they could show. DR-1 to DR-10 come from the review of the first plan, and
-DR-11 to DR-16 from the same review of the revised plan. Every fix is in the
+DR-11 to DR-16 from the same review of the revised plan. DR-17 to DR-20 were
+found later by the protocol models, against the protocol as first written
+(PURUS-MLP specification, section Protocol models). Every fix is in the
 PURUS-MLP specification and the PURUS-MLP interface.
 
-The last column names the testbench run (by its plusargs), the project's own
-test or the sign-off item that covers each case. Coverage is as planned, and
-the results are entered as the runs are made.
+The covering column names the testbench run (by its plusargs), the project's
+own test or the sign-off item that covers each case. Every testbench run
+passes on the RTL (10 of 10), and sign-off's bench check passes 31 of 31
+items. The rate-switch pulse test passes with a shortest lane_clk phase of
+0.417 ns each way, and it fails as intended when given a 200 ps phase. Both
+protocol models pass. The checks on the synthesized and routed design have
+not been run yet, and the cases that rest on them say so.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +39,7 @@ the results are entered as the runs are made.
        at both rates. The loop is derived in the specification.
      - ``+test=workload`` and ``+test=lane_lo`` with the lane clock's phase
        moved, ``dfi_rate_pct`` of 100
-     - not run
+     - pass on the RTL, ``dfi_rate_pct`` 100
    * - DR-2
      - Both lanes of a channel streaming reads at lane_hi in phase. With each
        burst written on its own, each bank is busy on 3 of 5 core cycles and
@@ -45,7 +51,7 @@ the results are entered as the runs are made.
        are left for reads.
      - ``+test=workload`` and ``+test=lane_lo``, lanes in phase and offset,
        ``line_rate_pct`` of 100 and ``tagN_ready`` high after warm-up
-     - not run
+     - pass on the RTL, ``line_rate_pct`` 100
    * - DR-3
      - Idle lanes and three complete lines in one bank, behind a single line
        output register. A second read lands while ``lineC_ready`` is low and
@@ -56,7 +62,7 @@ the results are entered as the runs are made.
        ``lineC_ready`` only pops the buffer.
      - ``+test=backpressure`` (every line once and in order), and
        ``+test=workload`` for one line a cycle
-     - not run
+     - pass on the RTL, ``line_rate_pct`` 100
    * - DR-4
      - A core reset with six tags outstanding on a lane. The PHY keeps
        returning the six lines, and a tag accepted just after the reset takes
@@ -67,7 +73,7 @@ the results are entered as the runs are made.
        is dropped and counted.
      - ``+test=reset_core``, with a tag offered in the first cycle after the
        reset
-     - not run
+     - pass on the RTL
    * - DR-5
      - A core reset while a lane runs at lane_lo. The rate select, kept in the
        core side, returns to lane_hi and the mux switches undrained while the
@@ -76,7 +82,7 @@ the results are entered as the runs are made.
      - The select sits beside the mux and only the lane reset clears it. A core
        or cfg reset never changes a lane's rate.
      - ``+test=reset_core`` at each rate, ``+test=reset_cfg``
-     - not run
+     - pass on the RTL
    * - DR-6
      - The top's shift mode. The lane views carried only lane_hi and lane_lo,
        so every lane scan pin was an unclocked endpoint at the top and the scan
@@ -87,7 +93,7 @@ the results are entered as the runs are made.
        reach it.
      - sign-off timing of the top's shift mode at SS and FF, and the scan shift
        simulation through every chain
-     - not run
+     - not run yet, needs the routed top
    * - DR-7
      - Hold into the SRAMs at FF. A register's 40 ps clock-to-output against
        50 ps of hold and 8 ps of uncertainty fails on all 4,512 SRAM inputs at
@@ -97,7 +103,7 @@ the results are entered as the runs are made.
        that write them. Remaining hold buffers count in the top's size.
      - sign-off hold at FF on the routed top, and the buffer count on SRAM
        input nets in the runs table
-     - not run
+     - not run yet, needs the routed top
    * - DR-8
      - A lane reset between the two bursts of a line. The first burst held in
        the bank kept real data, and only the second was poisoned.
@@ -105,7 +111,7 @@ the results are entered as the runs are made.
      - A poisoned burst poisons its whole line, including a first burst already
        held in the bank.
      - ``+test=reset_lane``, with the reset placed between the two bursts
-     - not run
+     - pass on the RTL
    * - DR-9
      - The write latency was given for the first half-burst only, so a check
        written for two lane cycles fails on every second half.
@@ -114,14 +120,14 @@ the results are entered as the runs are made.
        against the limit of five.
      - the testbench's latency assertion, in ``+test=workload`` and
        ``+test=lane_lo``
-     - not run
+     - pass on the RTL (2, 3 and 4 cycles)
    * - DR-10
      - Two syndrome copies drive 136 correctors each, not the fanout stated.
      - minor
      - Four copies of the 10-bit syndrome, 68 correctors each.
      - fanout of the R3 registers in the synthesized lane, and R3 to R4 setup
        slack at SS in func_hi
-     - not run
+     - not run yet
    * - DR-11
      - A rate switch while the top still holds write credits. Writes already
        granted sit in the top's port registers and reach the FIFO after the
@@ -131,7 +137,7 @@ the results are entered as the runs are made.
        full credit counter and no tag outstanding before it asks the lane to
        switch.
      - ``+test=rate_switch`` and the rate-switch pulse test (tests/rate_switch)
-     - not run
+     - pass on the RTL, shortest phase 0.417 ns
    * - DR-12
      - The PHY is not told of the new rate. The lane changes its clock, and the
        PHY keeps driving and sampling DFI at the old rate.
@@ -139,7 +145,7 @@ the results are entered as the runs are made.
      - ``laneN_rate_lo`` tells the PHY the rate and ``laneN_rate_ack`` confirms
        it. The top reopens the ports only when both match the target.
      - ``+test=rate_switch`` with a late acknowledge, and tests/rate_switch
-     - not run
+     - pass on the RTL
    * - DR-13
      - Both lanes of a channel accept a tag in the same cycle. The order queue
        takes one entry a cycle, so one tag's place in the release order is
@@ -148,7 +154,7 @@ the results are entered as the runs are made.
      - The order queue takes two entries a cycle, and the even lane's tag
        counts as the earlier one.
      - ``+test=ordering``
-     - not run
+     - pass on the RTL
    * - DR-14
      - Ordinary Gray pointers at six entries. The wrap from gray(11) to
        gray(0) changes three bits, and a synchronizer sampling during it can
@@ -158,7 +164,7 @@ the results are entered as the runs are made.
        sequence, gray(2) to gray(13), whose wrap changes one bit.
      - ``+test=workload`` and ``+test=lane_lo`` (every pointer wraps many
        times), and the sign-off crossing check
-     - not run
+     - bench passes on the RTL, crossing check not run yet
    * - DR-15
      - A lane reset leaves the top's credit counter for the lane at its old
        value, while the lane's FIFO has been flushed, so credits are counted
@@ -168,7 +174,7 @@ the results are entered as the runs are made.
        exactly ``FIFO_DEPTH`` credits when the link comes up.
      - ``+test=reset_lane`` in mid-traffic, with a write offered in the first
        cycle after the reset
-     - not run
+     - pass on the RTL
    * - DR-16
      - A core reset during an AXI4-Lite access to a lane register. The lane's
        response never comes, and the AXI4-Lite bus hangs.
@@ -178,7 +184,51 @@ the results are entered as the runs are made.
        SLVERR at once.
      - ``+test=reset_core`` with a lane register access in flight, and
        ``+test=registers``
-     - not run
+     - pass on the RTL
+
+   * - DR-17
+     - A core reset between the flip of ``rate_select`` and the PHY's
+       acknowledgement. The top's switch state is cleared, the link comes
+       back, and the PHY returns data at lane_hi to a lane running at lane_lo.
+     - serious
+     - ``ctl_link_up`` rises only when the PHY's acknowledged rate equals
+       ``rate_select`` and the L pipeline is empty.
+     - planned in ``+test=reset_core``, with the acknowledgement held back
+       and ``core_rst_n`` pulsed in that window
+     - model passes, test not run
+   * - DR-18
+     - A lane reset inside a read burst, with the PHY still returning the
+       read. Pairing halves by counting valid cycles from reset joins halves
+       of two bursts and tears every later line.
+     - serious
+     - Halves pair within each run of consecutive valid cycles, and a lone
+       half is dropped without being counted.
+     - planned in ``+test=reset_lane``, with ``laneN_rst_n`` released between
+       the two halves of a read burst
+     - model passes, test not run
+   * - DR-19
+     - A rate switch requested just after a core reset with reads
+       outstanding. The top's counts restart empty, the switch drains at once,
+       and the lane flips while the PHY still returns the read.
+     - serious
+     - The lane flips ``rate_select`` only after its quiet window has passed
+       since the last core or lane reset.
+     - planned in ``+test=reset_core``, with ``RATE_SWITCH`` written in the
+       first cycle allowed after the reset
+     - model passes, test not run
+   * - DR-20
+     - A lane reset while a write sent under the old credits is still in the
+       top's port register. The link comes back and grants ``FIFO_DEPTH``
+       credits before the write arrives, so the FIFO must hold one write more
+       than it has entries.
+     - serious
+     - The link stays low at least six core cycles after a lane reset. Writes
+       that reach the lane while its link is down are discarded, and tags
+       that reach it while the link is down or the quiet window runs come
+       back poisoned.
+     - planned in ``+test=reset_lane``, with the shortest lane reset in the
+       cycle after a write transfer and ``wrN_valid`` held high
+     - model passes, test not run
 
 The review also found that six FIFO entries and the 100 um bank column
 no longer fitted the first outline. The outline estimate was raised to 690 by

@@ -73,9 +73,10 @@ Pin                Frequency            Requirement
 ``scan_clk``       100 MHz              shift only, may be stopped in functional use
 =================  ===================  ======================================================================
 
-Both lane clocks of a slice must run during a rate switch, because the lane
-stops the old clock at its own gate before it starts the new one, and a
-stopped source would hold the switch forever. The lane clocks are asynchronous
+Both lane clocks of a slice must run during a rate switch and during a lane
+reset. The lane stops the old clock at its own gate before it starts the new
+one, and the lane reset parks the lo side of the mux in the lo clock, so a
+stopped source would hold the switch or the reset forever. The lane clocks are asynchronous
 to each other and to ``core_clk``.
 
 The insertion inside the block is 590 ps for ``core_clk``, and ``cfg_clk`` is
@@ -88,12 +89,28 @@ Resets
 
 ``core_rst_n``, ``cfg_rst_n`` and each ``laneN_rst_n`` are active low and may
 be asserted and released at any time, since each is synchronized inside its
-domain. Every register in the block has a synchronous reset, so the domain's
-clocks must run while its reset is low, and the reset must stay low for at
-least four cycles of the domain's slowest clock. ``laneN_rst_n`` must be the
-reset of PHY slice N's DFI side, because both return to the hi rate with it.
-Each reset can be applied alone, and the PURUS-MLP specification says what
-each does.
+domain. Every register in the block has a synchronous reset, so the clocks
+below must run while a reset is low, and the reset must stay low for at least
+the time given. Each reset takes effect at the third edge of its domain's
+clock after the pin falls.
+
+===============  ==================================  ==================================
+Pin              Clocks that must run                Low for at least
+===============  ==================================  ==================================
+``core_rst_n``   ``core_clk``                        4 ``core_clk`` cycles (4 ns)
+``cfg_rst_n``    ``cfg_clk``                         4 ``cfg_clk`` cycles (8 ns)
+``laneN_rst_n``  ``laneN_hi_clk``, ``laneN_lo_clk``  16 ``laneN_lo_clk`` cycles (18 ns)
+===============  ==================================  ==================================
+
+The lane reset is the longest because the lane must clear its rate select in
+its own lane clock and park the lo side of its clock mux before the hi clock
+may start, and at the lo rate that takes the lo clock that is being stopped.
+
+``laneN_rst_n`` must be the reset of PHY slice N's DFI side, because both
+return to the hi rate with it. After a lane reset the lane's link stays down
+for at least six core cycles, and until ``laneN_rate_ack`` is back at 0. Each
+reset can be applied alone, and the PURUS-MLP specification says what each
+does.
 
 Memory controller rules
 =======================
@@ -110,14 +127,21 @@ The controller must keep three rules that the block cannot enforce:
 Rate handshake with the PHY
 ===========================
 
-Software requests a rate change by writing ``RATE_SWITCH``. The block drains
-the lane, changes its clock and drives ``laneN_rate_lo`` (1 for the lo rate).
-PHY slice N must then move its DFI side to that rate and drive
-``laneN_rate_ack`` to the same level. ``laneN_rate_ack`` is taken as an
-asynchronous level and synchronized inside, and it must change only in answer
-to ``laneN_rate_lo``. The lane's ports stay closed until the two match, so a
-slow PHY only lengthens the switch. Software sees the state in
-``RATE_STATUS``.
+Software requests a rate change by writing ``RATE_SWITCH``. The block closes
+the lane's write and tag ports and drains the lane. Once the lane's quiet
+window has also passed since its last reset, the lane changes its clock and
+drives ``laneN_rate_lo`` (1 for the lo rate) from a lane clock register. PHY
+slice N must then move its DFI side to that rate and drive ``laneN_rate_ack``
+to the same level. The block takes ``laneN_rate_ack`` as an asynchronous level
+and synchronizes it in ``core_clk``. It must change only in answer to
+``laneN_rate_lo``, or return to 0 with the lane reset.
+
+The lane's ports stay closed until the two match, so a slow PHY only lengthens
+the switch. The same holds after any reset, since the lane's link does not
+come up while ``laneN_rate_ack`` and ``laneN_rate_lo`` differ. A switch
+requested while the lane's link is down is ignored, and a lane reset ends a
+switch in progress with the lane and the PHY on the hi rate. Software sees the
+state in ``RATE_STATUS``.
 
 Test mode
 =========

@@ -134,15 +134,22 @@ cycle.
 
 ``wrN_ready`` is high while the top holds a write credit for lane N, lane N's
 link is up, no rate switch is in progress for the lane and the core side is out
-of reset. One transfer is one burst.
+of reset. One transfer is one burst. The lane's link comes up after a reset
+only when both of its sides have finished their reset handshake and
+``laneN_rate_ack`` equals ``laneN_rate_lo``, and after a lane reset it stays
+down for at least six core cycles. A write accepted shortly before the link
+falls may reach the lane while the link is down, and is then discarded like
+any write not yet driven on DFI.
 
-``tagN_ready`` is high while lane N accepts tags (its link is up and its quiet
-window has passed), bank N%2 of its channel has a free slot, fewer than 32 of
-the lane's tags are outstanding, no rate switch is in progress for the lane and
-the core side is out of reset. A tag is outstanding from its acceptance until
-its line is complete in the bank. One tag stands for one line, read as two
-consecutive bursts on the lane's sub-channel. The memory controller must not
-send a read to the DRAM before its tag has been accepted, since read data
+``tagN_ready`` is high while lane N accepts tags (its link is up, its quiet
+window has passed and any poisoned tags have drained), bank N%2 of its channel
+has a free slot, fewer than 32 of the lane's tags are outstanding, no rate
+switch is in progress for the lane and the core side is out of reset. A tag is
+outstanding from its acceptance until its line is complete in the bank. A tag
+that reaches the lane while its link is down or its quiet window runs comes
+back as a poisoned line (section Lines). One tag stands for one line, read as
+two consecutive bursts on the lane's sub-channel. The memory controller must
+not send a read to the DRAM before its tag has been accepted, since read data
 that finds no outstanding tag is dropped.
 
 ``lineC_valid`` is high while a complete line waits at the head of channel C's
@@ -161,8 +168,10 @@ programmed, is given in the PURUS-MLP specification, section Lane pipeline.
 
 A read burst arrives as two consecutive cycles of ``dfiN_rddata_valid``, half 0
 first, and bursts may follow back to back. The PHY cannot be stalled, and the
-lane never refuses read data. It pairs the halves by counting valid cycles
-from its reset.
+lane never refuses read data. It pairs the halves within each run of
+consecutive valid cycles, half 0 first. A half left alone at the end of a run
+is dropped and not counted anywhere, and the pairing starts afresh with the
+next valid cycle.
 
 The rate handshake with the PHY is given in the PURUS-MLP specification,
 section Rate switch. At the ports, ``laneN_rate_lo`` changes once per switch
@@ -269,8 +278,17 @@ half-burst in arrival order (0 to 3). Corrected and uncorrectable are never both
 set for one burst, except in a poisoned line.
 
 A poisoned line has data 0, meta 0, flags 0xFF and its own ID, a combination
-that cannot occur otherwise. A line is poisoned when a lane reset catches its
-tag outstanding, including a line whose first burst already arrived.
+that cannot occur otherwise. A line is poisoned in these cases:
+
+* a lane reset catches its tag outstanding, including a line whose first
+  burst already arrived,
+* its tag reaches the lane while the lane's link is down or its quiet window
+  runs (a tag accepted just before or during a lane reset).
+
+Poisoned lines of a lane leave in their order, ahead of every line of a tag
+accepted later. Read data that the PHY returns while they drain is dropped
+and counted as unexpected. Poisoned bursts are not counted in any lane
+counter and raise no event.
 
 Registers
 =========
@@ -279,12 +297,17 @@ Access
 ------
 
 The block is an AXI4-Lite slave on ``cfg_clk`` with 12-bit byte addresses and
-32-bit data. Address bits [1:0] are ignored, and every write writes the whole
-word, so ``axil_wstrb`` is not used. The block serves one access at a time and
-takes a write when both its address and its data are valid, raising
-``axil_awready`` and ``axil_wready`` in the same cycle. Responses are OKAY
-(0b00), or SLVERR (0b10) for a lane register access that meets a core reset.
-Unmapped addresses respond OKAY, read 0 and ignore writes.
+32-bit data. Address bits [1:0] and ``axil_wstrb`` are ignored, so every write
+writes the whole word. The block serves one access at a time, and takes a
+write when both its address and its data are valid, raising ``axil_awready``
+and ``axil_wready`` in the same cycle. Local registers answer in the next
+cycle, and a lane register access waits for the lane over the core_clk
+register bus.
+
+Responses are OKAY (0b00) or SLVERR (0b10), and a read with SLVERR returns 0.
+A lane register access gets SLVERR until the register bus is up, which is two
+core cycles after the top's core logic leaves reset. Unmapped addresses
+respond OKAY, read 0 and ignore writes.
 
 Map
 ---
@@ -317,7 +340,12 @@ Bits     ``RATE_STATUS``
 
 A write to ``RATE_SWITCH`` starts a switch for each lane N whose bit N of
 ``[7:0]`` is set, to the lo rate if bit 8+N is 1 and to the hi rate if it is
-0. It is ignored for a lane that is already switching.
+0. Writes that meet a switch or a reset are listed in section Where requests
+meet.
+
+During a core reset and for about two core cycles after it, bits [7:0] and
+[23:16] of ``RATE_STATUS`` read 0 for every lane, because their synchronizers
+in the lanes are reset too. They are valid once the lane's link bit is set.
 
 Lane registers
 --------------
@@ -337,8 +365,14 @@ Word  Name                   Access              Reset  Content
 5     ``STATUS``             RO                  none   lane state, below
 ====  =====================  ==================  =====  ==================================================
 
-The counters are 32 bits wide and saturate at 0xFFFFFFFF. Poisoned bursts are
-not counted. A ``QUIET_WINDOW`` of 0 lets tags in as soon as the link is up.
+The counters are 32 bits wide and saturate at 0xFFFFFFFF. They count every
+burst popped from the lane's read FIFO, whether it is delivered or dropped as
+unexpected. ``CRC_ERRORS`` counts half-bursts, so a burst with both halves in
+error adds 2. Poisoned bursts count nothing, and bursts that arrive while
+either side of the lane is in its reset handshake, or that are a lone half
+(section DFI), are discarded without being counted. The rule for
+``QUIET_WINDOW`` is given in the PURUS-MLP specification, section Quiet
+window.
 
 ======  =============================================================
 Bits    ``STATUS``
@@ -347,7 +381,7 @@ Bits    ``STATUS``
 [1]     the PHY reports the lo rate
 [2]     the link is up
 [3]     the lane accepts tags
-[4]     the quiet window has passed since the last core or lane reset
+[4]     the quiet window has passed since the link last came up
 [13:8]  tags outstanding (0 to 32)
 ======  =============================================================
 
@@ -381,8 +415,9 @@ writes and tags accepted before the switch             completed at the old rate
 read data arriving during the switch                   no tag is outstanding, so it is dropped and counted as unexpected
 the other lanes                                        not affected
 ``RATE_SWITCH`` for a lane already switching           ignored for that lane
-``RATE_SWITCH`` to the rate the lane runs              the lane is drained and reopened, the clock does not change
-``RATE_SWITCH`` while the core side is in reset        ignored
+``RATE_SWITCH`` for a lane whose link is down          ignored for that lane
+``RATE_SWITCH`` to the rate the lane runs              the ports close, drain and reopen, the clock does not change
+``RATE_SWITCH`` while the core side is in reset        answered OKAY and dropped
 core reset during a switch                             the switch ends, and the rate does not change
 lane reset during a switch                             the switch ends, and the lane comes back on the hi clock
 =====================================================  =================================================================
@@ -396,8 +431,8 @@ Case                                                     Outcome
 read and write of one register waiting in one cycle      the write is served first, so the read returns the new value
 W1C of an ``IRQ_STATUS`` bit and a new event in a cycle  the event wins, and the bit stays set
 counter cleared by a write and an event in one cycle     the clear acts first, and the event is counted
-lane register access cut by a core reset                 completed with SLVERR, read data 0
-lane register access while the core side is in reset     SLVERR at once, read data 0
+lane register access cut by a core reset                 SLVERR, read data 0, effect in the lane not defined
+lane register access before the register bus is up       SLVERR at once, read data 0
 access offered while the cfg side is in reset            not accepted, since the ready outputs are low
 access in progress when ``cfg_rst_n`` is asserted        dropped without a response
 =======================================================  ============================================================
@@ -406,13 +441,30 @@ Resets
 ======
 
 Each reset pin is asynchronous and active low, and is synchronized by two flops
-in its own domain. No port accepts a transfer while the logic behind it is in
-reset, and each port's ready stays low until that logic has left reset. A
-transfer offered in the first cycle after a reset pin is released therefore
-waits with valid held, and is then accepted normally. The PHY's read data
-cannot be refused, so read data that arrives while the lane side is in reset is
-ignored and not counted. What each reset does inside is given in the PURUS-MLP
-specification, section Reset of each domain alone.
+in its own domain, which must keep its clock running while the pin is low.
+Assertion is synchronous too, so each reset takes effect at the third edge of
+its clock after the pin falls, and the pin must stay low for the time below.
+
+===============  ===================================  ==================================
+Pin              Takes effect                         Low for at least
+===============  ===================================  ==================================
+``core_rst_n``   third ``core_clk`` edge              4 ``core_clk`` cycles
+``cfg_rst_n``    third ``cfg_clk`` edge               4 ``cfg_clk`` cycles
+``laneN_rst_n``  third edge of lane N's lane clock    16 ``laneN_lo_clk`` cycles (18 ns)
+===============  ===================================  ==================================
+
+No port accepts a transfer while the logic behind it is in reset. Every
+ready and ``lineC_valid`` is cleared at the same edge at which the logic behind
+it enters reset or earlier, so each is low in every cycle in which that logic
+is in reset, and stays low until the logic has left reset. A transfer offered
+in the first cycle after a reset pin is released therefore waits with valid
+held, and is then accepted normally. A lane reset reaches the top's ports of
+lane N through the lane's link, so ``wrN_ready`` and ``tagN_ready`` fall a few
+core cycles after the lane side enters reset. A write or tag accepted in
+those cycles is handled as given in section Handshakes. The PHY's read data
+cannot be refused, so read data that arrives while either side of the lane is
+in reset is ignored and not counted. What each reset does inside is given in
+the PURUS-MLP specification, section Reset of each domain alone.
 
 Core reset
 ----------
@@ -426,14 +478,13 @@ Port                During the reset  After it
 ``dfiN_wrdata_en``  low               follows new writes
 ``dfiN_rddata``     ignored           bursts with no outstanding tag are dropped and counted
 ``laneN_rate_lo``   unchanged         unchanged
-lane registers      SLVERR            SLVERR or normal in the first cycles, then normal
+lane registers      SLVERR            SLVERR until the register bus is up, then normal
 ==================  ================  ============================================================
 
-A core reset loses the writes accepted but not yet driven on DFI and the lines
-not yet released. Reads already issued keep arriving from the PHY, and are
-dropped and counted as unexpected. A lane register access made in the first
-cycles after the release either returns SLVERR or completes normally with the
-right value. It never hangs and never returns stale data.
+A core reset loses the writes that the lane side has not yet taken from its
+FIFO, and the lines not yet released. A write that the lane side has taken is
+driven whole. Reads already issued keep arriving from the PHY, and are dropped and
+counted as unexpected once the lane's reset handshake is done.
 
 Cfg reset
 ---------
@@ -467,13 +518,13 @@ Port                During the reset      After it
 ==================  ====================  ============================================================
 
 A reset of lane N loses the writes accepted for the lane but not yet driven on
-DFI. Every tag of lane N still outstanding comes out as a poisoned line on the
-channel's line output, in its order, ahead of any line of a tag accepted
-later. The other lanes and the lane counters are not affected.
+DFI. Every tag of lane N still outstanding comes out as a poisoned line, as
+given in section Lines. The other lanes and the lane counters are not
+affected.
 
-A core or lane reset that arrives between the two half-bursts of a write burst
-ends the burst after its first half. The half is not repeated, and the PHY must
-drop an incomplete burst.
+Only a lane reset can cut a write burst. One that arrives between the two
+half-bursts ends the burst after its first half. The half is not repeated, and
+the PHY must drop an incomplete burst.
 
 Ports of mlp_lane
 =================
@@ -508,7 +559,7 @@ Port                  Dir  Width  Clock         Edge   Meaning
 ``rd_id``             out  8      core_clk      north  ID of the burst's tag
 ``rd_flags``          out  4      core_clk      north  ``{uncorrectable, corrected, crc_error_half1, crc_error_half0}``
 ``rd_last``           out  1      core_clk      north  second burst of a line
-``ctl_link_up``       out  1      core_clk      north  both lane sides out of reset, FIFOs flushed
+``ctl_link_up``       out  1      core_clk      north  reset handshake done, lane side running, rates agree
 ``ctl_req_valid``     in   1      core_clk      north  register request
 ``ctl_req_write``     in   1      core_clk      north  the request is a write
 ``ctl_req_addr``      in   4      core_clk      north  register word
@@ -532,6 +583,14 @@ two core cycles after the request, for writes too. ``ctl_event[0]`` pulses once
 for a burst with a CRC error in either half.
 
 When ``ctl_link_up`` rises, the lane grants exactly ``FIFO_DEPTH`` credits and
-then one for every FIFO entry it reads. While the link is down the lane
-discards any write it receives. The top counts each lane's outstanding tags
+then one for every FIFO entry it reads. Both leave the lane from the same
+register stage. While the link is down the lane discards any write it
+receives, and it queues any tag it receives while the link is down or the
+quiet window runs as poisoned. The top counts each lane's outstanding tags
 itself and never sends more than 32.
+
+``rd_data``, ``rd_meta``, ``rd_id`` and ``dfi_wrdata`` are not reset, and
+are meaningful only with their valid. The lane captures its inputs behind its
+test clock mux, so its clocks reach the input registers a little after the
+pins. A testbench of the lane alone must change the inputs a short delay
+after the clock edge, or on the falling edge.

@@ -72,7 +72,13 @@ last read half-burst at the pins to FIFO write   4       5
 
 The write figure is given for each half-burst, since the second half reaches
 the pins one lane cycle after the first. The PHY's programmed write latency
-must match both.
+must match both. A write is counted from the cycle in which L1 reads the entry
+to the cycle in which the half-burst is on the pins. A read is counted from
+the cycle in which the last half-burst is on the pins (cycle 0). R1 captures
+it at the next edge, and the read FIFO entry is written at the fourth edge.
+
+A read FIFO entry is ``{uncorrectable, corrected, crc_error[1:0], meta[5:0],
+data[255:0]}``, 266 bits. The check bits are not kept after the decode.
 
 Syndrome fanout
 ---------------
@@ -85,7 +91,9 @@ syndrome four times, and each copy drives one quarter of the correctors::
     272 correctors / 4 copies = 68 correctors per copy
 
 Each copy is placed beside its quarter of the R4 registers. The copies add 30
-registers to the lane.
+registers to the lane. Since the check bits are not kept, only the 262 payload
+bits are corrected in R4. Copy c drives payload bits 68c to 68c+67, so copy 3
+drives the last 58 bits and also makes the corrected and uncorrectable flags.
 
 Crossing FIFOs and write credits
 ================================
@@ -93,12 +101,15 @@ Crossing FIFOs and write credits
 Both directions cross between lane_clk and core_clk through a FIFO of
 ``FIFO_DEPTH`` entries, with flop storage written in the writer's clock and
 Gray-coded pointers passed through two-flop synchronizers. A reset of either
-side flushes both, and each side stays in reset until both are out of it.
+side flushes both through the reset handshake described in section Reset
+handshake.
 
 The top sends a write only when it holds a credit for that lane, so every
 lane input and output can be a register on the lane's side of the boundary.
 When its link comes up the lane grants exactly ``FIFO_DEPTH`` credits, and
-then one more for each entry that the lane side reads.
+then one more for each entry that the lane side reads. ``ctl_link_up`` and
+``wr_credit`` leave the lane from the same register stage, so the top never
+sees a credit before it sees the link up.
 
 Write credit loop
 -----------------
@@ -148,8 +159,9 @@ Any depth from 3 to 6 is functionally correct, and only the rate changes. We
 build with six, the top of the range, because it is the only depth that keeps
 one half-burst per lane clock at lane_hi. Each entry costs 538 flops (272 in
 the write FIFO and 266 in the read FIFO), so the two entries above the four
-first planned put about 2,000 cells on the lane with their selection logic. If the first synthesis puts the lane
-far above its size estimate, we shorten the loop rather than give up the rate.
+first planned put about 2,000 cells on the lane with their selection logic.
+The lane still came out under its planned size at the first synthesis
+(section Sizes), so the loop did not need shortening.
 
 The read FIFO has the same depth for simplicity. It needs far less, because
 read data has no back-pressure and the core side pops a burst every core cycle
@@ -175,7 +187,8 @@ the wrap also changes a single bit::
     code    0011 0010 0110 0111 0101 0100 1100 1101 1111 1110 1010 1011 (0011)
 
 For a depth D the pointer runs through gray(8 - D) to gray(7 + D), which gives
-a single-bit wrap for every depth from 3 to 6.
+a single-bit wrap for every depth from 3 to 6. The pointer synchronizers reset
+to 0000, which is not in the code, and every unused code decodes as index 0.
 
 Line assembly and release
 =========================
@@ -228,8 +241,14 @@ When ready is low the rule still holds, so a line is never lost or repeated.
 Ordering
 --------
 
-A bank is a ring of 64 slots. A slot is allocated when a tag is accepted and
-freed when its line is read into the output buffer. A lane returns its lines in
+A bank is a ring of 64 slots. A slot is allocated when a tag is accepted. It
+is freed, and the order queue popped, when the line's SRAM read is issued into
+the output buffer, and a line can be read from the cycle after its bank write.
+With the output stopped a channel therefore holds 131 lines (64 + 64 slots
+and 3 buffer entries). ``tagN_ready`` is registered from the ring's next
+state. The counts of outstanding tags and free slots take completed lines and
+freed slots a cycle late, so a ready can rise one cycle later than strictly
+possible, and never early. A lane returns its lines in
 order, so each bank's lines are complete in ring order. A per-channel order
 queue of 128 one-bit entries records which bank holds the next line in
 acceptance order, and takes two entries in a cycle in which both lanes accept
@@ -247,6 +266,13 @@ register bus. Since cfg_clk and core_clk are synchronous 2:1, a registered
 copy of a core_clk signal is safe to read in cfg_clk, and no synchronizer sits
 between the two. The map is in the PURUS-MLP interface document, section
 Registers.
+
+A register (``cfg_tick``) toggles on every cfg_clk edge, so the core side
+knows which of the two core cycles it is in. It takes register requests and
+rate commands only in the first core cycle after a cfg edge, and holds each
+response to the end of the second. Lane events are ORed over both core cycles
+since the previous cfg edge, so no event pulse is lost on its way to
+``IRQ_STATUS``.
 
 Clocks and modes
 ================
@@ -305,14 +331,27 @@ The lane clock is two clock gates (``u_gate_hi``, ``u_gate_lo``) and an OR
 synchronized in its own source clock, and the new source is enabled only after
 the old one is seen stopped::
 
-    enable_hi <= ~rate_select & ~lo_running_seen_in_hi
-    enable_lo <=  rate_select & ~hi_running_seen_in_lo
+    enable_hi <= (~rate_select_in_hi | lo_parked_in_hi) & ~lo_enable_in_hi
+    enable_lo <=   rate_select_in_lo & ~hi_enable_in_lo & ~lo_parked
 
 A gate changes its enable only while its clock is low, so it passes whole
 pulses, and the narrowest lane_clk pulse is half a lane_hi period, 417 ps.
 ``rate_select`` (0 for lane_hi) is a lane_clk register beside the mux that only
-the lane reset clears, and the mux's control flops are reset by the lane reset
-synchronized in lane_hi_clk and lane_lo_clk.
+the lane reset clears.
+
+Only the lo side of the mux takes the lane reset, through its own synchronizer
+in lane_lo_clk (``u_lo_reset_sync``). During the reset the lo gate is shut
+first, and only then does ``lo_parked`` tell the hi side that it may start. The
+park holds past the reset until the lo side sees lane_hi running, and the hi
+side's synchronizers have no reset. We do not reset both sides plainly,
+because a lane reset that lands inside a switch would then open the hi gate
+while the lo gate is still passing a pulse. That scheme gave an 18.8 ps
+lane_clk pulse.
+
+The lo side parks only once it sees ``rate_select`` cleared, and at lane_lo
+that register is cleared in lane_clk, which is still the lo clock until the
+park. ``lane_rst_n`` must stay low long enough for lane_clk to clear it, at
+least 16 lane_lo cycles (18 ns).
 
 Clock tree
 ----------
@@ -411,8 +450,9 @@ lane_clk pulse may be shorter than 417 ps. The PHY is told of the rate by
    credit counter is back at ``FIFO_DEPTH`` and no tag of the lane is
    outstanding.
 #. The top raises ``ctl_rate_req`` with ``ctl_rate_target``.
-#. The lane's core side checks that both FIFOs and the L pipeline are empty and
-   flips ``rate_select``. The old gate closes, then the new one opens.
+#. The lane side flips ``rate_select`` once it sees the request with both
+   FIFOs and its L and R pipelines empty, and its quiet window passed since
+   the last core or lane reset. The old gate closes, then the new one opens.
 #. ``laneN_rate_lo`` follows ``rate_select``, and the PHY moves its DFI side to
    the new rate and drives ``laneN_rate_ack`` to match.
 #. The top waits until ``ctl_rate_lo`` and ``ctl_phy_lo`` (``rate_select`` and
@@ -422,53 +462,129 @@ lane_clk pulse may be shorter than 417 ps. The PHY is told of the rate by
 Draining at the top first matters. If the lane alone drained, writes already
 granted a credit could still be in the top's port registers and would reach
 the FIFO after the clock had changed. Waiting for the PHY matters too, since
-a write sent before the PHY has moved would go out at the wrong rate.
+a write sent before the PHY has moved would go out at the wrong rate. The wait
+for the quiet window covers a switch asked for just after a core reset, when
+the top's counts have restarted empty but reads issued before the reset are
+still coming back from the DRAM (CE3 in section Protocol models). The link
+stays up through the switch, since the top has closed its own ports.
 
-A write to ``RATE_SWITCH`` for a lane that is already switching is ignored for
-that lane. A switch to the rate that the lane already runs drains the lane and
-reopens it without touching the clock. A core reset aborts a switch without
-changing the rate, and a lane reset ends it with the lane on lane_hi.
+A switch to the rate that the lane already runs still closes, drains and
+reopens the ports, without touching the clock. A start for a lane that is
+already switching, or whose link is down, is ignored for that lane. A core
+reset drops the request without changing the rate. A lane reset (seen at the
+top as the lane's link falling) ends a switch in progress, and the lane comes
+back on lane_hi.
 
 Reset of each domain alone
 ==========================
 
-Each domain has its own asynchronous reset pin, synchronized in its domain by
-two flops: ``core_rst_n``, ``cfg_rst_n`` and ``laneN_rst_n`` from each PHY
-slice. Every register has a synchronous reset from its domain's synchronizer,
-because ASAP7 has no scan flop with an asynchronous reset. The lane
-synchronizes ``core_rst_n`` itself, so its release can differ by a cycle from
-the top's, and the link-up handshake absorbs that. No port accepts a transfer
-while the logic behind it is in reset.
+Each domain has its own asynchronous reset pin: ``core_rst_n``, ``cfg_rst_n``
+and ``laneN_rst_n`` from each PHY slice. The pin is taken as data by a
+two-flop synchronizer in its domain, and every register has a synchronous
+reset from it, because ASAP7 has no scan flop with an asynchronous reset. So
+assertion is synchronous too. A reset takes effect at the third edge of its
+domain's clock after the pin falls (two synchronizer edges and the register's
+own), and that clock must run while the pin is low. The lane synchronizes
+``core_rst_n`` itself, so its release can differ by a cycle from the top's,
+and the reset handshake absorbs that.
+
+No port accepts a transfer while the logic behind it is in reset. At the top
+the synchronizer output clears the port ready registers and the line buffers,
+and a second flop resets the rest of the logic one core cycle later. Every
+ready and ``lineC_valid`` is therefore low in every cycle in which the logic
+behind it is in reset, and the top leaves reset one cycle after its
+synchronizer. The register bus to the lanes is taken as up two core cycles
+after that.
+
+Reset handshake
+---------------
+
+The two sides of a lane are reset apart, so the crossing FIFOs are flushed by
+a handshake between them (``lane_link``). A reset on either side raises a
+request that holds until the other side echoes it back. While a request or its
+echo is seen, both sides stop moving their pointers, and each side clears its
+pointers only once it knows that the other has stopped, so neither ever sees
+the other's pointers jump. Read bursts that arrive while either side is
+stopped are discarded and not counted.
+
+The lane side starts running once the handshake is done and its L pipeline is
+empty. A codeword that L1 read before a core reset is therefore still driven
+whole, and a core reset never leaves a lone half-burst on DFI. Only a lane
+reset can cut a write burst.
+
+``ctl_link_up`` rises when all of these hold:
+
+* the core side's handshake is done and it has seen the lane side running,
+* the rate the lane runs (``ctl_rate_lo``) equals the rate the PHY
+  acknowledges (``ctl_phy_lo``).
+
+Once up, the link stays up through a rate switch. The rate condition covers a
+core reset that lands between a flip of ``rate_select`` and the PHY's
+acknowledgement (CE1).
+
+The handshake's round trip keeps the link low for at least six core cycles
+after a lane reset. The top needs two core cycles to pass a write out of its
+port register and three for a tag, so everything sent under the old link
+reaches the lane while the link is still down (CE4). The lane discards a
+write that reaches it while its link is down. A tag that reaches it while the
+link is down or the quiet window runs is queued as poisoned.
+
+Quiet window
+------------
+
+The PHY cannot be stalled, so reads already issued to the DRAM keep arriving
+after a core or lane reset. Once the handshake is done, each lane counts the
+lane cycles in which ``dfi_rddata_valid`` is low and restarts the count on
+every valid cycle. The window has passed when the count reaches
+``QUIET_WINDOW`` (256 after a core reset), and only then does the lane accept
+tags or flip ``rate_select``. Without the window, a tag accepted in the first
+cycle after a reset would take the first stale line, and every later line
+would be shifted by one.
+
+``QUIET_WINDOW`` is a core_clk register, and it reaches the lane side through
+a two-flop bus synchronizer. The count must reach the synchronized value in
+two consecutive cycles before the window passes, so a value caught half
+changed cannot open it early. ``QUIET_WINDOW`` must be longer than the longest
+DRAM read latency in lane cycles. A value of 0 removes both protections, the
+refusal of tags and the wait before a flip.
 
 Core reset alone
 ----------------
 
-The top's core logic and every lane's core side are reset. Each lane's lane
-side is held in reset with it, because a crossing FIFO flushes both sides.
-``rate_select`` and the mux are untouched, so no lane changes rate. Both FIFOs
-empty, the tag queues empty and the top's credit counters go to zero.
-Accepted writes not yet on DFI are discarded, and lines not yet released are
-lost.
-
-The PHY cannot be stalled, so reads already issued to the DRAM keep arriving.
-After the reset each lane refuses tags until ``dfi_rddata_valid`` has been low
-for ``QUIET_WINDOW`` consecutive lane cycles (256 after reset), and a burst
-that arrives with no outstanding tag is dropped and counted as unexpected.
-Without the window, a tag accepted in the first cycle after the reset would
-take the first stale line, and every later line would be shifted by one.
+The top's core logic and every lane's core side are reset, and through the
+handshake each lane's lane side stops and flushes too. ``rate_select`` and the
+mux are untouched, so no lane changes rate. Both FIFOs empty, the tag queues
+empty and the top's credit counters go to zero. Accepted writes that L1 has
+not yet read are discarded, and lines not yet released are lost. Stale bursts
+that reach the read FIFO after the handshake find no tag outstanding, and are
+dropped and counted as unexpected.
 
 Lane reset alone
 ----------------
 
 Lane N's lane side and its clock mux are reset, and the lane returns to
 lane_hi, as the PHY does with the same reset. The lane's core side is not
-reset. It drops ``ctl_link_up``, which forces the top's credit counter for the
-lane to zero, and returns every outstanding tag as poisoned bursts, one a core
-cycle, ahead of any new traffic. A line whose first burst is already held in
-the bank is poisoned whole (data zero, all eight flags set). Writes accepted
-for the lane but not yet on DFI are lost with the PHY's own state. When both
-sides are out of reset the link comes up, the lane grants ``FIFO_DEPTH``
-credits, and tags are taken again after the quiet window.
+reset. It sees the handshake, drops ``ctl_link_up``, which forces the top's
+credit counter for the lane to zero, and enters poison mode. In poison mode
+every outstanding tag is returned as a poisoned burst (data and meta zero,
+flags 1111), one a core cycle, ahead of any data. That includes the missing
+burst of a half-returned line and a tag still in the top's port register at
+the reset. A burst popped from the read FIFO while poisoned tags drain is
+dropped and counted as unexpected. Poison mode ends once the link is up, the
+quiet window has passed and the tag queue and the tag port register are
+empty.
+
+The bank stores a line that has a poisoned burst with all eight flags set, and
+the channel zeroes its data and meta as it reads the line out. A line whose
+first burst is already held in the bank is therefore poisoned whole.
+
+A lane reset can end a write burst after its first half, and writes accepted
+for the lane but not yet on DFI are lost with the PHY's own state. The read
+pairing restarts in every lane cycle with ``dfi_rddata_valid`` low, so a
+half-burst left alone by the reset is dropped uncounted and the next burst
+pairs correctly (CE2). When the handshake is done the link comes up, the lane
+grants ``FIFO_DEPTH`` credits, and tags are taken again after the quiet
+window.
 
 Cfg reset alone
 ---------------
@@ -503,8 +619,8 @@ sits between columns 2C and 2C+1, near the north edge.
 Lane
 ----
 
-A lane has about 26,000 cells at six FIFO entries, about 0.135 um2 each, and
-starts at 52% utilization::
+For the first outline a lane was estimated at 26,000 cells at six FIFO
+entries, about 0.135 um2 each, starting at 52% utilization::
 
     area = 26,000 x 0.135 um2 / 0.52 = 6,750 um2, so about 74 um x 92 um
 
@@ -571,35 +687,43 @@ SRAMs' power::
 
 The SRAM figures are estimates, so the top's drop is an estimate too.
 
-Size estimates
-==============
+Sizes
+=====
 
-===================================  ======  ======
-Item                                 Lane    Top
-===================================  ======  ======
-cells, planned                       24,000  16,000
-cells, estimated                     26,000  22,000
-registers, estimated                 5,100   12,000
-scan chains, at most 300 flops each  20      48
-SLVT share, at most                  25%     25%
-===================================  ======  ======
+The first synthesis run of the trial netlist gives the figures below at the
+slow corner. The top's figures count its own cells only, with the lanes as
+black boxes.
+
+=====================================  ======  ========
+Item                                   Lane    Top
+=====================================  ======  ========
+cells, planned                         24,000  16,000
+cells, first synthesis                 17,299  43,597
+cell area, first synthesis (um2)       2,943   31,286
+registers, first synthesis             5,553   12,450
+scan chains built, at most 300 flops   20      48
+SLVT share, at most                    25%     25%
+=====================================  ======  ========
 
 The lane's registers are mostly the two FIFOs (3,230 flops at six entries) and
 the pipeline registers W1, L1, L2, R1 to R3 and C1 (about 1,550). The tag queue
-of 32 IDs, the counters and the control add a few hundred more. The top's are
-the holding registers (266 a bank), the output buffers (about 1,620 a channel),
-the north port registers (272 a lane), the order queues and the register
-block. The top's
-estimate grows past the 16,000 cells planned because of the holding registers
-and three-line buffers. The planned total is 8 x 24,000 + 16,000 = 208,000
-cells, and the estimate 8 x 26,000 + 22,000 = 230,000. Both levels' sizes are
-corrected at the first synthesis, and the run record of that synthesis gives
-the figures.
+of 32 IDs, the counters and the control add the rest. The lane comes out well
+under its plan, so the write credit loop keeps its six entries. Its cell area
+would fill about 5,660 um2 at 52% utilization, against the 6,750 um2 of the
+first outline.
+
+The top's registers are the holding registers (266 a bank), the output
+buffers (about 1,620 a channel), the north port registers (272 a lane), the
+order queues and the register block, about 12,450 in all. About 11,000 of its
+cells are inverters after single-output flops. The top is above both its plan
+and the specification's ceiling of 32,000 cells, and this stays open. The
+planned total is 8 x 24,000 + 16,000 = 208,000 cells, and the first synthesis
+gives 8 x 17,299 + 43,597 = 181,989.
 
 The chain counts leave room above the minimum::
 
-    lane: 5,100 to 5,300 / 300 = 17 to 18 chains at least, 20 built
-    top:  12,000 / 300         = 40 chains at least, 48 built
+    lane: 5,553 / 300  = 18.5, so 19 chains at least, 20 built
+    top:  12,450 / 300 = 41.5, so 42 chains at least, 48 built
 
 The scan ports are in the RTL from the start, and the PURUS-MLP interface gives
 their bit assignment.
@@ -607,10 +731,108 @@ their bit assignment.
 Protocol models
 ===============
 
-The ordering rules of the data path are model-checked in Murphi ahead of the
-RTL, at the smallest sizes at which requests collide. There are two models. The message model covers the messages
-between the top and a lane, and a message that a state does not expect is an
-error in it. The bank pipeline model follows one channel cycle by cycle, with
+The ordering rules of the data path are model-checked in Murphi at the
+smallest sizes at which requests collide. ``make model`` runs both models
+outside CI, with rumur 2025.02.02, C compiled with ``-O2 -mcx16`` and four
+threads.
+
+The message model covers one channel. Lane 0 carries the whole protocol
+(writes and credits, tags and read bursts, the rate switch, and a core reset
+and a lane reset at any point of the traffic), and lane 1 carries tags and
+reads only, so that both banks meet in the order queue. A message that its
+receiver does not expect is an error. The model checks that no FIFO entry,
+tag or ring slot is taken twice, that the PHY sees every write once, in order
+and whole, that every line carries its own tag's data and is poisoned exactly
+when a lane reset caught its tag, that lines leave in acceptance order, and
+that no state deadlocks.
+
+The bank pipeline model follows one channel of the top cycle by cycle, with
 both banks, their holding registers and rings, the order queue and the output
-buffer. ``make model`` runs both, outside CI. Their findings, and what the
-models' writer had to decide, are added to this section as the runs complete.
+buffer, and only the stalls that the plan states. It checks the same
+ownership, data and order properties, that a drained state stays reachable,
+and that once primed with ``lineC_ready`` high the output never idles while a
+line is waiting.
+
+=================  ===============================================  =========  ========  ======
+Model              Sizes                                            States     Run time  Result
+=================  ===============================================  =========  ========  ======
+``messages``       ``FIFO_DEPTH`` 2, 2 tags a lane, 2 ring slots    8,047,048  89 s      pass
+                   a bank, order queue 4, 2 IDs
+``bank_pipeline``  2 ring slots a bank, order queue 4, line         433,536    81 s      pass
+                   numbers modulo 8
+=================  ===============================================  =========  ========  ======
+
+The message model leaves out cycle timing and throughput, error flags other
+than poison, the clock mux itself (the rate-switch pulse test checks its
+pulses), the register bus, the cfg reset, lane 1's writes, switch and reset,
+and more than one reset of each kind. The bank pipeline model leaves out
+resets and poisoned lines, which take the same path as data.
+
+Counterexamples
+---------------
+
+The message model broke the protocol as first written in four places. Each is
+fixed in the RTL, listed in the PURUS-MLP design review as DR-17 to DR-20, and
+carried by a testbench run.
+
+CE1, core reset between the flip and the PHY's acknowledgement.
+   A switch to lane_lo is under way and the lane has flipped ``rate_select``.
+   A core reset clears the top's switch state before ``lane_rate_ack``
+   follows, the link comes back, and the PHY returns data at lane_hi to a
+   lane running at lane_lo. We now raise ``ctl_link_up`` only when the PHY's
+   acknowledged rate equals ``rate_select`` (section Reset handshake).
+
+CE2, lane reset inside a read burst.
+   The reset lands after the first half of a burst, and the PHY keeps
+   returning the read. Pairing halves by counting valid cycles from reset
+   joins the second half of one burst with the first half of the next, and
+   every later line is torn. Halves now pair within each run of consecutive
+   valid cycles, and a lone half is dropped without being counted.
+
+CE3, rate switch just after a core reset.
+   Reads are outstanding at a core reset. The top's counts restart empty, so a
+   switch requested right after link up drains at once, and the lane flips
+   ``rate_select`` while the PHY still returns the read. The lane now flips
+   only after its quiet window has passed since the last core or lane reset
+   (section Rate switch).
+
+CE4, link raised while a write is in flight.
+   A lane reset takes the link down while a write sent under the old credits
+   is still in the top's port register. If the link came back and granted
+   ``FIFO_DEPTH`` credits before that write arrived, the FIFO would have to
+   hold ``FIFO_DEPTH + 1`` writes. The link now stays low at least six core
+   cycles after a lane reset, writes that reach the lane while it is down are
+   discarded, and tags that reach it while it is down or the quiet window
+   runs are returned poisoned.
+
+Decisions
+---------
+
+Writing the models fixed the rules below. Each is stated once, in the section
+named.
+
+#. The link-up conditions and the minimum link-low time (section Reset
+   handshake).
+#. ``ctl_link_up`` and ``wr_credit`` leave the lane from the same register
+   stage (section Crossing FIFOs and write credits).
+#. A core reset lets a codeword already in L1 finish, so only a lane reset can
+   cut a write burst (section Reset handshake).
+#. Tags that reach a lane while its link is down or its quiet window runs are
+   returned poisoned (section Reset handshake).
+#. Poisoned bursts go ahead of any data, and bursts popped while they drain
+   are dropped and counted as unexpected (section Lane reset alone).
+#. Half-burst pairing restarts in every cycle without valid (section Lane
+   reset alone).
+#. The flip waits for the quiet window (section Rate switch).
+#. ``QUIET_WINDOW`` must exceed the longest DRAM read latency, and 0 removes
+   both protections (section Quiet window).
+#. A switch to the current rate closes, drains and reopens the ports without
+   touching the clock (section Rate switch).
+#. The bank frees a slot and pops the order queue when the line's SRAM read
+   is issued, and ``tagN_ready`` is registered from the ring's next state
+   (section Ordering).
+
+The models also rest on two assumptions that they do not check. The DRAM read
+latency is longer than a tag's path from the top's port register into the
+lane's tag queue, and the read FIFO never fills, because the core side pops a
+burst every core cycle against at most 0.6 arriving.
