@@ -43,7 +43,7 @@ output_pct = [0.0, 65.0]
 
 # Core side: 60% of core_clk, the top's share of the register-to-register cycle
 [[timing.port]]
-name = ["wr_*", "tag_*", "rd_*", "ctl_*", "scan_in*", "scan_out*"]
+name = ["wr_*", "tag_*", "rd_*", "ctl_*"]
 modes = ["func_hi", "func_lo"]
 input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]

@@ -92,13 +92,16 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $core_inputs]
 set_output_delay {*}[at_mean_arrival core_clk] -max $core_outside [get_ports $core_outputs]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports $core_outputs]
 
-# Scan data, idle in function, held to the same budget
+# Scan data in function
+# scan_en is 0 here, so the chains are idle and their ports hold still, as a reset does.
+# Each is bounded like a static input to one scan_clk period, without hold, and shift
+# times the same routes against scan_clk.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max $core_outside $scan_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max $core_outside $scan_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $scan_outputs
+set_max_delay -ignore_clock_latency -from $scan_inputs 10000
+set_false_path -hold -from $scan_inputs
+set_max_delay -ignore_clock_latency -to $scan_outputs 10000
+set_false_path -hold -to $scan_outputs
 
 # AXI4-Lite and irq, 50% of cfg_clk outside
 set cfg_outside 1000
