@@ -16,6 +16,12 @@ SLOW_GROUPS = AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz OA_%
               SIMPLE_%VT_SS_nldm_211120.lib.gz SEQ_%VT_SS_nldm_220123.lib
 export SLOW_LIB_FILES = $(foreach vt,$(ASAP7_VT),$(foreach group,$(SLOW_GROUPS),$(ASAP7_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group))))
 
+# Typical and fast corners, for the partition's timing views
+TYPICAL_GROUPS = $(subst _SS_,_TT_,$(SLOW_GROUPS))
+FAST_GROUPS = $(subst _SS_,_FF_,$(SLOW_GROUPS))
+export TYPICAL_LIB_FILES = $(foreach vt,$(ASAP7_VT),$(foreach group,$(TYPICAL_GROUPS),$(ASAP7_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+export FAST_LIB_FILES = $(foreach vt,$(ASAP7_VT),$(foreach group,$(FAST_GROUPS),$(ASAP7_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+
 export SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TIE_LOW = TIELOx1_ASAP7_75t_L L

@@ -12,7 +12,14 @@ proc read_views {} {
   foreach lef [concat $::env(SC_LEF) [env_list MACRO_LEFS] [env_list ADDITIONAL_LEFS]] {
     read_lef $lef
   }
-  foreach lib [concat $::env(SLOW_LIB_FILES) [env_list MACRO_LIBS] [env_list ADDITIONAL_LIBS]] {
+  # One corner a session: the slow one unless a timing view asks for another
+  set cell_libs $::env(SLOW_LIB_FILES)
+  if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "typical"} {
+    set cell_libs $::env(TYPICAL_LIB_FILES)
+  } elseif {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) eq "fast"} {
+    set cell_libs $::env(FAST_LIB_FILES)
+  }
+  foreach lib [concat $cell_libs [env_list MACRO_LIBS] [env_list ADDITIONAL_LIBS]] {
     read_liberty $lib
   }
 }

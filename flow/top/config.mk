@@ -3,10 +3,9 @@
 export DESIGN_NAME = mlp_top
 export VERILOG_FILES = rtl/mlp_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 export SYNTH_SDC = constraints/top/func_hi.sdc
-# The flow times func_hi, the tightest mode on the same paths, without the scan ports.
-# Shift is timed from its own file at each stage, and its hold is left to repair after
-# the clock tree.
-export SDC_FILE = flow/top/flow.sdc
+# The flow times func_hi, the tightest mode on the same paths. Shift is timed from its
+# own file at each stage, and its hold is left to repair after the clock tree.
+export SDC_FILE = constraints/top/func_hi.sdc
 export MODES = func_hi func_lo shift
 export SDC_DIR = constraints/top
 export MODE_SDC_FILES = $(foreach mode,$(MODES),$(SDC_DIR)/$(mode).sdc)
