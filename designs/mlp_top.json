@@ -14,6 +14,7 @@
     "rtl/lane/lane_clock_mux.sv",
     "rtl/lane/lane_crc8.sv",
     "rtl/lane/lane_crossing_fifo.sv",
+    "rtl/lane/lane_event_counter.sv",
     "rtl/lane/lane_link.sv",
     "rtl/lane/lane_quiet_window.sv",
     "rtl/lane/lane_rate_select.sv",

@@ -2,15 +2,18 @@
 // Each source has its own clock gate, and the gate's enable is a flop in that source's clock.
 // A source is enabled only after the other source's enable is seen low, so the old clock
 // stops on a whole pulse and the new one starts after a full low phase. The lane reset
-// returns the mux to lane_hi through the same handshake.
+// returns the mux to lane_hi through the same handshake. The rate output to the PHY is
+// registered here too, so that it is placed beside its pin.
 module lane_clock_mux (
   input  logic lane_hi_clk,
   input  logic lane_lo_clk,
   input  logic lane_rst_n,
+  input  logic lane_reset,
   input  logic rate_select,
   input  logic scan_clk,
   input  logic test_mode,
-  output logic lane_clk
+  output logic lane_clk,
+  output logic lane_rate_lo
 );
 
   logic hi_control_clk;
@@ -135,5 +138,14 @@ module lane_clock_mux (
     .test_mode(test_mode),
     .clk_out  (lane_clk)
   );
+
+  // rate to the PHY
+  always_ff @(posedge lane_clk) begin
+    if (lane_reset) begin
+      lane_rate_lo <= 1'b0;
+    end else begin
+      lane_rate_lo <= rate_select;
+    end
+  end
 
 endmodule

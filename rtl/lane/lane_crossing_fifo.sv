@@ -18,7 +18,6 @@ module lane_crossing_fifo #(
   output logic [WIDTH-1:0]                read_data
 );
 
-  localparam int ADDRESS_BITS = $clog2(DEPTH);
   localparam int STATE_BITS = $clog2(2 * DEPTH);
   localparam int STATES = 2 * DEPTH;
   localparam int FIRST_GRAY = 2 ** (STATE_BITS - 1) - DEPTH;
@@ -53,11 +52,20 @@ module lane_crossing_fifo #(
     next_state = (state == STATE_BITS'(STATES - 1)) ? '0 : state + 1'b1;
   endfunction
 
-  function automatic logic [ADDRESS_BITS-1:0] address_of(input logic [STATE_BITS-1:0] state);
-    address_of = ADDRESS_BITS'((state >= STATE_BITS'(DEPTH)) ? state - STATE_BITS'(DEPTH) : state);
+  // Entry of each state as one select line per entry. The codes past the last state never
+  // occur, but they also select a real entry, so that no index runs beyond the storage.
+  function automatic logic [DEPTH-1:0] entry_of(input logic [STATE_BITS-1:0] state);
+    entry_of = '0;
+    for (int k = 0; k < 2 ** STATE_BITS; k++) begin
+      if (state == STATE_BITS'(k)) begin
+        entry_of[k % DEPTH] = 1'b1;
+      end
+    end
   endfunction
 
   logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0] write_entry;
+  logic [DEPTH-1:0] read_entry;
   logic [STATE_BITS-1:0] write_state;
   logic [STATE_BITS-1:0] write_code;
   logic [STATE_BITS-1:0] write_code_seen;
@@ -66,9 +74,13 @@ module lane_crossing_fifo #(
   logic [STATE_BITS-1:0] read_code_seen;
 
   // write side
+  assign write_entry = entry_of(write_state);
+
   always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      storage[address_of(write_state)] <= write_data;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (write_enable & write_entry[entry]) begin
+        storage[entry] <= write_data;
+      end
     end
   end
 
@@ -114,6 +126,15 @@ module lane_crossing_fifo #(
   );
 
   assign read_ready = read_state != decode(write_code_seen);
-  assign read_data = storage[address_of(read_state)];
+
+  // read mux, an AND-OR over the entries
+  assign read_entry = entry_of(read_state);
+
+  always_comb begin
+    read_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      read_data = read_data | (storage[entry] & {WIDTH{read_entry[entry]}});
+    end
+  end
 
 endmodule

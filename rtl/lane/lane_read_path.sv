@@ -27,10 +27,10 @@ module lane_read_path (
   logic [mlp_pkg::DFI_BITS-1:0] r1_data;
   logic r1_valid;
   logic [mlp_pkg::CRC_BITS-1:0] half_crc;
-  logic half_crc_error;
+  logic [mlp_pkg::CRC_BITS-1:0] crc_difference;
+  logic first_crc_error;
   logic second_half;
   logic [CODEWORD_BITS-1:0] codeword;
-  logic [1:0] crc_error;
   logic codeword_valid;
   logic [mlp_pkg::CHECK_BITS-1:0] recomputed;
   logic [SYNDROME_BITS:0] syndrome_next;
@@ -65,7 +65,12 @@ module lane_read_path (
     .crc (half_crc)
   );
 
-  assign half_crc_error = half_crc != r1_data[mlp_pkg::DFI_BITS-1:HALF_BITS];
+  // R2 registers the CRC difference of each half and reduces it a cycle later, so that
+  // the CRC tree and the reduction are not in one cycle. The first half's flag is taken
+  // as the second half's difference comes in.
+  always_ff @(posedge clk) begin
+    crc_difference <= half_crc ^ r1_data[mlp_pkg::DFI_BITS-1:HALF_BITS];
+  end
 
   // A reset can cut a burst after its first half while the PHY goes on returning reads.
   // The pairing restarts in every cycle without valid, so the lone half is dropped there
@@ -83,11 +88,10 @@ module lane_read_path (
   always_ff @(posedge clk) begin
     if (r1_valid & ~second_half) begin
       codeword[HALF_BITS-1:0] <= r1_data[HALF_BITS-1:0];
-      crc_error[0] <= half_crc_error;
     end
     if (r1_valid & second_half) begin
       codeword[CODEWORD_BITS-1:HALF_BITS] <= r1_data[HALF_BITS-1:0];
-      crc_error[1] <= half_crc_error;
+      first_crc_error <= |crc_difference;
     end
   end
 
@@ -101,7 +105,7 @@ module lane_read_path (
 
   always_ff @(posedge clk) begin
     r3_payload <= codeword[PAYLOAD_BITS-1:0];
-    r3_crc_error <= crc_error;
+    r3_crc_error <= {|crc_difference, first_crc_error};
   end
 
   // Synthesis must keep these copies apart, since each one drives a quarter of the correctors.

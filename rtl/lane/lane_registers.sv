@@ -36,17 +36,12 @@ module lane_registers (
   localparam logic [mlp_pkg::CTL_ADDR_BITS-1:0] ADDR_QUIET_WINDOW = 4'd4;
   localparam logic [mlp_pkg::CTL_ADDR_BITS-1:0] ADDR_STATUS = 4'd5;
 
-  function automatic logic [31:0] count_up(input logic [31:0] value, input logic [1:0] increment);
-    logic [32:0] sum;
-    sum = {1'b0, value} + {31'd0, increment};
-    count_up = sum[32] ? '1 : sum[31:0];
-  endfunction
-
   logic request_valid;
   logic request_write;
   logic [mlp_pkg::CTL_ADDR_BITS-1:0] request_addr;
   logic [QUIET_BITS-1:0] request_wdata;
   logic write_access;
+  logic [3:0] counter_clear;
   logic [31:0] crc_errors;
   logic [31:0] ecc_corrected;
   logic [31:0] ecc_uncorrectable;
@@ -54,12 +49,17 @@ module lane_registers (
   logic [31:0] status;
   logic [31:0] read_value;
 
-  // request register
+  // request register, with the counter clears decoded ahead
   always_ff @(posedge clk) begin
     if (reset) begin
       request_valid <= 1'b0;
+      counter_clear <= '0;
     end else begin
       request_valid <= ctl_req_valid;
+      counter_clear[0] <= ctl_req_valid & ctl_req_write & (ctl_req_addr == ADDR_CRC_ERRORS);
+      counter_clear[1] <= ctl_req_valid & ctl_req_write & (ctl_req_addr == ADDR_ECC_CORRECTED);
+      counter_clear[2] <= ctl_req_valid & ctl_req_write & (ctl_req_addr == ADDR_ECC_UNCORRECTABLE);
+      counter_clear[3] <= ctl_req_valid & ctl_req_write & (ctl_req_addr == ADDR_UNEXPECTED);
     end
   end
 
@@ -72,23 +72,37 @@ module lane_registers (
   assign write_access = request_valid & request_write;
 
   // A write clears a counter, and an event of the same cycle still counts.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      crc_errors <= '0;
-      ecc_corrected <= '0;
-      ecc_uncorrectable <= '0;
-      unexpected <= '0;
-    end else begin
-      crc_errors <= count_up((write_access && request_addr == ADDR_CRC_ERRORS) ? '0 : crc_errors,
-                             {crc_error_both, events[0] & ~crc_error_both});
-      ecc_corrected <= count_up((write_access && request_addr == ADDR_ECC_CORRECTED) ? '0 : ecc_corrected,
-                                {1'b0, events[1]});
-      ecc_uncorrectable <= count_up((write_access && request_addr == ADDR_ECC_UNCORRECTABLE) ? '0 : ecc_uncorrectable,
-                                    {1'b0, events[2]});
-      unexpected <= count_up((write_access && request_addr == ADDR_UNEXPECTED) ? '0 : unexpected,
-                             {1'b0, events[3]});
-    end
-  end
+  lane_event_counter u_crc_errors (
+    .clk      (clk),
+    .reset    (reset),
+    .clear    (counter_clear[0]),
+    .increment({crc_error_both, events[0] & ~crc_error_both}),
+    .count    (crc_errors)
+  );
+
+  lane_event_counter u_ecc_corrected (
+    .clk      (clk),
+    .reset    (reset),
+    .clear    (counter_clear[1]),
+    .increment({1'b0, events[1]}),
+    .count    (ecc_corrected)
+  );
+
+  lane_event_counter u_ecc_uncorrectable (
+    .clk      (clk),
+    .reset    (reset),
+    .clear    (counter_clear[2]),
+    .increment({1'b0, events[2]}),
+    .count    (ecc_uncorrectable)
+  );
+
+  lane_event_counter u_unexpected (
+    .clk      (clk),
+    .reset    (reset),
+    .clear    (counter_clear[3]),
+    .increment({1'b0, events[3]}),
+    .count    (unexpected)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin

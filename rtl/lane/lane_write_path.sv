@@ -12,10 +12,13 @@ module lane_write_path (
 );
 
   localparam int HALF_BITS = mlp_pkg::HALF_BITS;
+  localparam int SELECT_COPIES = 8;
+  localparam int BITS_PER_SELECT = HALF_BITS / SELECT_COPIES;
 
   logic [mlp_pkg::CODEWORD_BITS-1:0] codeword;
   logic codeword_valid;
   logic second_half;
+  logic [SELECT_COPIES-1:0] half_select;
   logic [HALF_BITS-1:0] half;
   logic [mlp_pkg::CRC_BITS-1:0] half_crc;
 
@@ -40,8 +43,19 @@ module lane_write_path (
     end
   end
 
-  // L2
-  assign half = second_half ? codeword[2*HALF_BITS-1:HALF_BITS] : codeword[HALF_BITS-1:0];
+  // L2. The half select is second_half again, in eight copies that each steer 17 bits, so
+  // that its buffer tree stays out of the path through the CRC. Synthesis must keep them apart.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_select <= '0;
+    end else begin
+      half_select <= {SELECT_COPIES{codeword_valid & ~second_half}};
+    end
+  end
+
+  for (genvar index = 0; index < HALF_BITS; index++) begin : g_half
+    assign half[index] = half_select[index / BITS_PER_SELECT] ? codeword[HALF_BITS + index] : codeword[index];
+  end
 
   lane_crc8 u_crc (
     .data(half),

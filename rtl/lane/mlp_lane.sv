@@ -92,13 +92,15 @@ module mlp_lane
 
   // clocks
   lane_clock_mux u_clock_mux (
-    .lane_hi_clk(lane_hi_clk),
-    .lane_lo_clk(lane_lo_clk),
-    .lane_rst_n (lane_rst_n),
-    .rate_select(rate_select),
-    .scan_clk   (scan_clk),
-    .test_mode  (test_mode),
-    .lane_clk   (lane_clk)
+    .lane_hi_clk (lane_hi_clk),
+    .lane_lo_clk (lane_lo_clk),
+    .lane_rst_n  (lane_rst_n),
+    .lane_reset  (lane_reset),
+    .rate_select (rate_select),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
+    .lane_clk    (lane_clk),
+    .lane_rate_lo(lane_rate_lo)
   );
 
   clock_test_mux u_core_test_mux (
@@ -145,8 +147,6 @@ module mlp_lane
     .quiet_passed(quiet_passed),
     .rate_select (rate_select)
   );
-
-  assign lane_rate_lo = rate_select;
 
   // write direction
   lane_write_entry u_write_entry (
