@@ -33,6 +33,9 @@ module mlp_bank
   logic [SLOT_BITS-1:0]       write_slot;
   logic [SLOT_BITS-1:0]       read_slot;
   logic [SLOT_BITS:0]         lines;
+  logic [SLOT_BITS:0]         lines_kept;
+  logic [SLOT_BITS:0]         lines_read;
+  logic [SLOT_BITS-1:0]       read_slot_next;
   logic                       sram_enable;
   logic [SLOT_BITS-1:0]       sram_address;
 
@@ -59,7 +62,12 @@ module mlp_bank
 
   assign write_word = {rd_id, rd_meta, hold_meta, write_flags};
 
-  // Ring pointers
+  // Ring pointers. read_issued comes late, from the line buffer's room through the
+  // channel's read decision, so it only selects between counts worked out ahead.
+  assign lines_kept = lines + (SLOT_BITS + 1)'(line_write);
+  assign lines_read = lines_kept - 1'b1;
+  assign read_slot_next = read_slot + 1'b1;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_slot <= '0;
@@ -67,8 +75,8 @@ module mlp_bank
       lines <= '0;
     end else begin
       write_slot <= write_slot + SLOT_BITS'(line_write);
-      read_slot <= read_slot + SLOT_BITS'(read_issued);
-      lines <= lines + (SLOT_BITS + 1)'(line_write) - (SLOT_BITS + 1)'(read_issued);
+      read_slot <= read_issued ? read_slot_next : read_slot;
+      lines <= read_issued ? lines_read : lines_kept;
     end
   end
 

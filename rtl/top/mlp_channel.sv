@@ -1,12 +1,15 @@
 // One channel: the north ports and rate switches of its two lanes, a bank for each lane,
 // the order queue and the line output. Lines leave in tag acceptance order over both banks.
 // A line read is issued from registered state only: the order queue's head names the bank,
-// which must hold a complete line, and the line buffer must have room for it.
+// which must hold a complete line, and the line buffer must have room for it. The channel
+// also holds one stage of the register bus, which runs east through the channels for
+// requests and rate commands and back west for responses, events and status.
 module mlp_channel
   import mlp_pkg::*;
-(
+#(
+  parameter int INDEX = 0
+) (
   input  logic                                  clk,
-  input  logic                                  reset,
   input  logic                                  port_reset,
 
   // North ports, index 0 for the even lane
@@ -51,24 +54,38 @@ module mlp_channel
   input  logic [1:0]                            lane_phy_lo,
   input  logic [1:0][3:0]                       lane_event,
 
-  // Register bus
-  input  logic [1:0]                            bus_req_valid,
+  // Register bus, from the west neighbour (or the bridge) and to the east one
+  input  logic                                  bus_req_valid,
+  input  logic [2:0]                            bus_req_lane,
   input  logic                                  bus_req_write,
   input  logic [CTL_ADDR_BITS-1:0]              bus_req_addr,
   input  logic [31:0]                           bus_req_wdata,
+  output logic                                  next_req_valid,
+  output logic [2:0]                            next_req_lane,
+  output logic                                  next_req_write,
+  output logic [CTL_ADDR_BITS-1:0]              next_req_addr,
+  output logic [31:0]                           next_req_wdata,
+  input  logic                                  next_rsp_valid,
+  input  logic [31:0]                           next_rsp_rdata,
   output logic                                  bus_rsp_valid,
   output logic [31:0]                           bus_rsp_rdata,
-  input  logic [1:0]                            rate_start,
-  input  logic [1:0]                            rate_target,
-  output logic [1:0][3:0]                       events,
-  output logic [1:0]                            status_rate_lo,
-  output logic [1:0]                            status_switching,
-  output logic [1:0]                            status_phy_lo,
-  output logic [1:0]                            status_link_up
+  input  logic [LANES-1:0]                      rate_start,
+  input  logic [LANES-1:0]                      rate_target,
+  output logic [LANES-1:0]                      next_rate_start,
+  output logic [LANES-1:0]                      next_rate_target,
+  input  logic [31:0]                           next_events,
+  output logic [31:0]                           events,
+  input  logic [31:0]                           next_status,
+  output logic [31:0]                           status
 );
 
   localparam int WORD_BITS = ID_BITS + 2 * META_BITS + LINE_FLAG_BITS;
   localparam int LINE_BITS = 2 * DATA_BITS + WORD_BITS;
+  localparam logic [2:0] EVEN_LANE = 3'(2 * INDEX);
+  localparam logic [2:0] ODD_LANE = 3'(2 * INDEX + 1);
+  localparam int REPORT_BITS = 4 * (LANES - 2 * INDEX);
+
+  logic                        reset;
 
   logic [1:0]                  line_done;
   logic [1:0]                  slot_free;
@@ -91,6 +108,15 @@ module mlp_channel
   logic [2*META_BITS-1:0]      landing_meta;
   logic [ID_BITS-1:0]          landing_id;
   logic [LINE_FLAG_BITS-1:0]   landing_flags;
+  logic [1:0][3:0]             own_status;
+  logic [REPORT_BITS-1:0]      event_stage;
+  logic [REPORT_BITS-1:0]      status_stage;
+
+  // Each channel takes its own copy of the logic reset, so that no net of the reset tree
+  // crosses the die. The ready registers take port_reset, which leads it by a cycle.
+  always_ff @(posedge clk) begin
+    reset <= port_reset;
+  end
 
   // Completed lines and freed slots reach the port counts a cycle late, which only
   // delays a ready by a cycle and keeps the read decision off the ready paths.
@@ -159,8 +185,8 @@ module mlp_channel
   mlp_rate_switch u_rate0 (
     .clk        (clk),
     .reset      (reset),
-    .start      (rate_start[0]),
-    .target     (rate_target[0]),
+    .start      (rate_start[EVEN_LANE]),
+    .target     (rate_target[EVEN_LANE]),
     .drained    (drained[0]),
     .link_up    (lane_link_up[0]),
     .rate_lo    (lane_rate_lo[0]),
@@ -173,8 +199,8 @@ module mlp_channel
   mlp_rate_switch u_rate1 (
     .clk        (clk),
     .reset      (reset),
-    .start      (rate_start[1]),
-    .target     (rate_target[1]),
+    .start      (rate_start[ODD_LANE]),
+    .target     (rate_target[ODD_LANE]),
     .drained    (drained[1]),
     .link_up    (lane_link_up[1]),
     .rate_lo    (lane_rate_lo[1]),
@@ -231,7 +257,9 @@ module mlp_channel
   assign read_request[0] = read_wanted & ~head_bank;
   assign read_request[1] = read_wanted & head_bank;
 
-  // Landing line. A poisoned line, marked by all eight flags, leaves with zero data and metadata.
+  // Landing line. A poisoned line, marked by all eight flags, leaves with zero data and
+  // metadata. We test only the second burst's uncorrectable and corrected flags (bits 7
+  // and 5), which no other line has together, to keep the decode short after the SRAM.
   always_ff @(posedge clk) begin
     landing_bank <= read_issued[1];
   end
@@ -239,20 +267,20 @@ module mlp_channel
   assign {read_id[0], read_meta[0], read_flags[0]} = read_word[0];
   assign {read_id[1], read_meta[1], read_flags[1]} = read_word[1];
 
-  assign landing_keep[0] = ~landing_bank & ~(&read_flags[0]);
-  assign landing_keep[1] = landing_bank & ~(&read_flags[1]);
+  assign landing_keep[0] = ~landing_bank & ~(read_flags[0][7] & read_flags[0][5]);
+  assign landing_keep[1] = landing_bank & ~(read_flags[1][7] & read_flags[1][5]);
   assign landing_data = ({2 * DATA_BITS{landing_keep[0]}} & read_data[0]) | ({2 * DATA_BITS{landing_keep[1]}} & read_data[1]);
   assign landing_meta = ({2 * META_BITS{landing_keep[0]}} & read_meta[0]) | ({2 * META_BITS{landing_keep[1]}} & read_meta[1]);
   assign landing_id = landing_bank ? read_id[1] : read_id[0];
   assign landing_flags = landing_bank ? read_flags[1] : read_flags[0];
 
-  // Line output. The buffer leaves with the port readies, a cycle ahead of the rest of
-  // the channel, so that lineC_valid is low in every cycle that the logic behind it is in reset.
+  // Line output
   mlp_line_buffer #(
     .WIDTH(LINE_BITS)
   ) u_line_buffer (
     .clk        (clk),
-    .reset      (reset | port_reset),
+    .reset      (reset),
+    .port_reset (port_reset),
     .read_issued(|read_issued),
     .read_line  ({landing_id, landing_meta, landing_flags, landing_data}),
     .ready      (line_ready),
@@ -261,36 +289,83 @@ module mlp_channel
     .room       (room)
   );
 
-  // Register bus stage beside the lanes
+  // Register bus requests. A request for a lane further east is passed on a cycle later.
+  // Requests also clear on port_reset. The lane leaves a core reset a cycle before our
+  // logic, and a request still here in that cycle would reach it after its reset and
+  // change a register whose access is answered with SLVERR.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || port_reset) begin
       lane_ctl_req_valid <= '0;
-      bus_rsp_valid <= 1'b0;
-      events <= '0;
-      status_rate_lo <= '0;
-      status_switching <= '0;
-      status_phy_lo <= '0;
-      status_link_up <= '0;
+      next_req_valid <= 1'b0;
     end else begin
-      lane_ctl_req_valid <= bus_req_valid;
-      bus_rsp_valid <= |lane_ctl_rsp_valid;
-      events <= lane_event;
-      status_rate_lo <= lane_rate_lo;
-      status_switching <= close;
-      status_phy_lo <= lane_phy_lo;
-      status_link_up <= lane_link_up;
+      lane_ctl_req_valid[0] <= bus_req_valid & (bus_req_lane == EVEN_LANE);
+      lane_ctl_req_valid[1] <= bus_req_valid & (bus_req_lane == ODD_LANE);
+      next_req_valid <= bus_req_valid & (bus_req_lane[2:1] != EVEN_LANE[2:1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|bus_req_valid) begin
-      lane_ctl_req_write <= bus_req_write;
-      lane_ctl_req_addr <= bus_req_addr;
-      lane_ctl_req_wdata <= bus_req_wdata;
-    end
-    if (|lane_ctl_rsp_valid) begin
-      bus_rsp_rdata <= lane_ctl_rsp_valid[1] ? lane_ctl_rsp_rdata[1] : lane_ctl_rsp_rdata[0];
+    if (bus_req_valid) begin
+      next_req_lane <= bus_req_lane;
+      next_req_write <= bus_req_write;
+      next_req_addr <= bus_req_addr;
+      next_req_wdata <= bus_req_wdata;
     end
   end
+
+  assign lane_ctl_req_write = next_req_write;
+  assign lane_ctl_req_addr = next_req_addr;
+  assign lane_ctl_req_wdata = next_req_wdata;
+
+  // Register bus responses, from our lanes or from the east
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bus_rsp_valid <= 1'b0;
+    end else begin
+      bus_rsp_valid <= (|lane_ctl_rsp_valid) | next_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_ctl_rsp_valid[1]) begin
+      bus_rsp_rdata <= lane_ctl_rsp_rdata[1];
+    end else if (lane_ctl_rsp_valid[0]) begin
+      bus_rsp_rdata <= lane_ctl_rsp_rdata[0];
+    end else if (next_rsp_valid) begin
+      bus_rsp_rdata <= next_rsp_rdata;
+    end
+  end
+
+  // Rate commands for the lanes further east
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_rate_start <= '0;
+    end else begin
+      next_rate_start <= rate_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_rate_target <= rate_target;
+  end
+
+  // Events and status, four bits a lane, merged into those of the lanes further east.
+  // Every stage is a plain register, so each event pulse reaches the bridge whole, a
+  // fixed number of cycles later. A stage holds only our lanes and those to the east.
+  assign own_status[0] = {lane_link_up[0], lane_phy_lo[0], close[0], lane_rate_lo[0]};
+  assign own_status[1] = {lane_link_up[1], lane_phy_lo[1], close[1], lane_rate_lo[1]};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      event_stage <= '0;
+      status_stage <= '0;
+    end else begin
+      event_stage <= REPORT_BITS'(next_events >> (8 * INDEX)) | REPORT_BITS'(lane_event);
+      status_stage <= REPORT_BITS'(next_status >> (8 * INDEX)) | REPORT_BITS'(own_status);
+    end
+  end
+
+  assign events = 32'(event_stage) << (8 * INDEX);
+  assign status = 32'(status_stage) << (8 * INDEX);
 
 endmodule

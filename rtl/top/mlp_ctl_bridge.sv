@@ -2,6 +2,8 @@
 // synchronizer is needed, but a cfg register must be taken once and a core pulse must
 // not be missed. We read the cfg side's registers only in the first core cycle after a
 // cfg edge (first_half), and everything handed back is held over a whole cfg cycle.
+// Requests and rate commands leave east into channel 0, and responses, events and status
+// come back from it, each channel adding one register stage each way.
 module mlp_ctl_bridge
   import mlp_pkg::*;
 (
@@ -19,26 +21,25 @@ module mlp_ctl_bridge
 
   // To the register block
   output logic                     core_up,
+  output logic                     bus_busy,
   output logic                     rsp_valid,
   output logic [31:0]              rsp_rdata,
   output logic [31:0]              event_now,
   output logic [31:0]              event_last,
   output logic [31:0]              rate_status,
 
-  // Channels
-  output logic [LANES-1:0]         req_valid,
+  // Channel 0
+  output logic                     req_valid,
+  output logic [2:0]               req_lane,
   output logic                     req_write,
   output logic [CTL_ADDR_BITS-1:0] req_addr,
   output logic [31:0]              req_wdata,
-  input  logic [CHANNELS-1:0]      channel_rsp_valid,
-  input  logic [CHANNELS-1:0][31:0] channel_rsp_rdata,
+  input  logic                     channel_rsp_valid,
+  input  logic [31:0]              channel_rsp_rdata,
   output logic [LANES-1:0]         rate_start,
   output logic [LANES-1:0]         rate_target,
   input  logic [31:0]              lane_events,
-  input  logic [LANES-1:0]         lane_rate_lo,
-  input  logic [LANES-1:0]         lane_switching,
-  input  logic [LANES-1:0]         lane_phy_lo,
-  input  logic [LANES-1:0]         lane_link_up
+  input  logic [31:0]              lane_status
 );
 
   logic        tick_seen;
@@ -46,8 +47,7 @@ module mlp_ctl_bridge
   logic [1:0]  alive;
   logic        take;
   logic        take_rate;
-  logic        response;
-  logic [31:0] response_data;
+  logic [31:0] status_fields;
 
   assign first_half = cfg_tick ^ tick_seen;
   assign core_up = alive[1];
@@ -69,17 +69,18 @@ module mlp_ctl_bridge
   always_ff @(posedge clk) begin
     if (reset) begin
       tick_seen <= 1'b0;
-      req_valid <= '0;
+      req_valid <= 1'b0;
       rate_start <= '0;
     end else begin
       tick_seen <= cfg_tick;
-      req_valid <= take ? (LANES'(1) << bus_lane) : '0;
+      req_valid <= take;
       rate_start <= take_rate ? bus_wdata[LANES-1:0] : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
+      req_lane <= bus_lane;
       req_write <= bus_write;
       req_addr <= bus_addr;
       req_wdata <= bus_wdata;
@@ -89,22 +90,24 @@ module mlp_ctl_bridge
     end
   end
 
-  // Responses, held until the next cfg edge has taken them
-  assign response = |channel_rsp_valid;
-
-  always_comb begin
-    response_data = '0;
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (channel_rsp_valid[channel]) begin
-        response_data = response_data | channel_rsp_rdata[channel];
-      end
+  // The bus is busy from a request until its response is back. The register block starts
+  // no lane access while it is busy, which matters only after a cfg reset alone: the
+  // response to a request cut off by that reset must arrive, and be dropped, first.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bus_busy <= 1'b0;
+    end else if (take) begin
+      bus_busy <= 1'b1;
+    end else if (channel_rsp_valid) begin
+      bus_busy <= 1'b0;
     end
   end
 
+  // Responses, held until the next cfg edge has taken them
   always_ff @(posedge clk) begin
     if (reset) begin
       rsp_valid <= 1'b0;
-    end else if (response) begin
+    end else if (channel_rsp_valid) begin
       rsp_valid <= 1'b1;
     end else if (!first_half) begin
       rsp_valid <= 1'b0;
@@ -112,8 +115,18 @@ module mlp_ctl_bridge
   end
 
   always_ff @(posedge clk) begin
-    if (response) begin
-      rsp_rdata <= response_data;
+    if (channel_rsp_valid) begin
+      rsp_rdata <= channel_rsp_rdata;
+    end
+  end
+
+  // Status arrives four bits a lane, {link_up, phy_lo, switching, rate_lo}
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      status_fields[lane] = lane_status[4 * lane];
+      status_fields[8 + lane] = lane_status[4 * lane + 1];
+      status_fields[16 + lane] = lane_status[4 * lane + 2];
+      status_fields[24 + lane] = lane_status[4 * lane + 3];
     end
   end
 
@@ -127,7 +140,7 @@ module mlp_ctl_bridge
     end else begin
       event_now <= lane_events;
       event_last <= event_now;
-      rate_status <= {lane_link_up, lane_phy_lo, lane_switching, lane_rate_lo};
+      rate_status <= status_fields;
     end
   end
 

@@ -8,6 +8,7 @@ module mlp_line_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             port_reset,
   input  logic             read_issued,
   input  logic [WIDTH-1:0] read_line,
   input  logic             ready,
@@ -36,16 +37,24 @@ module mlp_line_buffer #(
   assign take_landing = take & (waiting == '0) & landing;
   assign keep_landing = landing & ~take_landing;
 
+  // The valid output also clears on port_reset, a cycle ahead of the logic's reset, so
+  // that it is low in every cycle that the logic behind it is in reset.
+  always_ff @(posedge clk) begin
+    if (reset || port_reset) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= (valid & ~pop) | (waiting != '0) | landing;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       landing <= 1'b0;
-      valid <= 1'b0;
       waiting <= '0;
       write_slot <= 1'b0;
       read_slot <= 1'b0;
     end else begin
       landing <= read_issued;
-      valid <= (valid & ~pop) | (waiting != '0) | landing;
       waiting <= waiting + 2'(keep_landing) - 2'(take_waiting);
       write_slot <= write_slot ^ keep_landing;
       read_slot <= read_slot ^ take_waiting;

@@ -46,6 +46,18 @@ module mlp_north_port
   logic [TAG_BITS-1:0]    tags_out_next;
   logic [SLOT_BITS-1:0]   slots_used;
   logic [SLOT_BITS-1:0]   slots_used_next;
+  logic                   tags_up;
+  logic                   tags_down;
+  logic                   slots_up;
+  logic                   slots_down;
+  logic [TAG_BITS-1:0]    tags_out_more;
+  logic [TAG_BITS-1:0]    tags_out_less;
+  logic [SLOT_BITS-1:0]   slots_used_more;
+  logic [SLOT_BITS-1:0]   slots_used_less;
+  logic                   tags_below_one;
+  logic                   tags_below_two;
+  logic                   slots_below_one;
+  logic                   slots_below_two;
   logic                   tag_room_one;
   logic                   tag_room_two;
 
@@ -58,11 +70,33 @@ module mlp_north_port
   assign credit_for_one = lane_link_up & (credits_granted != '0);
   assign credit_for_two = lane_link_up & (credits_granted > CREDIT_BITS'(1));
 
-  // The tag and slot counts take a transfer a cycle late, from the port register
-  assign tags_out_next = tags_out + TAG_BITS'(lane_tag_valid) - TAG_BITS'(line_done);
-  assign slots_used_next = slots_used + SLOT_BITS'(lane_tag_valid) - SLOT_BITS'(slot_free);
-  assign tag_room_one = (tags_out_next < TAG_BITS'(TAG_DEPTH)) & (slots_used_next < SLOT_BITS'(BANK_LINES));
-  assign tag_room_two = (tags_out_next < TAG_BITS'(TAG_DEPTH - 1)) & (slots_used_next < SLOT_BITS'(BANK_LINES - 1));
+  // The tag and slot counts take a transfer a cycle late, from the port register. Each
+  // count's next value is one of three worked out from the count alone, and its limits
+  // are checked on all three, so the transfers and frees only select at the end.
+  assign tags_up = lane_tag_valid & ~line_done;
+  assign tags_down = line_done & ~lane_tag_valid;
+  assign slots_up = lane_tag_valid & ~slot_free;
+  assign slots_down = slot_free & ~lane_tag_valid;
+
+  assign tags_out_more = tags_out + 1'b1;
+  assign tags_out_less = tags_out - 1'b1;
+  assign slots_used_more = slots_used + 1'b1;
+  assign slots_used_less = slots_used - 1'b1;
+
+  assign tags_out_next = tags_up ? tags_out_more : (tags_down ? tags_out_less : tags_out);
+  assign slots_used_next = slots_up ? slots_used_more : (slots_down ? slots_used_less : slots_used);
+
+  assign tags_below_one = tags_up ? (tags_out_more < TAG_BITS'(TAG_DEPTH))
+                        : (tags_down ? (tags_out_less < TAG_BITS'(TAG_DEPTH)) : (tags_out < TAG_BITS'(TAG_DEPTH)));
+  assign tags_below_two = tags_up ? (tags_out_more < TAG_BITS'(TAG_DEPTH - 1))
+                        : (tags_down ? (tags_out_less < TAG_BITS'(TAG_DEPTH - 1)) : (tags_out < TAG_BITS'(TAG_DEPTH - 1)));
+  assign slots_below_one = slots_up ? (slots_used_more < SLOT_BITS'(BANK_LINES))
+                         : (slots_down ? (slots_used_less < SLOT_BITS'(BANK_LINES)) : (slots_used < SLOT_BITS'(BANK_LINES)));
+  assign slots_below_two = slots_up ? (slots_used_more < SLOT_BITS'(BANK_LINES - 1))
+                         : (slots_down ? (slots_used_less < SLOT_BITS'(BANK_LINES - 1)) : (slots_used < SLOT_BITS'(BANK_LINES - 1)));
+
+  assign tag_room_one = tags_below_one & slots_below_one;
+  assign tag_room_two = tags_below_two & slots_below_two;
 
   // The readies also fall on the synchronizer's reset, a cycle ahead of the logic's,
   // so that no port is ready in the first cycle of the logic's reset.
@@ -94,8 +128,12 @@ module mlp_north_port
     lane_tag_id <= tag_id;
   end
 
-  // The ready terms make sure that no transfer was accepted on the edge that closed the ports
-  assign drained = ~wr_ready & ~tag_ready & ~lane_wr_valid & ~lane_tag_valid
-                 & (credits == CREDIT_BITS'(FIFO_DEPTH)) & (tags_out == '0);
+  // The ready terms make sure that no transfer was accepted on the edge that closed the
+  // ports. drained is registered to keep this AND off the rate switch's request path, and
+  // it needs no reset because it is taken only from registers that have one.
+  always_ff @(posedge clk) begin
+    drained <= ~wr_ready & ~tag_ready & ~lane_wr_valid & ~lane_tag_valid
+             & (credits == CREDIT_BITS'(FIFO_DEPTH)) & (tags_out == '0);
+  end
 
 endmodule

@@ -19,9 +19,11 @@ module mlp_order_queue
   logic [POINTER_BITS-1:0] head_second;
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS-1:0] tail_second;
+  logic [POINTER_BITS-1:0] tail_third;
 
   assign head_second = head + 1'b1;
   assign tail_second = tail + 1'b1;
+  assign tail_third = tail + POINTER_BITS'(2);
 
   // Entries need no reset: an empty queue's head is read only while neither bank holds a line
   always_ff @(posedge clk) begin
@@ -33,13 +35,15 @@ module mlp_order_queue
     end
   end
 
+  // The pop comes late, from the channel's read decision, and the pushes come from the
+  // port registers, so each only selects among pointer values worked out ahead.
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
     end else begin
-      head <= head + POINTER_BITS'(pop);
-      tail <= tail + POINTER_BITS'(push_even) + POINTER_BITS'(push_odd);
+      head <= pop ? head_second : head;
+      tail <= (push_even && push_odd) ? tail_third : ((push_even || push_odd) ? tail_second : tail);
     end
   end
 

@@ -39,6 +39,7 @@ module mlp_regs
 
   // From the core side (core_clk registers, see mlp_ctl_bridge)
   input  logic                     core_up,
+  input  logic                     bus_busy,
   input  logic                     rsp_valid,
   input  logic [31:0]              rsp_rdata,
   input  logic [31:0]              event_now,
@@ -65,6 +66,9 @@ module mlp_regs
   logic        write_pending;
   logic [9:0]  word;
   logic        lane_access;
+  logic        lane_hold;
+  logic        write_ready;
+  logic        read_ready;
   logic        write_start;
   logic        read_start;
   logic        start;
@@ -123,18 +127,22 @@ module mlp_regs
   assign word = write_pending ? aw_word : ar_word;
   assign lane_access = (word[9:8] == 2'b00) & (word[7] ^ word[6]);
 
-  // After a cfg reset alone, the response to a request issued just before it is held
-  // on the core side from six core cycles after the issue, and is gone after the cfg
-  // edge at eight. The first request after the reset is issued on that edge at the
-  // earliest and looks for its response only from the next one, so it never takes the
-  // old response. This rests on the lane's fixed response time of two core cycles.
-  assign write_start = idle & write_pending;
-  assign read_start = idle & ~write_pending & ar_full;
+  // A lane access waits while the register bus is still busy. That happens only after a
+  // cfg reset alone, which can drop a lane access whose response is still on its way,
+  // and the next one must not take that response as its own. A response shows to the
+  // cfg side at exactly one edge, no later than the one at which the bus is seen free.
+  // The local accesses are decoded without the core signals, which then reach only the
+  // lane access terms and the capture registers, not the enables of the local registers.
+  assign write_ready = idle & write_pending;
+  assign read_ready = idle & ~write_pending & ar_full;
+  assign lane_hold = lane_access & core_up & bus_busy;
+  assign write_start = write_ready & ~lane_hold;
+  assign read_start = read_ready & ~lane_hold;
   assign start = write_start | read_start;
   assign issue = start & lane_access & core_up;
   assign refuse = start & lane_access & ~core_up;
-  assign local_write = write_start & ~lane_access;
-  assign local_read = read_start & ~lane_access;
+  assign local_write = write_ready & ~lane_access;
+  assign local_read = read_ready & ~lane_access;
 
   // Lane access in flight. The response side acts on a registered copy of core_up to
   // keep the core_clk path short. The copy is taken on the edge that issues a request,
@@ -169,7 +177,7 @@ module mlp_regs
       bus_lane <= {word[7], word[5:4]};
       bus_addr <= word[3:0];
     end
-    if (write_start) begin
+    if (write_ready) begin
       bus_wdata <= w_data;
     end
   end

@@ -267,7 +267,8 @@ module mlp_top
   logic [LANES-1:0]                       lane_phy_lo;
   logic [LANES-1:0][3:0]                  lane_event;
 
-  // Register bus
+  // Register bus. Requests and rate commands at index C enter channel C, from the
+  // bridge for channel 0. Responses, events and status at index C leave channel C.
   logic                                   cfg_tick;
   logic                                   bus_request;
   logic                                   bus_write;
@@ -276,24 +277,23 @@ module mlp_top
   logic [31:0]                            bus_wdata;
   logic                                   rate_request;
   logic                                   core_up;
+  logic                                   bus_busy;
   logic                                   rsp_valid;
   logic [31:0]                            rsp_rdata;
   logic [31:0]                            event_now;
   logic [31:0]                            event_last;
   logic [31:0]                            rate_status;
-  logic [LANES-1:0]                       bus_req_valid;
-  logic                                   bus_req_write;
-  logic [CTL_ADDR_BITS-1:0]               bus_req_addr;
-  logic [31:0]                            bus_req_wdata;
-  logic [CHANNELS-1:0]                    channel_rsp_valid;
-  logic [CHANNELS-1:0][31:0]              channel_rsp_rdata;
-  logic [LANES-1:0]                       rate_start;
-  logic [LANES-1:0]                       rate_target;
-  logic [31:0]                            lane_events;
-  logic [LANES-1:0]                       status_rate_lo;
-  logic [LANES-1:0]                       status_switching;
-  logic [LANES-1:0]                       status_phy_lo;
-  logic [LANES-1:0]                       status_link_up;
+  logic [CHANNELS:0]                      chain_req_valid;
+  logic [CHANNELS:0][2:0]                 chain_req_lane;
+  logic [CHANNELS:0]                      chain_req_write;
+  logic [CHANNELS:0][CTL_ADDR_BITS-1:0]   chain_req_addr;
+  logic [CHANNELS:0][31:0]                chain_req_wdata;
+  logic [CHANNELS:0][LANES-1:0]           chain_rate_start;
+  logic [CHANNELS:0][LANES-1:0]           chain_rate_target;
+  logic [CHANNELS:0]                      chain_rsp_valid;
+  logic [CHANNELS:0][31:0]                chain_rsp_rdata;
+  logic [CHANNELS:0][31:0]                chain_events;
+  logic [CHANNELS:0][31:0]                chain_status;
 
   // Clocks and resets of the top
   clock_test_mux u_core_clock_mux (
@@ -324,7 +324,8 @@ module mlp_top
 
   // The logic enters and leaves reset a cycle after the synchronizer output, which
   // clears only the port ready registers. A ready therefore falls before the logic
-  // behind it is reset, from a net of low fanout.
+  // behind it is reset. Each channel takes its own copy of the logic reset, and this
+  // one serves the core side of the register block.
   always_ff @(posedge core_clock) begin
     core_reset <= core_port_reset;
   end
@@ -685,10 +686,12 @@ module mlp_top
     .scan_in         (scan_in[159:140]),
     .scan_out        (scan_out[159:140])
   );
+
   // Channels
-  mlp_channel u_chan0 (
+  mlp_channel #(
+    .INDEX(0)
+  ) u_chan0 (
     .clk               (core_clock),
-    .reset             (core_reset),
     .port_reset        (core_port_reset),
     .wr_valid          ({wr1_valid, wr0_valid}),
     .wr_ready          ({wr1_ready, wr0_ready}),
@@ -728,24 +731,34 @@ module mlp_top
     .lane_rate_lo      (lane_rate_lo[1:0]),
     .lane_phy_lo       (lane_phy_lo[1:0]),
     .lane_event        (lane_event[1:0]),
-    .bus_req_valid     (bus_req_valid[1:0]),
-    .bus_req_write     (bus_req_write),
-    .bus_req_addr      (bus_req_addr),
-    .bus_req_wdata     (bus_req_wdata),
-    .bus_rsp_valid     (channel_rsp_valid[0]),
-    .bus_rsp_rdata     (channel_rsp_rdata[0]),
-    .rate_start        (rate_start[1:0]),
-    .rate_target       (rate_target[1:0]),
-    .events            (lane_events[7:0]),
-    .status_rate_lo    (status_rate_lo[1:0]),
-    .status_switching  (status_switching[1:0]),
-    .status_phy_lo     (status_phy_lo[1:0]),
-    .status_link_up    (status_link_up[1:0])
+    .bus_req_valid     (chain_req_valid[0]),
+    .bus_req_lane      (chain_req_lane[0]),
+    .bus_req_write     (chain_req_write[0]),
+    .bus_req_addr      (chain_req_addr[0]),
+    .bus_req_wdata     (chain_req_wdata[0]),
+    .next_req_valid    (chain_req_valid[1]),
+    .next_req_lane     (chain_req_lane[1]),
+    .next_req_write    (chain_req_write[1]),
+    .next_req_addr     (chain_req_addr[1]),
+    .next_req_wdata    (chain_req_wdata[1]),
+    .next_rsp_valid    (chain_rsp_valid[1]),
+    .next_rsp_rdata    (chain_rsp_rdata[1]),
+    .bus_rsp_valid     (chain_rsp_valid[0]),
+    .bus_rsp_rdata     (chain_rsp_rdata[0]),
+    .rate_start        (chain_rate_start[0]),
+    .rate_target       (chain_rate_target[0]),
+    .next_rate_start   (chain_rate_start[1]),
+    .next_rate_target  (chain_rate_target[1]),
+    .next_events       (chain_events[1]),
+    .events            (chain_events[0]),
+    .next_status       (chain_status[1]),
+    .status            (chain_status[0])
   );
 
-  mlp_channel u_chan1 (
+  mlp_channel #(
+    .INDEX(1)
+  ) u_chan1 (
     .clk               (core_clock),
-    .reset             (core_reset),
     .port_reset        (core_port_reset),
     .wr_valid          ({wr3_valid, wr2_valid}),
     .wr_ready          ({wr3_ready, wr2_ready}),
@@ -785,24 +798,34 @@ module mlp_top
     .lane_rate_lo      (lane_rate_lo[3:2]),
     .lane_phy_lo       (lane_phy_lo[3:2]),
     .lane_event        (lane_event[3:2]),
-    .bus_req_valid     (bus_req_valid[3:2]),
-    .bus_req_write     (bus_req_write),
-    .bus_req_addr      (bus_req_addr),
-    .bus_req_wdata     (bus_req_wdata),
-    .bus_rsp_valid     (channel_rsp_valid[1]),
-    .bus_rsp_rdata     (channel_rsp_rdata[1]),
-    .rate_start        (rate_start[3:2]),
-    .rate_target       (rate_target[3:2]),
-    .events            (lane_events[15:8]),
-    .status_rate_lo    (status_rate_lo[3:2]),
-    .status_switching  (status_switching[3:2]),
-    .status_phy_lo     (status_phy_lo[3:2]),
-    .status_link_up    (status_link_up[3:2])
+    .bus_req_valid     (chain_req_valid[1]),
+    .bus_req_lane      (chain_req_lane[1]),
+    .bus_req_write     (chain_req_write[1]),
+    .bus_req_addr      (chain_req_addr[1]),
+    .bus_req_wdata     (chain_req_wdata[1]),
+    .next_req_valid    (chain_req_valid[2]),
+    .next_req_lane     (chain_req_lane[2]),
+    .next_req_write    (chain_req_write[2]),
+    .next_req_addr     (chain_req_addr[2]),
+    .next_req_wdata    (chain_req_wdata[2]),
+    .next_rsp_valid    (chain_rsp_valid[2]),
+    .next_rsp_rdata    (chain_rsp_rdata[2]),
+    .bus_rsp_valid     (chain_rsp_valid[1]),
+    .bus_rsp_rdata     (chain_rsp_rdata[1]),
+    .rate_start        (chain_rate_start[1]),
+    .rate_target       (chain_rate_target[1]),
+    .next_rate_start   (chain_rate_start[2]),
+    .next_rate_target  (chain_rate_target[2]),
+    .next_events       (chain_events[2]),
+    .events            (chain_events[1]),
+    .next_status       (chain_status[2]),
+    .status            (chain_status[1])
   );
 
-  mlp_channel u_chan2 (
+  mlp_channel #(
+    .INDEX(2)
+  ) u_chan2 (
     .clk               (core_clock),
-    .reset             (core_reset),
     .port_reset        (core_port_reset),
     .wr_valid          ({wr5_valid, wr4_valid}),
     .wr_ready          ({wr5_ready, wr4_ready}),
@@ -842,24 +865,34 @@ module mlp_top
     .lane_rate_lo      (lane_rate_lo[5:4]),
     .lane_phy_lo       (lane_phy_lo[5:4]),
     .lane_event        (lane_event[5:4]),
-    .bus_req_valid     (bus_req_valid[5:4]),
-    .bus_req_write     (bus_req_write),
-    .bus_req_addr      (bus_req_addr),
-    .bus_req_wdata     (bus_req_wdata),
-    .bus_rsp_valid     (channel_rsp_valid[2]),
-    .bus_rsp_rdata     (channel_rsp_rdata[2]),
-    .rate_start        (rate_start[5:4]),
-    .rate_target       (rate_target[5:4]),
-    .events            (lane_events[23:16]),
-    .status_rate_lo    (status_rate_lo[5:4]),
-    .status_switching  (status_switching[5:4]),
-    .status_phy_lo     (status_phy_lo[5:4]),
-    .status_link_up    (status_link_up[5:4])
+    .bus_req_valid     (chain_req_valid[2]),
+    .bus_req_lane      (chain_req_lane[2]),
+    .bus_req_write     (chain_req_write[2]),
+    .bus_req_addr      (chain_req_addr[2]),
+    .bus_req_wdata     (chain_req_wdata[2]),
+    .next_req_valid    (chain_req_valid[3]),
+    .next_req_lane     (chain_req_lane[3]),
+    .next_req_write    (chain_req_write[3]),
+    .next_req_addr     (chain_req_addr[3]),
+    .next_req_wdata    (chain_req_wdata[3]),
+    .next_rsp_valid    (chain_rsp_valid[3]),
+    .next_rsp_rdata    (chain_rsp_rdata[3]),
+    .bus_rsp_valid     (chain_rsp_valid[2]),
+    .bus_rsp_rdata     (chain_rsp_rdata[2]),
+    .rate_start        (chain_rate_start[2]),
+    .rate_target       (chain_rate_target[2]),
+    .next_rate_start   (chain_rate_start[3]),
+    .next_rate_target  (chain_rate_target[3]),
+    .next_events       (chain_events[3]),
+    .events            (chain_events[2]),
+    .next_status       (chain_status[3]),
+    .status            (chain_status[2])
   );
 
-  mlp_channel u_chan3 (
+  mlp_channel #(
+    .INDEX(3)
+  ) u_chan3 (
     .clk               (core_clock),
-    .reset             (core_reset),
     .port_reset        (core_port_reset),
     .wr_valid          ({wr7_valid, wr6_valid}),
     .wr_ready          ({wr7_ready, wr6_ready}),
@@ -899,20 +932,36 @@ module mlp_top
     .lane_rate_lo      (lane_rate_lo[7:6]),
     .lane_phy_lo       (lane_phy_lo[7:6]),
     .lane_event        (lane_event[7:6]),
-    .bus_req_valid     (bus_req_valid[7:6]),
-    .bus_req_write     (bus_req_write),
-    .bus_req_addr      (bus_req_addr),
-    .bus_req_wdata     (bus_req_wdata),
-    .bus_rsp_valid     (channel_rsp_valid[3]),
-    .bus_rsp_rdata     (channel_rsp_rdata[3]),
-    .rate_start        (rate_start[7:6]),
-    .rate_target       (rate_target[7:6]),
-    .events            (lane_events[31:24]),
-    .status_rate_lo    (status_rate_lo[7:6]),
-    .status_switching  (status_switching[7:6]),
-    .status_phy_lo     (status_phy_lo[7:6]),
-    .status_link_up    (status_link_up[7:6])
+    .bus_req_valid     (chain_req_valid[3]),
+    .bus_req_lane      (chain_req_lane[3]),
+    .bus_req_write     (chain_req_write[3]),
+    .bus_req_addr      (chain_req_addr[3]),
+    .bus_req_wdata     (chain_req_wdata[3]),
+    .next_req_valid    (chain_req_valid[4]),
+    .next_req_lane     (chain_req_lane[4]),
+    .next_req_write    (chain_req_write[4]),
+    .next_req_addr     (chain_req_addr[4]),
+    .next_req_wdata    (chain_req_wdata[4]),
+    .next_rsp_valid    (chain_rsp_valid[4]),
+    .next_rsp_rdata    (chain_rsp_rdata[4]),
+    .bus_rsp_valid     (chain_rsp_valid[3]),
+    .bus_rsp_rdata     (chain_rsp_rdata[3]),
+    .rate_start        (chain_rate_start[3]),
+    .rate_target       (chain_rate_target[3]),
+    .next_rate_start   (chain_rate_start[4]),
+    .next_rate_target  (chain_rate_target[4]),
+    .next_events       (chain_events[4]),
+    .events            (chain_events[3]),
+    .next_status       (chain_status[4]),
+    .status            (chain_status[3])
   );
+
+  // The east end of the chain
+  assign chain_rsp_valid[CHANNELS] = 1'b0;
+  assign chain_rsp_rdata[CHANNELS] = '0;
+  assign chain_events[CHANNELS] = '0;
+  assign chain_status[CHANNELS] = '0;
+
   // Register block and bus
   mlp_regs u_regs (
     .clk         (cfg_clock),
@@ -943,6 +992,7 @@ module mlp_top
     .bus_wdata   (bus_wdata),
     .rate_request(rate_request),
     .core_up     (core_up),
+    .bus_busy    (bus_busy),
     .rsp_valid   (rsp_valid),
     .rsp_rdata   (rsp_rdata),
     .event_now   (event_now),
@@ -961,24 +1011,23 @@ module mlp_top
     .bus_wdata        (bus_wdata),
     .rate_request     (rate_request),
     .core_up          (core_up),
+    .bus_busy         (bus_busy),
     .rsp_valid        (rsp_valid),
     .rsp_rdata        (rsp_rdata),
     .event_now        (event_now),
     .event_last       (event_last),
     .rate_status      (rate_status),
-    .req_valid        (bus_req_valid),
-    .req_write        (bus_req_write),
-    .req_addr         (bus_req_addr),
-    .req_wdata        (bus_req_wdata),
-    .channel_rsp_valid(channel_rsp_valid),
-    .channel_rsp_rdata(channel_rsp_rdata),
-    .rate_start       (rate_start),
-    .rate_target      (rate_target),
-    .lane_events      (lane_events),
-    .lane_rate_lo     (status_rate_lo),
-    .lane_switching   (status_switching),
-    .lane_phy_lo      (status_phy_lo),
-    .lane_link_up     (status_link_up)
+    .req_valid        (chain_req_valid[0]),
+    .req_lane         (chain_req_lane[0]),
+    .req_write        (chain_req_write[0]),
+    .req_addr         (chain_req_addr[0]),
+    .req_wdata        (chain_req_wdata[0]),
+    .channel_rsp_valid(chain_rsp_valid[0]),
+    .channel_rsp_rdata(chain_rsp_rdata[0]),
+    .rate_start       (chain_rate_start[0]),
+    .rate_target      (chain_rate_target[0]),
+    .lane_events      (chain_events[0]),
+    .lane_status      (chain_status[0])
   );
 
   // The top's own chains are stitched in the layout
