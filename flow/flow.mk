@@ -10,7 +10,7 @@ TOP = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk
 # place-LEVEL runs the flow through global placement with its checks, the placed
 # timing of every mode, the floorplan and scan check and the picture.
 
-.PHONY: synth-lane floorplan-lane place-lane timing-lane abstract-lane check-lane picture-lane equiv-lane
+.PHONY: check-selftest-lane synth-lane floorplan-lane place-lane timing-lane abstract-lane check-lane picture-lane equiv-lane
 .PHONY: synth-top floorplan-top place-top timing-top check-top picture-top
 
 synth-lane:
@@ -30,6 +30,9 @@ abstract-lane:
 
 check-lane:
 	$(LEVEL_MAKE) $(LANE) check
+
+check-selftest-lane:
+	$(LEVEL_MAKE) $(LANE) check-selftest
 
 picture-lane:
 	$(LEVEL_MAKE) $(LANE) picture

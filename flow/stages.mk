@@ -28,7 +28,7 @@ PNR = cd $(PROJECT_ROOT) && mkdir -p $(LOGS) && $(PNR_CMD)
 
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place timing abstract check equivalence picture
+.PHONY: synth floorplan place timing abstract check check-selftest equivalence picture
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/floorplan.odb
@@ -68,3 +68,14 @@ check: $(RESULTS)/placed.odb
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(ADDITIONAL_LEFS) | tee $(RESULTS)/reports/check_floorplan.txt
 
 include $(PROJECT_ROOT)/tools/equivalence.mk
+
+# The floorplan check must fail on a bad input: the same placed level against settings
+# that route one layer too high
+check-selftest: $(RESULTS)/placed.odb
+	mkdir -p $(RESULTS)/selftest
+	sed -e 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M9/' $(DESIGN_CONFIG) > $(RESULTS)/selftest/config.mk
+	cd $(PROJECT_ROOT) && if python3 scripts/check_floorplan.py --config $(RESULTS)/selftest/config.mk \
+	  --def $(RESULTS)/placed.def --floorplan-def $(RESULTS)/floorplan.def \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(ADDITIONAL_LEFS) > $(RESULTS)/selftest/check.txt; then \
+	  echo "floorplan check passed a bad input"; exit 1; \
+	else grep FAULT $(RESULTS)/selftest/check.txt; echo "floorplan check failed the bad input, as it must"; fi

@@ -48,6 +48,11 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = flow/top/pdn.tcl
 
+# The register block's fence at the north-west corner
+export PLACEMENT_REGIONS_TCL = flow/top/regions.tcl
+export REGS_FENCE_WIDTH = 37
+export REGS_FENCE_HEIGHT = 57.36
+
 # Scan. The top's own chains take scan ports 160 to 207, and 0 to 159 belong to the lanes.
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in

@@ -336,13 +336,11 @@ module mlp_channel
     end
   end
 
-  // Rate commands for the lanes further east
+  // Rate commands for the lanes further east. These stages take no reset: the bridge that
+  // starts the pulses is in reset with the channels, so every stage holds 0 after four
+  // reset cycles, well inside the shortest core reset. A reset here spans a channel pitch.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      next_rate_start <= '0;
-    end else begin
-      next_rate_start <= rate_start;
-    end
+    next_rate_start <= rate_start;
   end
 
   always_ff @(posedge clk) begin
