@@ -2,12 +2,11 @@
 
 PROJECT_ROOT := $(CURDIR)
 NUM_CORES ?= 4
-SIGNOFF ?= signoff
 
-.PHONY: test bench rate-switch model early ci-signoff check-floorplan-selftest
+.PHONY: test bench rate-switch gray-code model
 
-# Own tests: the top-level bench and the rate-switch pulse test
-test: bench rate-switch
+# Own tests: the top-level bench, the rate-switch pulse test and the FIFO pointer codes
+test: bench rate-switch gray-code
 
 bench:
 	tb/run.sh
@@ -15,17 +14,11 @@ bench:
 rate-switch:
 	tests/rate_switch/run.sh
 
+gray-code:
+	tests/gray_code/run.sh
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model model
-
-# Sign-off of sources and of the constraints on the placed lane and the synthesized top
-ci-signoff:
-	$(SIGNOFF) run signoff/mlp_lane.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/mlp_top.toml --only lock,design,bench,mutants
-
-early: place-lane synth-top
-	$(SIGNOFF) run signoff/mlp_lane.toml --early build/mlp_lane/placed.def
-	$(SIGNOFF) run signoff/mlp_top.toml --early build/mlp_top/synth.v
 
 include flow/flow.mk

@@ -94,7 +94,9 @@
       "+test=errors +seed=7",
       "+test=backpressure +seed=8",
       "+test=ordering +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=protocol +seed=11",
+      "+test=limits +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -109,7 +109,8 @@ package mlp_ref_pkg;
     INJECT_DOUBLE,
     INJECT_CRC_FIELD,
     INJECT_LINK_BIT,
-    INJECT_CRC_BOTH
+    INJECT_CRC_BOTH,
+    INJECT_TRIPLE
   } inject_t;
 
   // One read burst as the PHY sends it, with the lane's expected result
@@ -118,14 +119,41 @@ package mlp_ref_pkg;
     half_burst_t halves[2];
     payload_t payload;
     logic [3:0] flags;
+    inject_t kind;
 
     function new(payload_t payload_in, inject_t inject, int where_a, int where_b, int half_hit);
       codeword_t stored;
       codeword_t received;
       decode_t result;
       half_t half_data;
+      logic [8:0] syndrome;
+      int first;
+      int second;
+      int third;
       sent_payload = payload_in;
+      kind = inject;
       stored = encode(payload_in);
+
+      // Three payload bits whose columns add up beyond the last column, so p = 1 with a
+      // syndrome that names no bit
+      if (inject == INJECT_TRIPLE) begin
+        first = where_a % PAYLOAD_BITS;
+        second = where_b % PAYLOAD_BITS;
+        if (second == first) begin
+          second = (first + 1) % PAYLOAD_BITS;
+        end
+        syndrome = column(first) ^ column(second);
+        third = (first + second) % PAYLOAD_BITS;
+        for (int k = 0; k < PAYLOAD_BITS; k++) begin
+          if (third != first && third != second && int'(syndrome ^ column(third)) > 271) begin
+            break;
+          end
+          third = (third + 1) % PAYLOAD_BITS;
+        end
+        stored[first] = ~stored[first];
+        stored[second] = ~stored[second];
+        stored[third] = ~stored[third];
+      end
 
       // DRAM errors, covered by the link CRC
       if (inject == INJECT_SINGLE || inject == INJECT_DOUBLE) begin

@@ -388,6 +388,7 @@ module mlp_tb;
     int epoch;
     real accepted_at;
     bit idle;
+    bit must_drop;
   endclass
 
   write_item write_expected [LANES][$];
@@ -420,6 +421,7 @@ module mlp_tb;
   int inject_crc = 0;
   int inject_link = 0;
   int inject_crc_both = 0;
+  int inject_triple = 0;
 
   // PHY controls
   bit phy_hold [LANES];
@@ -468,6 +470,22 @@ module mlp_tb;
   int core_reset_cycles = 0;
   int lane_reset_cycles [LANES];
 
+  // directed protocol cases
+  bit ack_hold [LANES];
+  half_burst_t stream_halves [LANES][$];
+  int stream_release [LANES];
+  real last_read_valid [LANES];
+  bit watch_quiet = 0;
+  bit closed_until_ack [LANES];
+  bit release_on_link [LANES];
+  int stale_on_link [LANES];
+  longint last_write_cycle [LANES];
+  int triples_seen [LANES];
+  bit count_tags = 0;
+  int tag_accepts [LANES];
+  longint tag_first_cycle [LANES];
+  longint tag_last_cycle [LANES];
+
   function automatic real lane_period(int lane);
     return (phy_lo[lane] === 1'b1) ? LO_PERIOD : HI_PERIOD;
   endfunction
@@ -494,6 +512,9 @@ module mlp_tb;
         inject = INJECT_LINK_BIT;
       end else if (roll < inject_single + inject_double + inject_crc + inject_link + inject_crc_both) begin
         inject = INJECT_CRC_BOTH;
+      end else if (roll < inject_single + inject_double + inject_crc + inject_link + inject_crc_both +
+                          inject_triple) begin
+        inject = INJECT_TRIPLE;
       end
     end
     where_a = rand_below(CODEWORD_BITS);
@@ -546,6 +567,9 @@ module mlp_tb;
       return;
     end
     void'(write_expected[lane].pop_front());
+    if (item.must_drop) begin
+      fail($sformatf("lane %0d: the write accepted just before the lane reset was driven on DFI", lane));
+    end
     writes_checked[lane]++;
     write_bits_seen |= codeword[261:0];
     last_progress_cycle = core_cycles;
@@ -602,13 +626,28 @@ module mlp_tb;
     if (sent.flags[3]) begin
       expect_uncorrectable[lane]++;
       irq_expected[4 * lane + 2] = 1'b1;
+      if (sent.kind == INJECT_TRIPLE) begin
+        triples_seen[lane]++;
+      end
     end
   endtask
 
   task automatic phy_step(int lane);
     line_item line;
     int channel;
+
     if (lane_rst_n[lane] !== 1'b1) begin
+      // a read that the PHY goes on returning across the lane reset
+      if (stream_halves[lane].size() > 0) begin
+        dfi_rddata[lane] = stream_halves[lane].pop_front();
+        dfi_rddata_valid[lane] = 1'b1;
+        stream_release[lane]--;
+        if (stream_release[lane] == 0) begin
+          lane_rst_n[lane] = 1'b1;
+          write_epoch[lane]++;
+        end
+        return;
+      end
       phy_reset(lane);
       return;
     end
@@ -646,7 +685,10 @@ module mlp_tb;
     end
 
     // read half-bursts: continue a burst, or start one at a burst boundary
-    if (phy_extra_current[lane] != null) begin
+    if (stream_halves[lane].size() > 0) begin
+      dfi_rddata[lane] = stream_halves[lane].pop_front();
+      dfi_rddata_valid[lane] = 1'b1;
+    end else if (phy_extra_current[lane] != null) begin
       dfi_rddata[lane] = phy_extra_current[lane].halves[phy_extra_half[lane]];
       dfi_rddata_valid[lane] = 1'b1;
       phy_extra_half[lane]++;
@@ -700,6 +742,15 @@ module mlp_tb;
     if (measure_dfi && dfi_rddata_valid[lane]) begin
       read_halves[lane]++;
     end
+
+    // no read may be due while the lane and the PHY run at different rates
+    if (dfi_rddata_valid[lane]) begin
+      last_read_valid[lane] = $realtime;
+      if (lane_rate_lo[lane] !== phy_lo[lane]) begin
+        fail($sformatf("lane %0d: read half-burst due while the lane runs at rate_lo %b and the PHY at %b",
+                       lane, lane_rate_lo[lane], phy_lo[lane]));
+      end
+    end
   endtask
 
   for (genvar n = 0; n < LANES; n++) begin : g_phy
@@ -725,6 +776,7 @@ module mlp_tb;
         end
         target = lane_rate_lo[n];
         #(20.0 + 3.0 * n);
+        wait (!ack_hold[n] || lane_rst_n[n] !== 1'b1);
         if (lane_rst_n[n] !== 1'b1) begin
           phy_lo[n] = 1'b0;
         end else if (lane_rate_lo[n] === target) begin
@@ -762,6 +814,7 @@ module mlp_tb;
     item.idle = write_expected[lane].size() == 0 && !switch_requested[lane] && lane_rst_n[lane] === 1'b1 &&
                 core_reset_cycles == 0 && lane_rate_lo[lane] === phy_lo[lane];
     write_expected[lane].push_back(item);
+    last_write_cycle[lane] = core_cycles;
     last_progress_cycle = core_cycles;
   endtask
 
@@ -778,6 +831,13 @@ module mlp_tb;
     end
     line.accepted_at = $realtime;
     line.ready_at = $realtime + read_latency_ns[lane];
+    if (count_tags) begin
+      if (tag_accepts[lane] == 0) begin
+        tag_first_cycle[lane] = core_cycles;
+      end
+      tag_accepts[lane]++;
+      tag_last_cycle[lane] = core_cycles;
+    end
     line_expected[lane / 2].push_back(line);
     if (lane_rst_n[lane] !== 1'b1) begin
       line.poisoned = 1;
@@ -1947,6 +2007,592 @@ module mlp_tb;
     core_wait(100);
   endtask
 
+  // Protocol cases and limits
+
+  // held reads and stale bursts go out once the lane's link is back, seen as its write port opening
+  always @(posedge core_clk) begin
+    for (int n = 0; n < LANES; n++) begin
+      if (wr_ready[n] === 1'b1 && release_on_link[n]) begin
+        release_on_link[n] = 0;
+        phy_hold[n] = 0;
+      end
+      if (wr_ready[n] === 1'b1 && stale_on_link[n] > 0) begin
+        for (int k = 0; k < stale_on_link[n]; k++) begin
+          read_burst extra;
+          extra = make_burst(1);
+          phy_extra[n].push_back(extra);
+        end
+        stale_on_link[n] = 0;
+        phy_hold[n] = 0;
+      end
+      if (closed_until_ack[n] && (wr_ready[n] !== 1'b0 || tag_ready[n] !== 1'b0)) begin
+        fail($sformatf("lane %0d: write or tag port open before the PHY acknowledged the rate", n));
+      end
+    end
+  end
+
+  // After a core reset the rate may flip only once the read bus has been quiet for the window
+  for (genvar n = 0; n < LANES; n++) begin : g_quiet_watch
+    always @(lane_rate_lo[n]) begin
+      if (watch_quiet && lane_rst_n[n] === 1'b1 && $realtime - last_read_valid[n] < 255.0 * HI_PERIOD) begin
+        fail($sformatf("lane %0d: rate_lo moved to %b %0.1f ns after the last read half-burst, inside the quiet window",
+                       n, lane_rate_lo[n], $realtime - last_read_valid[n]));
+      end
+    end
+  end
+
+  function automatic bit lanes_at(logic [7:0] lanes, logic rate);
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n] && lane_rate_lo[n] !== rate) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic set_quiet_window(logic [31:0] value);
+    for (int n = 0; n < LANES; n++) begin
+      write_ok(lane_register(n, 4), value);
+    end
+    read_expect(lane_register(7, 4), '1, value, "lane 7 QUIET_WINDOW");
+  endtask
+
+  // The lane reset of every lane, released together
+  task automatic pulse_lane_resets(int cycles);
+    for (int n = 0; n < LANES; n++) begin
+      lane_rst_n[n] = 1'b0;
+    end
+    core_wait(cycles);
+    for (int n = 0; n < LANES; n++) begin
+      lane_rst_n[n] = 1'b1;
+      write_epoch[n]++;
+      rate_expected[n] = 1'b0;
+    end
+  endtask
+
+  // AXI4-Lite access with each channel raised on its own cfg cycle. With both a write and a
+  // read, all three channels may be offered in one cycle.
+  task automatic axil_access(input bit do_write, input logic [11:0] write_address, input logic [31:0] data,
+                             input int address_delay, input int data_delay,
+                             input bit do_read, input logic [11:0] read_address, input int read_delay,
+                             output logic [1:0] write_response, output logic [31:0] read_data,
+                             output logic [1:0] read_response);
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit write_finished;
+    bit read_finished;
+    int cycle;
+    address_done = !do_write;
+    data_done = !do_write;
+    read_done = !do_read;
+    write_finished = !do_write;
+    read_finished = !do_read;
+    write_response = 2'bxx;
+    read_response = 2'bxx;
+    read_data = 'x;
+    cycle = 0;
+    @(negedge cfg_clk);
+    axil_bready = do_write;
+    axil_rready = do_read;
+    forever begin
+      if (do_write && !address_done && cycle == address_delay) begin
+        axil_awvalid = 1'b1;
+        axil_awaddr = write_address;
+      end
+      if (do_write && !data_done && cycle == data_delay) begin
+        axil_wvalid = 1'b1;
+        axil_wdata = data;
+        axil_wstrb = 4'hF;
+      end
+      if (do_read && !read_done && cycle == read_delay) begin
+        axil_arvalid = 1'b1;
+        axil_araddr = read_address;
+      end
+      @(negedge cfg_clk);
+      cycle++;
+      if (seen_bvalid === 1'b1 && axil_bready) begin
+        if (!(address_done && data_done)) begin
+          fail($sformatf("AXI write to %03h: response before address and data were taken", write_address));
+        end
+        write_response = seen_bresp;
+        axil_bready = 1'b0;
+        write_finished = 1;
+      end
+      if (seen_rvalid === 1'b1 && axil_rready) begin
+        if (!read_done) begin
+          fail($sformatf("AXI read of %03h: data before the address was taken", read_address));
+        end
+        read_data = seen_rdata;
+        read_response = seen_rresp;
+        axil_rready = 1'b0;
+        read_finished = 1;
+      end
+      if (axil_awvalid && seen_awready === 1'b1) begin
+        address_done = 1;
+        axil_awvalid = 1'b0;
+      end
+      if (axil_wvalid && seen_wready === 1'b1) begin
+        data_done = 1;
+        axil_wvalid = 1'b0;
+      end
+      if (axil_arvalid && seen_arready === 1'b1) begin
+        read_done = 1;
+        axil_arvalid = 1'b0;
+      end
+      if (write_finished && read_finished) begin
+        break;
+      end
+      if (cycle > 400) begin
+        fail($sformatf("AXI access to %03h and %03h got no response", write_address, read_address));
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        axil_arvalid = 1'b0;
+        axil_bready = 1'b0;
+        axil_rready = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_and_read(input logic [11:0] write_address, input logic [31:0] data,
+                                input logic [11:0] read_address, input logic [31:0] expected, input string what);
+    logic [1:0] write_response;
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    axil_access(1, write_address, data, 0, 0, 1, read_address, 0, write_response, read_data, read_response);
+    if (write_response !== OKAY || read_response !== OKAY || read_data !== expected) begin
+      fail($sformatf("%s: write %03h response %b, read %03h response %b data %h, expected OKAY, OKAY and %h",
+                     what, write_address, write_response, read_address, read_response, read_data, expected));
+    end
+  endtask
+
+  task automatic split_write(input logic [11:0] address, input logic [31:0] data, input int address_delay,
+                             input int data_delay);
+    logic [1:0] write_response;
+    logic [31:0] read_data;
+    logic [1:0] read_response;
+    axil_access(1, address, data, address_delay, data_delay, 0, 12'h0, 0, write_response, read_data,
+                read_response);
+    if (write_response !== OKAY) begin
+      fail($sformatf("AXI write to %03h with address after %0d and data after %0d cycles: response %b",
+                     address, address_delay, data_delay, write_response));
+    end
+    read_expect(address, '1, data, $sformatf("%03h written with address after %0d and data after %0d cycles",
+                                             address, address_delay, data_delay));
+  endtask
+
+  // A core reset pin low across exactly one core_clk edge, with the bench's own state moved as
+  // for any core reset
+  task automatic short_core_reset();
+    @(posedge core_clk);
+    #0.25;
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #0.25;
+    core_rst_n = 1'b1;
+    for (int n = 0; n < LANES; n++) begin
+      write_epoch[n]++;
+      foreach (phy_pending[n][k]) begin
+        phy_pending[n][k].stale = 1;
+      end
+      expect_crc[n] = 0;
+      expect_corrected[n] = 0;
+      expect_uncorrectable[n] = 0;
+      expect_unexpected[n] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_expected[c].delete();
+    end
+  endtask
+
+  task automatic run_protocol();
+    logic [31:0] status;
+    bit done;
+    write_item item;
+    line_item held [LANES];
+    int lines_before [CHANNELS];
+
+    // CE4: the shortest lane reset in the cycle after a write is accepted
+    traffic(1, 0);
+    core_wait(100);
+    for (int n = 0; n < LANES; n++) begin
+      done = 0;
+      for (int tries = 0; tries < 200 && !done; tries++) begin
+        @(posedge core_clk);
+        #0.1;
+        done = last_write_cycle[n] == core_cycles && write_expected[n].size() > 0;
+      end
+      if (!done) begin
+        fail($sformatf("lane %0d accepted no write before its reset", n));
+        continue;
+      end
+      item = write_expected[n][write_expected[n].size() - 1];
+      item.must_drop = 1;
+      lane_rst_n[n] = 1'b0;
+      #18.0;
+      lane_rst_n[n] = 1'b1;
+      write_epoch[n]++;
+      core_wait(60);
+    end
+    core_wait(300);
+
+    // CE2: the PHY finishes a read across each lane's reset and goes on with stale bursts. The
+    // reset of an even lane ends between the two halves of a burst, that of an odd lane between
+    // bursts, so that the lane side starts pairing on either half.
+    traffic(1, 1);
+    wait_tags_started();
+    core_wait(100);
+    for (int n = 0; n < LANES; n++) begin
+      phy_hold[n] = 1;
+      tag_enable[n] = 0;
+    end
+    core_wait(30);
+    for (int n = 0; n < LANES; n++) begin
+      held[n] = null;
+      if (phy_pending[n].size() == 0) begin
+        fail($sformatf("lane %0d had no read outstanding at its reset", n));
+      end else begin
+        held[n] = phy_pending[n][0];
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      lane_rst_n[n] = 1'b0;
+    end
+    #25.0;
+    for (int n = 0; n < LANES; n++) begin
+      if (held[n] != null) begin
+        stream_halves[n].push_back(held[n].bursts[0].halves[0]);
+        stream_halves[n].push_back(held[n].bursts[0].halves[1]);
+        stream_halves[n].push_back(held[n].bursts[1].halves[0]);
+        stream_halves[n].push_back(held[n].bursts[1].halves[1]);
+        for (int k = 0; k < 18 + n; k++) begin
+          read_burst extra;
+          extra = make_burst(1);
+          stream_halves[n].push_back(extra.halves[0]);
+          stream_halves[n].push_back(extra.halves[1]);
+        end
+        stream_release[n] = 1 + n % 2;
+      end
+    end
+    for (int tries = 0; tries < 50; tries++) begin
+      core_wait(1);
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_rst_n[n] !== 1'b1) begin
+        fail($sformatf("lane %0d reset was never released by the PHY model", n));
+        lane_rst_n[n] = 1'b1;
+      end
+      tag_enable[n] = 1;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      lines_before[c] = lines_checked[c];
+    end
+    core_wait(900);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (lines_checked[c] - lines_before[c] < 8) begin
+        fail($sformatf("line %0d released only %0d lines after the lane resets inside a read",
+                       c, lines_checked[c] - lines_before[c]));
+      end
+    end
+
+    // CE1: a core reset between the rate flip of lanes 0-3 and the PHY's acknowledgement
+    for (int n = 0; n < 4; n++) begin
+      ack_hold[n] = 1;
+      switch_requested[n] = 1;
+    end
+    write_ok(12'h010, 32'h0000_0F0F);
+    for (int tries = 0; tries < 3000 && !lanes_at(8'h0F, 1'b1); tries++) begin
+      core_wait(1);
+    end
+    if (!lanes_at(8'h0F, 1'b1)) begin
+      fail("lanes 0-3 never flipped to lane_lo");
+    end
+    core_wait(2);
+    pulse_core_reset(16, 0);
+    for (int n = 0; n < LANES; n++) begin
+      closed_until_ack[n] = n < 4;
+      release_on_link[n] = 1;
+    end
+    core_wait(100);
+    read_expect(12'h00C, 32'h0F0F_0F0F, 32'h0000_000F, "RATE_STATUS with lanes 0-3 waiting for the PHY");
+    read_expect(lane_register(2, 5), 32'h0000_000F, 32'h0000_0001, "lane 2 STATUS waiting for the PHY");
+    core_wait(400);
+    read_expect(12'h00C, 32'hFF0F_0F0F, 32'hF000_000F, "RATE_STATUS still waiting for the PHY");
+    for (int n = 0; n < 4; n++) begin
+      ack_hold[n] = 0;
+    end
+    for (int tries = 0; tries < 200; tries++) begin
+      done = 1;
+      for (int n = 0; n < 4; n++) begin
+        if (phy_lo[n] !== 1'b1) begin
+          done = 0;
+        end else begin
+          closed_until_ack[n] = 0;
+        end
+      end
+      if (done) begin
+        break;
+      end
+      core_wait(1);
+    end
+    wait_link_up();
+    for (int n = 0; n < 4; n++) begin
+      switch_requested[n] = 0;
+      rate_expected[n] = 1'b1;
+    end
+    read_expect(12'h00C, 32'hFFFF_FFFF, 32'hFF0F_000F, "RATE_STATUS after the PHY acknowledged lanes 0-3");
+    for (int c = 0; c < CHANNELS; c++) begin
+      lines_before[c] = lines_checked[c];
+    end
+    core_wait(700);
+    for (int c = 0; c < 2; c++) begin
+      if (lines_checked[c] - lines_before[c] < 8) begin
+        fail($sformatf("line %0d released only %0d lines at lane_lo after the core reset",
+                       c, lines_checked[c] - lines_before[c]));
+      end
+    end
+
+    // CE3: a core reset with reads outstanding, and RATE_SWITCH for lanes 4-7 as soon as it is taken
+    for (int n = 4; n < LANES; n++) begin
+      if (fresh_pending(n) == 0) begin
+        core_wait(20);
+      end
+    end
+    pulse_core_reset(16, 0);
+    watch_quiet = 1;
+    for (int n = 0; n < LANES; n++) begin
+      switch_requested[n] = n >= 4;
+      release_on_link[n] = n < 4;
+    end
+    done = 0;
+    for (int tries = 0; tries < 40 && !done; tries++) begin
+      write_ok(12'h010, 32'h0000_F0F0);
+      read_ok(12'h00C, status);
+      for (int n = 4; n < LANES; n++) begin
+        if (status[8 + n]) begin
+          phy_hold[n] = 0;
+        end
+      end
+      done = status[15:12] == 4'hF;
+    end
+    if (!done) begin
+      fail($sformatf("RATE_SWITCH after the core reset never started on lanes 4-7: RATE_STATUS %h", status));
+    end
+    for (int n = 4; n < LANES; n++) begin
+      phy_hold[n] = 0;
+    end
+    for (int tries = 0; tries < 300; tries++) begin
+      read_ok(12'h00C, status);
+      if (status[15:12] == 4'h0 && status[7:4] == 4'hF && status[23:20] == 4'hF) begin
+        break;
+      end
+    end
+    watch_quiet = 0;
+    if (!(status[15:12] == 4'h0 && status[7:4] == 4'hF && status[23:20] == 4'hF)) begin
+      fail($sformatf("switch of lanes 4-7 after the core reset not finished: RATE_STATUS %h", status));
+    end
+    for (int n = 4; n < LANES; n++) begin
+      switch_requested[n] = 0;
+      rate_expected[n] = 1'b1;
+      if (expect_unexpected[n] == 0) begin
+        fail($sformatf("lane %0d had no stale read after the core reset, so the switch was not tested", n));
+      end
+    end
+    core_wait(500);
+    read_expect(12'h00C, 32'hFFFF_FFFF, 32'hFFFF_00FF, "RATE_STATUS with every lane at lane_lo");
+  endtask
+
+  task automatic run_limits();
+    logic [31:0] data;
+    logic [1:0] response;
+    int writes_landed_after_error;
+    real release_time;
+    real opened [LANES];
+    real window_ns;
+    bit cut;
+
+    // three-bit errors whose syndrome names no column
+    write_ok(12'h008, 32'hFFFFFFFF);
+    inject_triple = 12;
+    traffic(1, 1);
+    wait_tags_started();
+    core_wait(500);
+    inject_triple = 0;
+    finish_traffic();
+    for (int n = 0; n < LANES; n++) begin
+      if (triples_seen[n] == 0) begin
+        fail($sformatf("lane %0d received no three-bit error beyond the last column", n));
+      end
+    end
+    $display("  three-bit errors per lane: %0d %0d %0d %0d %0d %0d %0d %0d", triples_seen[0], triples_seen[1],
+             triples_seen[2], triples_seen[3], triples_seen[4], triples_seen[5], triples_seen[6], triples_seen[7]);
+    check_counters(8'hFF);
+
+    // more than 256 CRC errors on every lane, so that each counter carries into its second byte
+    inject_crc_both = 100;
+    traffic(0, 1);
+    core_wait(400);
+    inject_crc_both = 0;
+    finish_traffic();
+    for (int n = 0; n < LANES; n++) begin
+      if (expect_crc[n] < 300) begin
+        fail($sformatf("lane %0d saw only %0d CRC errors, expected more than 300", n, expect_crc[n]));
+      end
+    end
+    check_counters(8'hFF);
+
+    // write and read waiting together, then address and data apart
+    write_ok(12'h008, 32'h0);
+    write_and_read(12'h008, 32'hA5A5_0001, 12'h000, ID_VALUE, "ID read beside an IRQ_ENABLE write");
+    write_and_read(12'h008, 32'h5A5A_0002, 12'h008, 32'h5A5A_0002, "IRQ_ENABLE read beside its own write");
+    write_and_read(lane_register(2, 4), 32'h0000_0300, lane_register(2, 4), 32'h0000_0300,
+                   "lane 2 QUIET_WINDOW read beside its own write");
+    write_and_read(lane_register(5, 4), 32'h0000_0280, lane_register(6, 4), 32'd256,
+                   "lane 6 QUIET_WINDOW read beside a lane 5 write");
+    write_and_read(12'h008, 32'h0, lane_register(5, 4), 32'h0000_0280, "lane 5 QUIET_WINDOW read beside a local write");
+    for (int gap = 1; gap <= 3; gap++) begin
+      split_write(lane_register(gap, 4), 32'h0000_0200 + gap, gap, 0);
+      split_write(lane_register(gap + 4, 4), 32'h0000_0210 + gap, 0, gap);
+      split_write(12'h008, 32'h0101_0000 << gap, gap + 1, 0);
+      split_write(12'h008, 32'h0202_0000 >> gap, 0, gap + 1);
+    end
+    write_ok(12'h008, 32'h0);
+    set_quiet_window(32'd256);
+
+    // lane register writes cut by a one-edge core reset at each core cycle after the address is
+    // taken; a write answered with SLVERR must leave the register at its reset value
+    for (int delay = 0; delay < 8; delay++) begin
+      int lane;
+      logic [31:0] value;
+      lane = delay;
+      value = 32'h0000_0140 + delay;
+      fork
+        begin
+          axil_write(lane_register(lane, 4), value, response);
+        end
+        begin
+          wait (axil_awvalid === 1'b1);
+          @(posedge cfg_clk);
+          repeat (delay) @(posedge core_clk);
+          short_core_reset();
+        end
+      join
+      if (response !== OKAY && response !== SLVERR) begin
+        fail($sformatf("lane %0d QUIET_WINDOW write cut by a core reset: response %b", lane, response));
+      end
+      wait_link_up();
+
+      // The interface does not say whether a write answered with SLVERR may still land after
+      // the lane leaves reset, and it does at some phases, so either value is taken here.
+      read_ok(lane_register(lane, 4), data);
+      if (data !== 32'd256 && data !== value) begin
+        fail($sformatf("lane %0d QUIET_WINDOW %h after a write answered %b and a core reset, expected 00000100 or %h",
+                       lane, data, response, value));
+      end
+      if (data === value && response === SLVERR) begin
+        writes_landed_after_error++;
+      end
+      write_ok(lane_register(lane, 4), 32'd256);
+    end
+    $display("  writes answered SLVERR that still landed: %0d of 8", writes_landed_after_error);
+    core_wait(400);
+
+    // 32 tags back to back on every lane while the PHY holds its reads
+    for (int n = 0; n < LANES; n++) begin
+      phy_hold[n] = 1;
+      tag_accepts[n] = 0;
+    end
+    tag_cap = 64;
+    count_tags = 1;
+    traffic(1, 1);
+    core_wait(80);
+    count_tags = 0;
+    for (int n = 0; n < LANES; n++) begin
+      if (tag_accepts[n] != 32 || tag_last_cycle[n] - tag_first_cycle[n] != 31) begin
+        fail($sformatf("lane %0d took %0d tags over %0d cycles with none outstanding, expected 32 back to back",
+                       n, tag_accepts[n], tag_last_cycle[n] - tag_first_cycle[n] + 1));
+      end
+    end
+    read_expect(lane_register(3, 5), 32'h0000_3F00, 32'h0000_2000, "lane 3 STATUS with 32 tags outstanding");
+
+    // lane resets with 32 tags outstanding; stale bursts arrive while the poisoned tags drain
+    for (int n = 0; n < LANES; n++) begin
+      tag_enable[n] = 0;
+    end
+    core_wait(2);
+    pulse_lane_resets(20);
+    for (int n = 0; n < LANES; n++) begin
+      stale_on_link[n] = 6;
+    end
+    core_wait(120);
+    for (int n = 0; n < LANES; n++) begin
+      tag_enable[n] = 1;
+    end
+    core_wait(400);
+    traffic(1, 0);
+    core_wait(200);
+    check_counters(8'hFF);
+
+    // the same with no quiet window, and tags offered from the first cycle after the resets
+    set_quiet_window(32'd0);
+    for (int n = 0; n < LANES; n++) begin
+      phy_hold[n] = 1;
+    end
+    traffic(1, 1);
+    core_wait(80);
+    for (int n = 0; n < LANES; n++) begin
+      tag_enable[n] = 0;
+    end
+    core_wait(2);
+    pulse_lane_resets(20);
+    for (int n = 0; n < LANES; n++) begin
+      tag_enable[n] = 1;
+    end
+    core_wait(400);
+    traffic(1, 0);
+    core_wait(200);
+    tag_cap = 16;
+
+    // a window above 4096 lane cycles keeps tags out until it has passed
+    window_ns = 4352.0 * HI_PERIOD;
+    set_quiet_window(32'h0000_1100);
+    traffic(1, 1);
+    core_wait(100);
+
+    // lines already on DFI finish before the resets, which would poison them inside the lane
+    for (int n = 0; n < LANES; n++) begin
+      tag_enable[n] = 0;
+      phy_hold[n] = 1;
+    end
+    core_wait(40);
+    pulse_lane_resets(20);
+    release_time = $realtime;
+    for (int n = 0; n < LANES; n++) begin
+      opened[n] = -1.0;
+      tag_enable[n] = 1;
+    end
+    while ($realtime - release_time < window_ns + 200.0) begin
+      core_wait(1);
+      for (int n = 0; n < LANES; n++) begin
+        if (opened[n] < 0.0 && tag_ready[n] === 1'b1) begin
+          opened[n] = $realtime - release_time;
+        end
+      end
+    end
+    // The window is counted after the reset handshake and reaches the port through two
+    // synchronizer stages and two registers, which we allow 100 ns.
+    for (int n = 0; n < LANES; n++) begin
+      if (opened[n] < window_ns || opened[n] > window_ns + 100.0) begin
+        fail($sformatf("lane %0d took tags %0.1f ns after its reset with QUIET_WINDOW 0x1100, expected %0.1f to %0.1f",
+                       n, opened[n], window_ns, window_ns + 100.0));
+      end
+    end
+    $display("  tags taken %0.1f to %0.1f ns after the lane resets with a window of %0.1f ns",
+             opened[0], opened[7], window_ns);
+    set_quiet_window(32'd256);
+  endtask
+
   // Main
 
   initial begin
@@ -1984,6 +2630,11 @@ module mlp_tb;
       read_latency_ns[n] = 20.0;
       rate_expected[n] = 1'b0;
       switch_requested[n] = 0;
+      ack_hold[n] = 0;
+      stream_release[n] = 0;
+      closed_until_ack[n] = 0;
+      release_on_link[n] = 0;
+      stale_on_link[n] = 0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       line_ready[c] = 1'b1;
@@ -2016,6 +2667,8 @@ module mlp_tb;
       "backpressure": run_backpressure();
       "ordering": run_ordering();
       "registers": run_registers();
+      "protocol": run_protocol();
+      "limits": run_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_traffic();

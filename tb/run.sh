@@ -17,6 +17,8 @@ runs=(
   "+test=backpressure +seed=8"
   "+test=ordering +seed=9"
   "+test=registers +seed=10"
+  "+test=protocol +seed=11"
+  "+test=limits +seed=12"
 )
 
 # MLP_TOP_SOURCES replaces the lane and top RTL, for a trial copy of it

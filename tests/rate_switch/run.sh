@@ -3,7 +3,7 @@
 # Extra arguments go to the simulation (+bad_clock cuts one lane_lo pulse, and must fail).
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/rate_switch
+build=${MLP_RATE_SWITCH_BUILD:-$root/build/rate_switch}
 mkdir -p "$build"
 cd "$root"
 
