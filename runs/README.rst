@@ -1,0 +1,26 @@
+Runs
+====
+
+One row a run that decided something; the record beside it gives the paths,
+the cause and the fix. Figures at placement use estimated wires and ideal
+clocks at the slow corner; hold and DRC wait for the clock tree and routing.
+Cells exclude taps, and the top's exclude the lanes and SRAMs. Area is the
+synthesized cell area, or after placement the placed design area, which at the
+top includes the lanes and SRAMs.
+
+==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
+Commit      Level     Stage reached    WNS (ps)    TNS (ps)      Hold    Overflow  DRC  Cells    Area um2   Record
+==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
+4c276b6     lane      synthesis        -28.2       -1,244        --      --        --   17,299   2,943      first-synthesis
+4c276b6     top       synthesis        (estimate)  --            --      --        --   44,233   31,310     first-synthesis
+4c276b6     lane      global place     -17.4       -210          --      0.10      --   19,279   3,567      lane-placement
+33acbce     lane      global place     +44.3       0             --      0.10      --   20,110   3,579      lane-placement
+4c276b6     top       global place     -1,892      -573,043      --      0.10      --   77,428   --         top-placement
+c450206     top       global place     -393        -308,396      --      0.10      --   --       91,191     top-placement
+7e0e156     top       global place     -393        -308,110      --      0.10      --   80,197   91,231     top-placement
+==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
+
+The top's WNS in the last two rows is the DFI pass-through, which waits for the
+lane's views after its clock tree (top-placement); its register-to-register
+slack is -284 ps and then +17.9 ps. Overflow is the placer's final density
+overflow.
