@@ -22,3 +22,4 @@ model:
 	$(MAKE) -C model model
 
 include flow/flow.mk
+include flow/checks.mk

@@ -162,9 +162,9 @@ not been run yet, and the cases that rest on them say so.
      - serious
      - A cyclic Gray code of twelve states from the middle of the 4-bit
        sequence, gray(2) to gray(13), whose wrap changes one bit.
-     - ``+test=workload`` and ``+test=lane_lo`` (every pointer wraps many
-       times), and the sign-off crossing check
-     - bench passes on the RTL, crossing check not run yet
+     - the pointer code test (``tests/gray_code``): every step of both FIFOs'
+       pointers, the wrap included, changes one bit over twelve codes
+     - pass on the RTL; the test fails on a plain Gray count
    * - DR-15
      - A lane reset leaves the top's credit counter for the lane at its old
        value, while the lane's FIFO has been flushed, so credits are counted
@@ -193,9 +193,9 @@ not been run yet, and the cases that rest on them say so.
      - serious
      - ``ctl_link_up`` rises only when the PHY's acknowledged rate equals
        ``rate_select`` and the L pipeline is empty.
-     - planned in ``+test=reset_core``, with the acknowledgement held back
+     - ``+test=protocol``, lanes 0 to 3, with the acknowledgement held back
        and ``core_rst_n`` pulsed in that window
-     - model passes, test not run
+     - pass on the RTL; model passes
    * - DR-18
      - A lane reset inside a read burst, with the PHY still returning the
        read. Pairing halves by counting valid cycles from reset joins halves
@@ -203,9 +203,9 @@ not been run yet, and the cases that rest on them say so.
      - serious
      - Halves pair within each run of consecutive valid cycles, and a lone
        half is dropped without being counted.
-     - planned in ``+test=reset_lane``, with ``laneN_rst_n`` released between
-       the two halves of a read burst
-     - model passes, test not run
+     - ``+test=protocol``, every lane, with ``laneN_rst_n`` released between
+       the two halves of a read burst (even lanes) or between bursts (odd)
+     - pass on the RTL; model passes
    * - DR-19
      - A rate switch requested just after a core reset with reads
        outstanding. The top's counts restart empty, the switch drains at once,
@@ -213,9 +213,9 @@ not been run yet, and the cases that rest on them say so.
      - serious
      - The lane flips ``rate_select`` only after its quiet window has passed
        since the last core or lane reset.
-     - planned in ``+test=reset_core``, with ``RATE_SWITCH`` written in the
+     - ``+test=protocol``, lanes 4 to 7, with ``RATE_SWITCH`` written from the
        first cycle allowed after the reset
-     - model passes, test not run
+     - pass on the RTL; model passes
    * - DR-20
      - A lane reset while a write sent under the old credits is still in the
        top's port register. The link comes back and grants ``FIFO_DEPTH``
@@ -226,9 +226,9 @@ not been run yet, and the cases that rest on them say so.
        that reach the lane while its link is down are discarded, and tags
        that reach it while the link is down or the quiet window runs come
        back poisoned.
-     - planned in ``+test=reset_lane``, with the shortest lane reset in the
-       cycle after a write transfer and ``wrN_valid`` held high
-     - model passes, test not run
+     - ``+test=protocol``, every lane, with an 18 ns lane reset just after a
+       write transfer and ``wrN_valid`` held high
+     - pass on the RTL; model passes
 
 The review also found that six FIFO entries and the 100 um bank column
 no longer fitted the first outline. The outline estimate was raised to 690 by
