@@ -32,7 +32,7 @@ register to register, block free             +36.9 ps
 scan ports in function                       -1,890 ps     bounded, met
 DFI pass-through                             -312 ps       -393 ps
 shift WNS                                    +243.6 ps     +244.9 ps
-synthesized cells, lanes excluded            44,233        43,802
+synthesized cells, lanes excluded            44,233        44,821
 registers                                    12,476        12,617
 placed cells with buffers, no taps           77,428        80,197
 ===========================================  ============  ===========
