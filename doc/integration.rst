@@ -175,15 +175,23 @@ figure that depends on an SRAM path is an estimate.
 Make targets
 ============
 
-=================  =================================================================================
-Target             What it does
-=================  =================================================================================
-``make test``      runs the testbench on the RTL, every run, in the simulator
-``make model``     runs the two protocol models (not part of CI)
-``make synth``     synthesizes the lane and the top into netlists
-``make place``     builds the floorplan, power grid and placement of the lane and the top
-``make signoff``   rebuilds every level from a clean checkout to GDS, writes the hand-off views and
-                   runs the sign-off checks and the project's own scripts at each level
-=================  =================================================================================
+=============================================  ===========================================================
+Target                                         What it does
+=============================================  ===========================================================
+``make test``                                  the testbench on the RTL, every run, the rate-switch pulse
+                                               test and the FIFO pointer-code test
+``make model``                                 the two protocol models (not part of CI)
+``make synth-lane``, ``make synth-top``        synthesis of each level
+``make place-lane``, ``make place-top``        floorplan, power grid, scan, global placement, timing of
+                                               every mode and the floorplan check of each level
+``make abstract-lane``                         the lane's LEF and its timing views at three corners
+``make equiv-lane``                            equivalence of the placed lane with its RTL
+``make scan-shift-lane``, ``scan-shift-top``   a shift through every scan chain of the placed netlists
+``make reset-x``                               four-state check that no control output is unknown after
+                                               reset (``reset-x-placed`` on the placed netlists)
+=============================================  ===========================================================
 
+The clock trees, routing, GDS and ``make signoff`` (every level from a clean
+checkout to GDS, the hand-off views, the sign-off command and the project's
+own scripts) are the next stages of the flow and are not built yet.
 The tools behind each step and their versions are listed in tools/.

@@ -31,7 +31,7 @@ Port                   Dir  Width  Clock         Edge   Budget
 ``dfiN_wrdata_en``     out  1      lane clock N  south  65%
 ``dfiN_rddata``        in   144    lane clock N  south  65%
 ``dfiN_rddata_valid``  in   1      lane clock N  south  65%
-``laneN_rate_lo``      out  1      lane clock N  south  none
+``laneN_rate_lo``      out  1      lane clock N  south  65%
 ``laneN_rate_ack``     in   1      asynchronous  south  none
 ``laneN_hi_clk``       in   1      clock         south  none
 ``laneN_lo_clk``       in   1      clock         south  none

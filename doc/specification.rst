@@ -267,6 +267,12 @@ copy of a core_clk signal is safe to read in cfg_clk, and no synchronizer sits
 between the two. The map is in the PURUS-MLP interface document, section
 Registers.
 
+The bus runs east through the channels, one channel a core cycle, and its
+responses come back west the same way, so no single cycle crosses more than one
+channel pitch (about 170 um). A lane register access in channel C therefore
+takes 4 + C cfg cycles from issue to response, and the block starts no lane
+access while one is in flight.
+
 A register (``cfg_tick``) toggles on every cfg_clk edge, so the core side
 knows which of the two core cycles it is in. It takes register requests and
 rate commands only in the first core cycle after a cfg edge, and holds each
@@ -453,7 +459,8 @@ lane_clk pulse may be shorter than 417 ps. The PHY is told of the rate by
 #. The lane side flips ``rate_select`` once it sees the request with both
    FIFOs and its L and R pipelines empty, and its quiet window passed since
    the last core or lane reset. The old gate closes, then the new one opens.
-#. ``laneN_rate_lo`` follows ``rate_select``, and the PHY moves its DFI side to
+#. ``laneN_rate_lo`` follows ``rate_select`` one lane cycle later, from its own
+   register in the DFI band, and the PHY moves its DFI side to
    the new rate and drives ``laneN_rate_ack`` to match.
 #. The top waits until ``ctl_rate_lo`` and ``ctl_phy_lo`` (``rate_select`` and
    ``laneN_rate_ack``, synchronized to core_clk) both equal the target, drops
