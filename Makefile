@@ -23,3 +23,4 @@ model:
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/route.mk

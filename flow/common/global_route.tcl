@@ -1,0 +1,42 @@
+# Global route and repair on its wires
+
+source flow/common/corners.tcl
+source flow/common/clock_report.tcl
+read_corner_views
+read_db $::env(ROUTE_RESULTS)/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_DIR)/$::env(REPAIR_MODE).sdc
+set_propagated_clock [all_clocks]
+set_route_wire_values
+set_dont_use $::env(DONT_USE_CELLS)
+source flow/common/routing_layers.tcl
+set reports $::env(ROUTE_REPORTS)
+set start [clock seconds]
+
+# Route
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+set report [open $reports/global_route_summary.txt w]
+puts $report [slack_line "global route"]
+
+# Repair on the global routes, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+tree_lines $report ""
+puts $report [slack_line "repaired"]
+puts $report "run time [expr {[clock seconds] - $start}] s"
+close $report
+puts [exec cat $reports/global_route_summary.txt]
+report_design_area
+
+write_guides $::env(ROUTE_RESULTS)/global_route.guide
+write_db $::env(ROUTE_RESULTS)/global_route.odb
+write_def $::env(ROUTE_RESULTS)/global_route.def

@@ -1,0 +1,27 @@
+# Lane clock tree and routing settings
+
+# The lane_clk tree starts behind the rate mux and its test mux. A delay chain brings the
+# mean insertion up to the PHY's 420 ps at the slow corner. It sits between the OR and the
+# test mux, so that scan_clk reaches the lane_clk registers without it. Scan chains run
+# through registers of every tree, and behind the chain every such link missed hold in shift.
+export CLOCK_TREE_ROOTS = lane_clk:u_clock_mux.u_test_mux.u_mux/Y core_clk:u_core_test_mux.u_mux/Y
+export DELAY_CHAIN_ROOT = u_clock_mux.u_or.u_or/Y
+export DELAY_CHAIN_TREE = u_clock_mux.u_test_mux.u_mux/Y
+export DELAY_CHAIN_INSERTION = 420
+# Extracted wires gave the tree 17 ps less than the placement estimate that sizes the chain
+export DELAY_CHAIN_ALLOWANCE = 17
+export DELAY_CHAIN_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_CORNER = slow
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 50
+export CLOCK_WIRE_LAYER = M5
+
+# Repair
+export HOLD_MARGIN = 10
+export SETUP_MARGIN = 0
+export REPAIR_MODE = func_hi
+
+# Routing. Clocks stay off M2 and M3 to keep their wires short and their resistance low.
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export DETAILED_ROUTE_TIME_LIMIT = 1080

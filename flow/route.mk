@@ -1,0 +1,69 @@
+# Clock tree, repair and routing of a level, after its placement. The top-level Makefile
+# includes this file for the LEVEL targets. The level's own sub-make reads it after
+# stages.mk, whose variables it reuses.
+
+ifndef DESIGN_CONFIG
+
+ROUTE_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/stages.mk -f $(PROJECT_ROOT)/flow/route.mk \
+  PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
+
+.PHONY: cts-lane global-route-lane route-lane
+
+cts-lane:
+	$(ROUTE_MAKE) $(LANE) cts cts-report
+
+global-route-lane:
+	$(ROUTE_MAKE) $(LANE) global-route global_route-report
+
+route-lane:
+	$(ROUTE_MAKE) $(LANE) route route-report
+
+else
+
+-include $(dir $(DESIGN_CONFIG))route.mk
+
+# The stages start from a copy of the placed database, so the placement stays as it was
+export ROUTE_RESULTS = $(RESULTS)_route
+export ROUTE_LOGS = $(ROUTE_RESULTS)/logs
+export ROUTE_REPORTS = $(ROUTE_RESULTS)/reports
+ROUTE_PNR = cd $(PROJECT_ROOT) && mkdir -p $(ROUTE_LOGS) $(ROUTE_REPORTS) && $(PNR_CMD)
+export ROUTE_COMMANDS = tools/route_commands.tcl
+ROUTE_COMMON = $(COMMON) $(ROUTE_COMMANDS) $(addprefix flow/common/,corners.tcl clock_report.tcl routing_layers.tcl) $(MODE_SDC_FILES) \
+  $(wildcard $(dir $(DESIGN_CONFIG))route.mk)
+
+.PHONY: cts global-route route
+
+cts: $(ROUTE_RESULTS)/cts.odb
+global-route: $(ROUTE_RESULTS)/global_route.odb
+route: $(ROUTE_RESULTS)/route.odb
+
+$(ROUTE_RESULTS)/placed.odb: $(RESULTS)/placed.odb
+	mkdir -p $(ROUTE_RESULTS)
+	cp $< $@
+
+# The tree is built and repaired in the main mode, and so are the global routes. The other
+# modes then repair hold, each in a session of its own, on the same database.
+$(ROUTE_RESULTS)/cts.odb: $(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl flow/common/hold.tcl $(ROUTE_COMMON)
+	$(ROUTE_PNR) flow/common/cts.tcl 2>&1 | tee $(ROUTE_LOGS)/cts.log
+	for mode in $(filter-out $(REPAIR_MODE),$(MODES)); do \
+	  export STAGE=cts MODE=$$mode; $(ROUTE_PNR) flow/common/hold.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_hold_$$mode.log || exit 1; \
+	done
+
+$(ROUTE_RESULTS)/global_route.odb: $(ROUTE_RESULTS)/cts.odb flow/common/global_route.tcl flow/common/hold.tcl $(ROUTE_COMMON)
+	$(ROUTE_PNR) flow/common/global_route.tcl 2>&1 | tee $(ROUTE_LOGS)/global_route.log
+	for mode in $(filter-out $(REPAIR_MODE),$(MODES)); do \
+	  export STAGE=global_route MODE=$$mode; $(ROUTE_PNR) flow/common/hold.tcl 2>&1 | tee $(ROUTE_LOGS)/global_route_hold_$$mode.log || exit 1; \
+	done
+
+$(ROUTE_RESULTS)/route.odb: $(ROUTE_RESULTS)/global_route.odb flow/common/route.tcl $(ROUTE_COMMON)
+	$(ROUTE_PNR) flow/common/route.tcl 2>&1 | tee $(ROUTE_LOGS)/route.log
+
+# Clock trees and slack of every mode on a stage's database. These targets name no file,
+# so they always run.
+%-report: $(ROUTE_RESULTS)/%.odb flow/common/stage_report.tcl $(ROUTE_COMMON)
+	for mode in $(MODES); do \
+	  export STAGE=$* MODE=$$mode; $(ROUTE_PNR) flow/common/stage_report.tcl 2>&1 | tee $(ROUTE_LOGS)/$*_report_$$mode.log || exit 1; \
+	done
+	cat $(foreach mode,$(MODES),$(ROUTE_REPORTS)/$*_$(mode).txt)
+
+endif
