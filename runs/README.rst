@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something; the record beside it gives the paths,
 the cause and the fix. Figures at placement use estimated wires and ideal
-clocks at the slow corner; hold and DRC wait for the clock tree and routing.
+clocks at the slow corner; hold (at FF) and DRC come from the routing trial.
 Cells exclude taps, and the top's exclude the lanes and SRAMs. Area is the
 synthesized cell area, or after placement the placed design area, which at the
 top includes the lanes and SRAMs.
@@ -18,6 +18,7 @@ Commit      Level     Stage reached    WNS (ps)    TNS (ps)      Hold    Overflo
 4c276b6     top       global place     -1,892      -573,043      --      0.10      --   77,428   --         top-placement
 c450206     top       global place     -393        -308,396      --      0.10      --   --       91,191     top-placement
 7e0e156     top       global place     -393        -308,110      --      0.10      --   80,197   91,231     top-placement
+7e0e156     lane      detailed route   +0.1        0             +2.6    0         0    --       --         lane-route-trial
 ==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
 
 The top's WNS in the last two rows is the DFI pass-through, which waits for the

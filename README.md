@@ -18,8 +18,10 @@ The picture is the placed top of run `runs/2026-12-20-top-placement.rst`
 ## State
 
 The design is **not signed off**. Both levels are synthesized, floorplanned,
-scan-stitched and placed at full size at the requirements' clocks. Clock trees,
-routing, GDS and the whole sign-off run are the next work.
+scan-stitched and placed at full size at the requirements' clocks. A first trial
+has taken the lane through its clock trees and detailed routing
+(`runs/2026-12-20-lane-route-trial.rst`); the top's clock tree and routing, GDS
+and the whole sign-off run are the next work.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -40,6 +42,8 @@ routing, GDS and the whole sign-off run are the next work.
 | Read latency, last half-burst to FIFO | at most 5 lane cycles | 4 | tests/rate_switch |
 | Shortest lane_clk pulse through a switch | 417 ps | 417 ps, each way | tests/rate_switch |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | sign-off mutants in CI, fa10ce0 |
+| Lane routed (trial): lane_clk insertion, skew at SS | 420 ps, at most 80 ps | 421.6 / 423.3 ps (func_hi / func_lo), 5.8 ps | lane route trial, 29be0ab |
+| Lane routed (trial): setup SS / hold FF, worst mode | 0 ps | +0.1 ps (func_hi) / +2.6 ps (shift), 0 router violations | lane route trial, 29be0ab |
 | Protocol models | pass | pass (8.0 M and 0.43 M states) | make model |
 | Scan shift through every chain, placed netlists | pass | lane 20 of 20, top 208 of 208 | make scan-shift-lane scan-shift-top, 2be899f |
 | No control output unknown after reset (four-state) | pass | RTL pass, placed netlists fail (open) | make reset-x reset-x-placed, 2be899f |
@@ -50,10 +54,13 @@ estimate.
 
 ## Open items
 
-- Clock trees, routing, GDS, the lane's views after its clock tree, the whole
-  sign-off run of both levels, flat timing, insertion and skew, hold at FF
+- The top's clock tree and routing, GDS, the lane's views after its clock
+  tree, the whole sign-off run of both levels, flat timing, hold at the top
   (DR-7's early SRAM branch is planned, not built) and coverage in CI are not
-  done yet. They are the next work.
+  done yet. They are the next work. The lane's routing trial has not been
+  judged by sign-off; its func_hi setup margin is +0.1 ps, because two scan
+  links from the rate mux's control registers into lane_clk chains take hold
+  buffers in func_lo and shift.
 - The top's DFI pass-through wires read -393 ps (func_hi) and -300 ps
   (func_lo) at placement, because the top counts them from the lane tree's
   planned 420 ps insertion while the lane's placed view still has ideal clocks
@@ -96,6 +103,7 @@ in `tools/`.
 | `make model` | both Murphi protocol models (outside CI; needs the Debian package rumur) |
 | `make synth-lane place-lane abstract-lane` | the lane through global placement, and its LEF and timing views |
 | `make equiv-lane` | equivalence of the placed lane with its RTL |
+| `make cts-lane global-route-lane route-lane` | the lane's clock trees, repair and routing (first trial) |
 | `make synth-top place-top` | the top through global placement on the lane's views |
 | `bash .ci/run` | the whole CI: own tests, sign-off of the sources, bench and mutants, the lane's flow with equivalence, early sign-off of both levels |
 
