@@ -8,7 +8,8 @@ it and recomputed its budgets, and each finding below is a failing case that
 they could show. DR-1 to DR-10 come from the review of the first plan, and
 DR-11 to DR-16 from the same review of the revised plan. DR-17 to DR-20 were
 found later by the protocol models, against the protocol as first written
-(PURUS-MLP specification, section Protocol models). Every fix is in the
+(PURUS-MLP specification, section Protocol models), and DR-21 by the lane's
+first routing trial. Every fix is in the
 PURUS-MLP specification and the PURUS-MLP interface.
 
 The covering column names the testbench run (by its plusargs), the project's
@@ -229,6 +230,17 @@ not been run yet, and the cases that rest on them say so.
      - ``+test=protocol``, every lane, with an 18 ns lane reset just after a
        write transfer and ``wrN_valid`` held high
      - pass on the RTL; model passes
+
+   * - DR-21
+     - The lane_clk delay chain at the very root, after the test mux. In
+       shift, scan_clk also passes the chain, so the lane_clk registers sit
+       about 220 ps behind core_clk, shift hold misses by 114 ps and its
+       repair takes 4,476 buffers and 204 ps of func_hi setup.
+     - minor
+     - The chain stands between the rate mux's OR and the test mux, so only
+       the functional clocks pass it.
+     - the lane's routing trial: shift hold +2.6 ps at FF with 56 buffers
+     - pass in the trial; not judged by sign-off yet
 
 The review also found that six FIFO entries and the 100 um bank column
 no longer fitted the first outline. The outline estimate was raised to 690 by

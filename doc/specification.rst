@@ -333,7 +333,7 @@ Lane clock mux
 --------------
 
 The lane clock is two clock gates (``u_gate_hi``, ``u_gate_lo``) and an OR
-(``u_or``), followed by the test mux and a delay chain. Each gate's enable is
+(``u_or``), followed by a delay chain and the test mux. Each gate's enable is
 synchronized in its own source clock, and the new source is enabled only after
 the old one is seen stopped::
 
@@ -364,8 +364,11 @@ Clock tree
 
 The PHY clocks its DFI flops 420 ps after its clock pin. The lane's DFI
 registers must see the same insertion at both rates, so that the 65% outside
-budget of the DFI ports holds on both sides. A delay chain on the lane_clk
-root brings the tree to the target.
+budget of the DFI ports holds on both sides. A delay chain between the OR and
+the test mux brings the tree to the target. It stands ahead of the test mux so
+that scan_clk does not pass through it: in the first routing trial a chain after
+the test mux put the lane_clk registers about 220 ps behind core_clk in shift,
+and hold repair there cost 4,476 buffers.
 
 ========  ===============================  =========  ======
 Clock     Measured from and to             Insertion  Skew

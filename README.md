@@ -114,7 +114,7 @@ committed; every result rebuilds from committed files.
 
 - `doc/specification.rst`: the specification, with its floorplan, clocking and derived sizes and margins.
 - `doc/interface.rst`: everything seen at the ports and registers.
-- `doc/design_review.rst`: the review table, DR-1 to DR-20.
+- `doc/design_review.rst`: the review table, DR-1 to DR-21.
 - `doc/integration.rst`: integration notes and make targets.
 - `runs/`: the run table and a record of each run that decided something.
 - `model/README.rst`: the protocol models.
