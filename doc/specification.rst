@@ -511,7 +511,10 @@ Reset handshake
 
 The two sides of a lane are reset apart, so the crossing FIFOs are flushed by
 a handshake between them (``lane_link``). A reset on either side raises a
-request that holds until the other side echoes it back. While a request or its
+request that holds until the other side echoes it back. The core side also
+raises its request while it sees a lane request, because it can leave reset
+before ``lane_clk`` has run, and its first echo would then come from a lane
+flop that is not yet reset. While a request or its
 echo is seen, both sides stop moving their pointers, and each side clears its
 pointers only once it knows that the other has stopped, so neither ever sees
 the other's pointers jump. Read bursts that arrive while either side is

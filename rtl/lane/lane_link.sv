@@ -27,9 +27,11 @@ module lane_link (
   logic lane_request_echo;
   logic lane_running;
 
-  // core side
+  // core side. The request also rises while a lane request is seen. The core side can
+  // leave reset before lane_clk has run, and its first echo then comes from a lane flop
+  // not yet reset, so only an echo after the lane reset may end the request.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
+    if (core_reset || lane_request_seen) begin
       core_request <= 1'b1;
     end else if (core_request_echo) begin
       core_request <= 1'b0;

@@ -25,13 +25,19 @@ module mlp_order_queue
   assign tail_second = tail + 1'b1;
   assign tail_third = tail + POINTER_BITS'(2);
 
-  // Entries need no reset: an empty queue's head is read only while neither bank holds a line
+  // The head is read even while the queue is empty, when neither bank holds a line and its
+  // bank does not matter. The entries still take a reset, because an unknown head bank
+  // leaves the read decision unknown in a netlist simulation.
   always_ff @(posedge clk) begin
-    if (push_even || push_odd) begin
-      bank_of[tail] <= ~push_even;
-    end
-    if (push_even && push_odd) begin
-      bank_of[tail_second] <= 1'b1;
+    if (reset) begin
+      bank_of <= '0;
+    end else begin
+      if (push_even || push_odd) begin
+        bank_of[tail] <= ~push_even;
+      end
+      if (push_even && push_odd) begin
+        bank_of[tail_second] <= 1'b1;
+      end
     end
   end
 
