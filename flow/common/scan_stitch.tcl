@@ -124,8 +124,11 @@ proc group_centre {flops} {
   return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
 }
 
-# Merges the smallest group into the group whose flops lie nearest to it. The
-# rate mux's own control flops thus join the lane_clk flops around the mux.
+# Merges the smallest group into the host group where one is named, else into the
+# group whose flops lie nearest to it. The lane names core_clk as host for the rate
+# mux's control flops: a link from a lane_lo flop into a lane_clk flop is timed
+# against the 420 ps tree in func_lo, and its hold buffers break the crossing bound
+# in func_hi, while links to and from core_clk flops stay asynchronous in function.
 proc merge_smallest {groups} {
   set smallest ""
   dict for {root flops} $groups {
@@ -133,18 +136,21 @@ proc merge_smallest {groups} {
       set smallest $root
     }
   }
-  lassign [group_centre [dict get $groups $smallest]] x y
-  set nearest ""
-  set nearest_distance 0
-  dict for {root flops} $groups {
-    if {$root eq $smallest} {
-      continue
-    }
-    lassign [group_centre $flops] gx gy
-    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $root
-      set nearest_distance $distance
+  set nearest [env_list SCAN_HOST_GROUP]
+  if {$nearest eq $smallest || ![dict exists $groups $nearest]} {
+    lassign [group_centre [dict get $groups $smallest]] x y
+    set nearest ""
+    set nearest_distance 0
+    dict for {root flops} $groups {
+      if {$root eq $smallest} {
+        continue
+      }
+      lassign [group_centre $flops] gx gy
+      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $root
+        set nearest_distance $distance
+      }
     }
   }
   puts "Scan: clock group $smallest joins $nearest"

@@ -44,6 +44,8 @@ export SCAN_PORT_BASE = 0
 export SCAN_MAX_LENGTH = 300
 export SCAN_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_MIN_GROUP = 50
+# The rate mux control flops chain with the core_clk flops, see scan_stitch.tcl
+export SCAN_HOST_GROUP = core_clk
 export SYNC_FIRST_STAGE = *first_stage*
 
 # Placement. The lane's placement repeats exactly on four threads.
