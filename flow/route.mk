@@ -7,7 +7,7 @@ ifndef DESIGN_CONFIG
 ROUTE_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/stages.mk -f $(PROJECT_ROOT)/flow/route.mk \
   PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: cts-lane global-route-lane route-lane
+.PHONY: cts-lane global-route-lane route-lane cts-top global-route-top route-top
 
 cts-lane:
 	$(ROUTE_MAKE) $(LANE) cts cts-report
@@ -17,6 +17,15 @@ global-route-lane:
 
 route-lane:
 	$(ROUTE_MAKE) $(LANE) route route-report
+
+cts-top:
+	$(ROUTE_MAKE) $(TOP) cts cts-report
+
+global-route-top:
+	$(ROUTE_MAKE) $(TOP) global-route global_route-report
+
+route-top:
+	$(ROUTE_MAKE) $(TOP) route route-report
 
 else
 
@@ -43,7 +52,7 @@ $(ROUTE_RESULTS)/placed.odb: $(RESULTS)/placed.odb
 
 # The tree is built and repaired in the main mode, and so are the global routes. The other
 # modes then repair hold, each in a session of its own, on the same database.
-$(ROUTE_RESULTS)/cts.odb: $(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl flow/common/hold.tcl $(ROUTE_COMMON)
+$(ROUTE_RESULTS)/cts.odb: $(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl flow/common/early_branch.tcl flow/common/hold.tcl $(ROUTE_COMMON)
 	$(ROUTE_PNR) flow/common/cts.tcl 2>&1 | tee $(ROUTE_LOGS)/cts.log
 	for mode in $(filter-out $(REPAIR_MODE),$(MODES)); do \
 	  export STAGE=cts MODE=$$mode; $(ROUTE_PNR) flow/common/hold.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_hold_$$mode.log || exit 1; \

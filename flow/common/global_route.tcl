@@ -9,6 +9,8 @@ read_sdc $::env(SDC_DIR)/$::env(REPAIR_MODE).sdc
 set_propagated_clock [all_clocks]
 set_route_wire_values
 set_dont_use $::env(DONT_USE_CELLS)
+# Hold repair may use the kit's delay cells, which the platform's list bars
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 source flow/common/routing_layers.tcl
 set reports $::env(ROUTE_REPORTS)
 set start [clock seconds]
@@ -23,7 +25,7 @@ puts $report [slack_line "global route"]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
 check_placement -verbose

@@ -5,9 +5,9 @@
 # test mux, so that scan_clk reaches the lane_clk registers without it. Scan chains run
 # through registers of every tree, and behind the chain every such link missed hold in shift.
 export CLOCK_TREE_ROOTS = lane_clk:u_clock_mux.u_test_mux.u_mux/Y core_clk:u_core_test_mux.u_mux/Y
-export DELAY_CHAIN_ROOT = u_clock_mux.u_or.u_or/Y
-export DELAY_CHAIN_TREE = u_clock_mux.u_test_mux.u_mux/Y
-export DELAY_CHAIN_INSERTION = 420
+export CLOCK_CELLS = u_clock_mux.* u_core_test_mux.*
+# Chains as root pin, pin of the tree behind it and mean insertion in ps
+export DELAY_CHAINS = u_clock_mux.u_or.u_or/Y,u_clock_mux.u_test_mux.u_mux/Y,420
 # Extracted wires gave the tree 17 ps less than the placement estimate that sizes the chain
 export DELAY_CHAIN_ALLOWANCE = 17
 export DELAY_CHAIN_CELL = BUFx2_ASAP7_75t_L
@@ -18,6 +18,7 @@ export CLOCK_WIRE_LAYER = M5
 
 # Repair
 export HOLD_MARGIN = 10
+export HOLD_MAX_BUFFER_PERCENT = 20
 export SETUP_MARGIN = 0
 export REPAIR_MODE = func_hi
 
