@@ -25,8 +25,9 @@ place-lane:
 timing-lane:
 	$(LEVEL_MAKE) $(LANE) timing
 
+# The top sees the lane only through the views of its finished layout (flow/finish.mk)
 abstract-lane:
-	$(LEVEL_MAKE) $(LANE) abstract
+	$(FINISH_MAKE) $(LANE) views
 
 check-lane:
 	$(LEVEL_MAKE) $(LANE) check

@@ -28,13 +28,12 @@ PNR = cd $(PROJECT_ROOT) && mkdir -p $(LOGS) && $(PNR_CMD)
 
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place timing abstract check check-selftest equivalence picture
+.PHONY: synth floorplan place timing check check-selftest equivalence picture
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/floorplan.odb
 place: $(RESULTS)/placed.odb
 timing: $(RESULTS)/reports/timing_summary.txt
-abstract: $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,slow typical fast,$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
 picture: $(RESULTS)/placed.png
 
 $(RESULTS)/synth.v: $(VERILOG_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(DESIGN_CONFIG)
@@ -52,12 +51,6 @@ $(RESULTS)/reports/timing_summary.txt: $(RESULTS)/placed.odb $(COMMON) flow/comm
 	  export MODE=$$mode; $(PNR) flow/common/report_timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log || exit 1; \
 	done
 	cat $(foreach mode,$(MODES),$(RESULTS)/reports/timing_$(mode)_summary.txt) > $@
-
-$(RESULTS)/$(DESIGN_NAME).lef: $(RESULTS)/placed.odb flow/common/abstract.tcl
-	$(PNR) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
-
-$(RESULTS)/$(DESIGN_NAME)_%.lib: $(RESULTS)/placed.odb $(VIEW_SDC) flow/common/timing_view.tcl flow/common/views.tcl
-	export VIEW_CORNER=$*; $(PNR) flow/common/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
 
 $(RESULTS)/placed.png: $(RESULTS)/placed.odb scripts/layout_picture.py scripts/check_floorplan.py
 	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/placed.def $@ $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(ADDITIONAL_LEFS)

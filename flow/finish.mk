@@ -1,0 +1,58 @@
+# Fill, final database, parasitics, GDS and hand-off views of a routed level. The
+# top-level Makefile includes this file for the LEVEL targets. The level's own sub-make
+# reads it after stages.mk and route.mk, whose variables it reuses.
+
+ifndef DESIGN_CONFIG
+
+FINISH_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/stages.mk -f $(PROJECT_ROOT)/flow/route.mk \
+  -f $(PROJECT_ROOT)/flow/finish.mk PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
+
+.PHONY: finish-lane finish-top
+
+finish-lane:
+	$(FINISH_MAKE) $(LANE) finish views
+
+# The top's GDS takes the finished lane's layout, and its timing the lane's views
+finish-top: finish-lane
+	$(FINISH_MAKE) $(TOP) finish
+
+else
+
+# The fill cells of the platform's stock flow, in every threshold flavour in use, since
+# a gap is filled only with cells of its neighbours' implant
+FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach vt,$(ASAP7_VT),$(foreach master,$(FILL_MASTERS),$(master)_ASAP7_75t_$(vt)))
+
+CELL_GDS = $(foreach vt,$(ASAP7_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_GDS = $(foreach block,$(HARD_BLOCKS),$(PROJECT_ROOT)/build/$(block)/final.gds)
+LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The kit has no layout for its fakeram macros, so they stay empty cells in the GDS
+EMPTY_CELLS = fakeram7_.*
+
+FINISH_CORNERS = slow typical fast
+FINAL = $(addprefix $(RESULTS)/,final.odb final.def final.v $(foreach corner,$(FINISH_CORNERS),final_$(corner).spef))
+VIEWS = $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(FINISH_CORNERS),$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
+
+.PHONY: finish views
+
+finish: $(FINAL) $(RESULTS)/final.gds
+views: $(VIEWS)
+
+$(FINAL) &: $(ROUTE_RESULTS)/route.odb flow/common/finish.tcl $(COMMON) $(ROUTE_COMMANDS)
+	$(PNR) flow/common/finish.tcl 2>&1 | tee $(LOGS)/finish.log
+
+$(RESULTS)/final.gds: $(RESULTS)/final.def scripts/gds_merge.py $(BLOCK_GDS)
+	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/gds_merge.py --def $< --layer-map $(LAYER_MAP) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) \
+	  $(addprefix --block ,$(BLOCK_GDS)) \
+	  --allow-empty '$(EMPTY_CELLS)' --output $@ 2>&1 | tee $(LOGS)/gds.log
+
+# Views of a hardened level for the one above, from the finished layout. Each corner's
+# Liberty is written in a session of its own.
+$(RESULTS)/$(DESIGN_NAME).lef: $(RESULTS)/final.odb flow/common/abstract.tcl $(COMMON)
+	$(PNR) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
+
+$(RESULTS)/$(DESIGN_NAME)_%.lib: $(RESULTS)/final.odb $(RESULTS)/final_%.spef $(VIEW_SDC) flow/common/timing_view.tcl $(COMMON)
+	export VIEW_CORNER=$*; $(PNR) flow/common/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
+
+endif
