@@ -24,3 +24,5 @@ model:
 include flow/flow.mk
 include flow/checks.mk
 include flow/route.mk
+include flow/finish.mk
+include flow/measure.mk
