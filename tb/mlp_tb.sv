@@ -11,6 +11,8 @@ module mlp_tb;
   localparam logic [31:0] ID_VALUE = 32'h4D4C5001;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam int LOCAL_CYCLES = 2;
+  localparam int LANE_CYCLES = LOCAL_CYCLES + 4;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -137,9 +139,14 @@ module mlp_tb;
     end
   end
 
+  // scan_clk runs at 100 MHz in most runs. It must not matter while test_mode is low, so
+  // some runs park it high, where a test mux that let it through would stop that clock.
+  bit scan_clk_parked = 0;
+
   initial begin
     forever begin
-      #5.0 scan_clk = ~scan_clk;
+      #5.0;
+      scan_clk = scan_clk_parked ? 1'b1 : ~scan_clk;
     end
   end
 
@@ -795,6 +802,27 @@ module mlp_tb;
         fail($sformatf("lane %0d rate_lo fell with no switch requested and no lane reset", n));
       end
     end
+
+    // A lane reset at lane_lo takes effect at the third lo clock edge after the pin falls,
+    // and lane_rate_lo is 0 from that edge on.
+    always @(negedge lane_rst_n[n]) begin
+      real fell_at;
+      int edges;
+      if (started && lane_rate_lo[n] === 1'b1) begin
+        fell_at = $realtime;
+        edges = 0;
+        while (edges < 3) begin
+          @(posedge lane_lo_clk[n]);
+          if ($realtime > fell_at) begin
+            edges++;
+          end
+        end
+        #0.05;
+        if (lane_rst_n[n] === 1'b0 && lane_rate_lo[n] !== 1'b0) begin
+          fail($sformatf("lane %0d rate_lo still %b at the third lo clock edge of its reset", n, lane_rate_lo[n]));
+        end
+      end
+    end
   end
 
   // Core-side ports, monitors first and then the drivers
@@ -1095,10 +1123,15 @@ module mlp_tb;
     seen_rresp <= axil_rresp;
   end
 
+  // cfg cycles from the last address or data handshake to the response, of the last access
+  int write_cycles;
+  int read_cycles;
+
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
     bit address_done;
     bit data_done;
     int waited;
+    int taken_at;
     @(negedge cfg_clk);
     axil_awvalid = 1'b1;
     axil_awaddr = address;
@@ -1110,6 +1143,8 @@ module mlp_tb;
     data_done = 0;
     waited = 0;
     response = 2'bxx;
+    taken_at = 0;
+    write_cycles = -1;
     forever begin
       @(negedge cfg_clk);
       waited++;
@@ -1119,15 +1154,18 @@ module mlp_tb;
         end
         response = seen_bresp;
         axil_bready = 1'b0;
+        write_cycles = waited - taken_at;
         break;
       end
       if (axil_awvalid && seen_awready === 1'b1) begin
         address_done = 1;
         axil_awvalid = 1'b0;
+        taken_at = waited;
       end
       if (axil_wvalid && seen_wready === 1'b1) begin
         data_done = 1;
         axil_wvalid = 1'b0;
+        taken_at = waited;
       end
       if (waited > 400) begin
         fail($sformatf("AXI write to %03h got no response", address));
@@ -1143,6 +1181,7 @@ module mlp_tb;
                            input bit at_once = 0);
     bit address_done;
     int waited;
+    int taken_at;
     if (!at_once) begin
       @(negedge cfg_clk);
     end
@@ -1153,12 +1192,15 @@ module mlp_tb;
     waited = 0;
     data = 'x;
     response = 2'bxx;
+    taken_at = 0;
+    read_cycles = -1;
     forever begin
       @(negedge cfg_clk);
       waited++;
       if (axil_arvalid && seen_arready === 1'b1) begin
         address_done = 1;
         axil_arvalid = 1'b0;
+        taken_at = waited;
       end
       if (seen_rvalid === 1'b1 && axil_rready) begin
         if (!address_done) begin
@@ -1167,6 +1209,7 @@ module mlp_tb;
         data = seen_rdata;
         response = seen_rresp;
         axil_rready = 1'b0;
+        read_cycles = waited - taken_at;
         break;
       end
       if (waited > 400) begin
@@ -1870,6 +1913,9 @@ module mlp_tb;
   task automatic run_backpressure();
     int fewest;
     int rate;
+    real window_ns;
+    real release_time;
+    real opened;
     traffic(0, 1);
     fill_line_buffers(fewest);
     $display("  fewest lines held in a channel: %0d", fewest);
@@ -1887,6 +1933,34 @@ module mlp_tb;
     if (rate < 100) begin
       fail($sformatf("with ready high the lines left at %0d%% of one a cycle, expected 100%%", rate));
     end
+
+    // The longest window, 0xFFFF lane cycles, on lane 0 after its reset. The count stops
+    // at all ones, which is where this window passes.
+    traffic(0, 0);
+    core_wait(50);
+    window_ns = 65535.0 * HI_PERIOD;
+    write_ok(lane_register(0, 4), 32'h0000_FFFF);
+    lane_rst_n[0] = 1'b0;
+    core_wait(20);
+    lane_rst_n[0] = 1'b1;
+    write_epoch[0]++;
+    release_time = $realtime;
+    opened = -1.0;
+    tag_enable[0] = 1;
+    tag_budget[0] = 2;
+    while (opened < 0.0 && $realtime - release_time < window_ns + 200.0) begin
+      core_wait(1);
+      if (tag_ready[0] === 1'b1) begin
+        opened = $realtime - release_time;
+      end
+    end
+    if (opened < window_ns || opened > window_ns + 100.0) begin
+      fail($sformatf("lane 0 took tags %0.1f ns after its reset with QUIET_WINDOW 0xFFFF, expected %0.1f to %0.1f",
+                     opened, window_ns, window_ns + 100.0));
+    end
+    $display("  lane 0 took tags %0.1f ns after its reset with a window of %0.1f ns", opened, window_ns);
+    core_wait(100);
+    write_ok(lane_register(0, 4), 32'd256);
   endtask
 
   task automatic run_ordering();
@@ -1940,6 +2014,31 @@ module mlp_tb;
     read_expect(12'h0FC, '1, 32'h0, "unmapped 0FC");
     read_expect(12'h300, '1, 32'h0, "unmapped 300");
     read_expect(12'hFFC, '1, 32'h0, "unmapped FFC");
+
+    // response times: a local register answers in the next cycle, and a lane register in
+    // channel C takes 4 + C cycles on the register bus
+    read_expect(12'h000, '1, ID_VALUE, "ID");
+    if (read_cycles != LOCAL_CYCLES) begin
+      fail($sformatf("ID read answered %0d cfg cycles after its address, expected %0d", read_cycles, LOCAL_CYCLES));
+    end
+    write_ok(12'h008, 32'h0);
+    if (write_cycles != LOCAL_CYCLES) begin
+      fail($sformatf("IRQ_ENABLE write answered %0d cfg cycles after its address and data, expected %0d",
+                     write_cycles, LOCAL_CYCLES));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      read_expect(lane_register(n, 4), '1, 32'd256, $sformatf("lane %0d QUIET_WINDOW", n));
+      if (read_cycles != LANE_CYCLES + n / 2) begin
+        fail($sformatf("lane %0d register read answered %0d cfg cycles after its address, expected %0d",
+                       n, read_cycles, LANE_CYCLES + n / 2));
+      end
+      write_ok(lane_register(n, 4), 32'd256);
+      if (write_cycles != LANE_CYCLES + n / 2) begin
+        fail($sformatf("lane %0d register write answered %0d cfg cycles after its address and data, expected %0d",
+                       n, write_cycles, LANE_CYCLES + n / 2));
+      end
+      $display("  lane %0d register read %0d, write %0d cfg cycles", n, read_cycles, write_cycles);
+    end
 
     for (int n = 0; n < LANES; n++) begin
       for (int a = 0; a < 4; a++) begin
@@ -2401,12 +2500,44 @@ module mlp_tb;
     end
     core_wait(500);
     read_expect(12'h00C, 32'hFFFF_FFFF, 32'hFFFF_00FF, "RATE_STATUS with every lane at lane_lo");
+
+    // every lane reset at lane_lo, once the lines already on DFI are in
+    for (int n = 0; n < LANES; n++) begin
+      tag_enable[n] = 0;
+      phy_hold[n] = 1;
+    end
+    core_wait(40);
+    pulse_lane_resets(20);
+    for (int n = 0; n < LANES; n++) begin
+      tag_enable[n] = 1;
+    end
+    wait_link_up();
+    read_expect(12'h00C, 32'hFFFF_FFFF, 32'hFF00_0000, "RATE_STATUS after lane resets at lane_lo");
+  endtask
+
+  // The access right after one cut by a core reset is refused at once while the register
+  // bus is down, and otherwise takes the usual time, since nothing of the cut one is left.
+  task automatic read_after_cut(int lane, logic [31:0] written);
+    logic [31:0] data;
+    logic [1:0] response;
+    axil_read(lane_register(lane, 4), data, response);
+    if (response === SLVERR) begin
+      if (data !== 32'h0 || read_cycles != LOCAL_CYCLES) begin
+        fail($sformatf("lane %0d read after a cut access: SLVERR with data %h after %0d cfg cycles, expected 0 after %0d",
+                       lane, data, read_cycles, LOCAL_CYCLES));
+      end
+    end else if (response !== OKAY || (data !== 32'd256 && data !== written) ||
+                 read_cycles != LANE_CYCLES + lane / 2) begin
+      fail($sformatf("lane %0d read after a cut access: response %b data %h after %0d cfg cycles, expected OKAY after %0d",
+                     lane, response, data, read_cycles, LANE_CYCLES + lane / 2));
+    end
   endtask
 
   task automatic run_limits();
     logic [31:0] data;
     logic [1:0] response;
     int writes_landed_after_error;
+    int reads_cut;
     real release_time;
     real opened [LANES];
     real window_ns;
@@ -2481,6 +2612,7 @@ module mlp_tb;
       if (response !== OKAY && response !== SLVERR) begin
         fail($sformatf("lane %0d QUIET_WINDOW write cut by a core reset: response %b", lane, response));
       end
+      read_after_cut(lane, value);
       wait_link_up();
 
       // The interface does not say whether a write answered with SLVERR may still land after
@@ -2496,6 +2628,33 @@ module mlp_tb;
       write_ok(lane_register(lane, 4), 32'd256);
     end
     $display("  writes answered SLVERR that still landed: %0d of 8", writes_landed_after_error);
+
+    // the same for reads, which return the value with OKAY or 0 with SLVERR
+    for (int delay = 0; delay < 8; delay++) begin
+      int lane;
+      lane = 7 - delay;
+      fork
+        begin
+          axil_read(lane_register(lane, 4), data, response);
+        end
+        begin
+          wait (axil_arvalid === 1'b1);
+          @(posedge cfg_clk);
+          repeat (delay) @(posedge core_clk);
+          short_core_reset();
+        end
+      join
+      if (!((response === OKAY && data === 32'd256) || (response === SLVERR && data === 32'h0))) begin
+        fail($sformatf("lane %0d QUIET_WINDOW read cut by a core reset: response %b data %h, expected OKAY and 00000100 or SLVERR and 0",
+                       lane, response, data));
+      end
+      if (response === SLVERR) begin
+        reads_cut++;
+      end
+      read_after_cut(lane, 32'd256);
+      wait_link_up();
+    end
+    $display("  reads answered SLVERR: %0d of 8", reads_cut);
     core_wait(400);
 
     // 32 tags back to back on every lane while the PHY holds its reads
@@ -2603,6 +2762,7 @@ module mlp_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    scan_clk_parked = test_name == "lane_lo" || test_name == "rate_switch";
     rng_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
     if (rng_state == 0) begin
       rng_state = 32'h1;
@@ -2704,9 +2864,13 @@ module mlp_tb;
 
   // Watchdogs
 
+  // the backpressure run waits out the longest quiet window, 55 us at lane_hi
   initial begin
     #30000;
-    fail("watchdog: run did not end within 30 us");
+    if (test_name == "backpressure") begin
+      #60000;
+    end
+    fail("watchdog: run did not end in time");
     $fatal(1, "watchdog");
   end
 
