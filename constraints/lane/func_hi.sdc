@@ -86,12 +86,11 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_hi]
 
 # Crossings between lane_lo and core_clk
-# Only scan links stand between the mux's lane_lo control flops and core_clk flops, and the
-# chains are idle in this mode. They get the bound of an asynchronous crossing.
+# Only scan links run from the mux's lane_lo control flops into core_clk flops (they lead
+# their chains), and the chains are idle in this mode. They get the bound of an
+# asynchronous crossing.
 set_max_delay -ignore_clock_latency -from [get_clocks lane_lo] -to [get_clocks core_clk] 1000
 set_false_path -hold -from [get_clocks lane_lo] -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_lo] 1000
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_lo]
 
 # Crossings between the mux's two sides
 # Each gate's enable and rate_select reach the other side only through two-flop synchronizers.

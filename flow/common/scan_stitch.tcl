@@ -224,6 +224,12 @@ dict for {root flops} $groups {
     if {abs($first_x - $port_x) + abs($first_y - $port_y) < abs($last_x - $port_x) + abs($last_y - $port_y)} {
       set chain [lreverse $chain]
     }
+    # Flops of a group that joined this one lead the chain, so that its only link across
+    # clocks runs from them into the group's own flops, the same way in every layout
+    set guests [lmap flop $chain {expr {$root_of($flop) ne $root ? $flop : [continue]}}]
+    if {[llength $guests] > 0} {
+      set chain [concat $guests [lmap flop $chain {expr {$root_of($flop) eq $root ? $flop : [continue]}}]]
+    }
     # A chain ends on a flop of the group's own clock, so that the scan output is timed
     # against one clock in every mode, and never on a synchronizer's first stage
     for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
