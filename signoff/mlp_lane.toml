@@ -55,6 +55,16 @@ modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# The register bus is 32 bits wide at every lane, and the lane's only writable register,
+# QUIET_WINDOW, takes its low 16
+[[allow]]
+what = "unread_input"
+names = ["ctl_req_wdata[16]", "ctl_req_wdata[17]", "ctl_req_wdata[18]", "ctl_req_wdata[19]",
+         "ctl_req_wdata[20]", "ctl_req_wdata[21]", "ctl_req_wdata[22]", "ctl_req_wdata[23]",
+         "ctl_req_wdata[24]", "ctl_req_wdata[25]", "ctl_req_wdata[26]", "ctl_req_wdata[27]",
+         "ctl_req_wdata[28]", "ctl_req_wdata[29]", "ctl_req_wdata[30]", "ctl_req_wdata[31]"]
+reason = "the lane's only writable register, QUIET_WINDOW, is 16 bits wide on the 32-bit register bus"
+
 # Scan is stitched in the layout, and equivalence compares the functional mode
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
