@@ -52,8 +52,12 @@ $(ROUTE_RESULTS)/placed.odb: $(RESULTS)/placed.odb
 
 # The tree is built and repaired in the main mode, and so are the global routes. The other
 # modes then repair hold, each in a session of its own, on the same database.
-$(ROUTE_RESULTS)/cts.odb: $(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl flow/common/early_branch.tcl flow/common/hold.tcl $(ROUTE_COMMON)
+$(ROUTE_RESULTS)/cts.odb: $(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl flow/common/branch.tcl flow/common/delay_chain.tcl \
+  flow/common/mode_branches.tcl flow/common/hold.tcl $(ROUTE_COMMON)
 	$(ROUTE_PNR) flow/common/cts.tcl 2>&1 | tee $(ROUTE_LOGS)/cts.log
+	for mode in $(BRANCH_MODES); do \
+	  export MODE=$$mode; $(ROUTE_PNR) flow/common/mode_branches.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_branches_$$mode.log || exit 1; \
+	done
 	for mode in $(filter-out $(REPAIR_MODE),$(MODES)); do \
 	  export STAGE=cts MODE=$$mode; $(ROUTE_PNR) flow/common/hold.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_hold_$$mode.log || exit 1; \
 	done

@@ -14,16 +14,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(ROUTE_REPORTS)
 set start [clock seconds]
 
-# Clock pins of an early branch leave their nets while the tree is built
-set early_branch_pins {}
-foreach pattern [env_list EARLY_BRANCH_PINS] {
-  foreach pin [get_pins -quiet $pattern] {
-    set name [get_full_name $pin]
-    set iterm [[ord::get_db_block] findITerm $name]
-    lappend early_branch_pins $name
-    $iterm disconnect
-  }
-}
+# Clock pins of a branch leave their nets while the tree is built
+source flow/common/branch.tcl
+detach_branch_pins
 
 # Tree
 # The tree gets no non-default rule, because repair_timing on such a tree can stop with ODB-0445
@@ -33,47 +26,19 @@ build_clock_tree $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A clock port whose few sinks got no tree, or that is held in this mode, still needs a
+# strong buffer between it and them
+foreach port_name [env_list CLOCK_PORT_BUFFERS] {
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -net [get_nets -of_objects [get_ports $port_name]] \
+    -buffer_name ${port_name}_buffer -net_name ${port_name}_buffered
+}
+estimate_parasitics -placement
+
 set report [open $reports/cts_clocks.txt w]
 tree_lines $report "tree"
 
 # Delay chains
-# One cell is put in first to learn its delay here, and the rest of the chain follows from it
-proc delay_chain {root_pin tree_pin insertion} {
-  set chain_root [get_pins $root_pin]
-  set chain_sinks [tree_sinks $tree_pin]
-  set before [dict get [tree_figures $chain_sinks] mean]
-  set target [expr {$insertion + $::env(DELAY_CHAIN_ALLOWANCE)}]
-  set cells 0
-  if {$before < $target} {
-    set block [ord::get_db_block]
-    set root_inst [$block findInst [get_full_name [get_cells -of_objects $chain_root]]]
-    lassign [$root_inst getLocation] x y
-    set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-    insert_buffer -buffer_cell $::env(DELAY_CHAIN_CELL) -net [get_nets -of_objects $chain_root] \
-      -location $location -buffer_name clock_delay -net_name clock_delay
-    incr cells
-    estimate_parasitics -placement
-    set step [expr {[dict get [tree_figures $chain_sinks] mean] - $before}]
-    set more [expr {max(0, int(floor(0.8 * ($target - $before) / $step)) - 1)}]
-    for {set i 0} {$i < $more} {incr i} {
-      insert_buffer -buffer_cell $::env(DELAY_CHAIN_CELL) -net [get_nets -of_objects $chain_root] \
-        -location $location -buffer_name clock_delay -net_name clock_delay
-      incr cells
-    }
-    # The last cells go in one at a time, up to half a step short of the target
-    estimate_parasitics -placement
-    set mean [dict get [tree_figures $chain_sinks] mean]
-    while {$mean < $target - $step / 2 && $cells < 100} {
-      insert_buffer -buffer_cell $::env(DELAY_CHAIN_CELL) -net [get_nets -of_objects $chain_root] \
-        -location $location -buffer_name clock_delay -net_name clock_delay
-      incr cells
-      estimate_parasitics -placement
-      set mean [dict get [tree_figures $chain_sinks] mean]
-    }
-  }
-  return [format "delay chain at %s: %d x %s, mean insertion %.1f ps before it" $root_pin $cells $::env(DELAY_CHAIN_CELL) $before]
-}
-
+source flow/common/delay_chain.tcl
 foreach entry $::env(DELAY_CHAINS) {
   lassign [split $entry ,] root_pin tree_pin insertion
   puts $report [delay_chain $root_pin $tree_pin $insertion]
@@ -82,10 +47,15 @@ detailed_placement
 estimate_parasitics -placement
 tree_lines $report "with chain"
 
-# Early branch
-if {[llength $early_branch_pins] > 0} {
-  source flow/common/early_branch.tcl
-  build_early_branch $early_branch_pins $report
+# Branches of this mode, against the register mean of the main tree
+if {[llength [branch_entries]] > 0} {
+  set registers [tree_figures [tree_sinks $::env(BRANCH_TREE)]]
+  foreach entry [branch_entries] {
+    lassign $entry name pattern source lead modes
+    if {$::env(REPAIR_MODE) in [split $modes /]} {
+      build_branch $name $pattern $source $lead $registers $report
+    }
+  }
   detailed_placement
   estimate_parasitics -placement
 }

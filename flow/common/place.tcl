@@ -20,6 +20,21 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 # Scan chains by location, then port buffers, repair and legalization
 source flow/common/scan_stitch.tcl
 buffer_ports
+
+# Ports that run straight into a hardened block's pin, such as the top's DFI stubs, keep
+# no buffer: the block buffers them itself, and a second buffer costs the DFI budget.
+set unbuffered {}
+foreach port [get_ports -quiet [env_list PORT_BUFFER_SKIP]] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(input|output)[0-9]+$} [get_full_name $cell]]} {
+      lappend unbuffered [get_full_name $cell]
+    }
+  }
+}
+if {[llength $unbuffered] > 0} {
+  remove_buffers {*}[lsort -unique $unbuffered]
+}
 global_connect
 estimate_parasitics -placement
 repair_design

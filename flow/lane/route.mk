@@ -6,10 +6,13 @@
 # through registers of every tree, and behind the chain every such link missed hold in shift.
 export CLOCK_TREE_ROOTS = lane_clk:u_clock_mux.u_test_mux.u_mux/Y core_clk:u_core_test_mux.u_mux/Y
 export CLOCK_CELLS = u_clock_mux.* u_core_test_mux.*
+# lane_lo clocks only the rate mux's lo-side control flops in func_hi, too few for a tree.
+# lane_hi gets the same buffer, so that both clocks reach the delay chain alike.
+export CLOCK_PORT_BUFFERS = lane_hi_clk lane_lo_clk
 # Chains as root pin, pin of the tree behind it and mean insertion in ps
 export DELAY_CHAINS = u_clock_mux.u_or.u_or/Y,u_clock_mux.u_test_mux.u_mux/Y,420
-# Extracted wires gave the tree 17 ps less than the placement estimate that sizes the chain
-export DELAY_CHAIN_ALLOWANCE = 17
+# Extracted wires gave the tree 13 ps less than the placement estimate that sizes the chain
+export DELAY_CHAIN_ALLOWANCE = 13
 export DELAY_CHAIN_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_CORNER = slow
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

@@ -71,5 +71,8 @@ export PLACE_DENSITY = 0.55
 export GPL_KEEP_OVERFLOW = 1
 export PLACE_THREADS = 1
 
+# DFI and PHY ports join the lanes' pins by a stub, with no buffer of the top's
+export PORT_BUFFER_SKIP = dfi* lane*_rate_lo lane*_rate_ack
+
 # Pin sides for the floorplan check, the first pattern that matches wins
 export PIN_SIDES = dfi*:S lane*_clk:S lane*_rst_n:S lane*_rate_*:S wr*:N tag*:N line*:N core_*:N axil_*:W irq:W cfg_*:W scan_*:W test_mode:W

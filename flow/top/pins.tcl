@@ -62,7 +62,8 @@ place_pin_row {core_clk {} core_rst_n} north [expr {$centre - 1.0}] [expr {$cent
 set bottom [expr {double([$die yMin]) / $unit + $::env(PIN_EDGE_MARGIN)}]
 set top [expr {double([$die yMax]) / $unit - $::env(PIN_EDGE_MARGIN)}]
 set split [expr {$bottom + 0.7 * ($top - $bottom)}]
-set test [concat scan_clk {} scan_en test_mode [ports_matching scan_in] [ports_matching scan_out]]
+# scan_clk sits mid-row, near both test muxes, so its wires to them stay short
+set test [concat scan_en test_mode [ports_matching scan_in] {} scan_clk {} [ports_matching scan_out]]
 place_pin_row $test west $bottom $split {M4 M6}
 set register [concat cfg_clk {} cfg_rst_n [ports_matching axil_*] irq]
 place_pin_row $register west [expr {$split + 2.0}] $top {M4 M6}

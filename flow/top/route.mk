@@ -1,9 +1,9 @@
 # Top clock tree and routing settings
 
 # core_clk reaches every register of the top and of the lanes 590 ps after its pin, and
-# cfg_clk its registers at the same time. The lanes' core_clk pins carry their own
-# insertion in their views, which the tree builder subtracts. Each tree gets a delay
-# chain behind its test mux, so that scan_clk sees the same tree in shift.
+# cfg_clk its registers at the same time. Each tree gets a delay chain behind its test
+# mux, so that scan_clk sees the same tree in shift. The lanes' clock pins and the SRAMs
+# take branches of their own (below).
 export CLOCK_TREE_ROOTS = core_clk:u_core_clock_mux.u_mux/Y cfg_clk:u_cfg_clock_mux.u_mux/Y
 export CLOCK_CELLS = u_core_clock_mux.* u_cfg_clock_mux.*
 export DELAY_CHAINS = u_core_clock_mux.u_mux/Y,u_core_clock_mux.u_mux/Y,590 u_cfg_clock_mux.u_mux/Y,u_cfg_clock_mux.u_mux/Y,590
@@ -14,12 +14,19 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 50
 export CLOCK_WIRE_LAYER = M5
 
-# The SRAMs' clock pins see core_clk 70 ps before the registers (DR-7), from a branch
-# of their own at the root of the tree
-export EARLY_BRANCH_PINS = *.u_ram/clk
-export EARLY_BRANCH_TREE = u_core_clock_mux.u_mux/Y
-export EARLY_BRANCH_OFFSET = 70
-export EARLY_BRANCH_BUFFER = BUFx4_ASAP7_75t_L
+# Clock branches: name, pins, source, lead on the register mean in ps, and modes.
+# The SRAMs' clock pins see core_clk 70 ps before the registers (DR-7), from the root of
+# the tree. The lanes' core_clk pins lead by the lane's own core_clk insertion (155.3 ps)
+# and their scan_clk pins, in shift, by its mean shift insertion (lane_clk 211.7 ps and
+# core_clk 191.8 ps); both from the lane's routed reports at SS.
+export CLOCK_BRANCHES = sram_clock,*.u_ram/clk,u_core_clock_mux.u_mux/Y,70,func_hi \
+  lane_core_clock,u_lane*/core_clk,core_clk,155,func_hi \
+  lane_scan_clock,u_lane*/scan_clk,scan_clk,202,shift
+export BRANCH_TREE = u_core_clock_mux.u_mux/Y
+export BRANCH_BUFFER = BUFx4_ASAP7_75t_L
+export BRANCH_MODES = shift
+# scan_clk is held low in func_hi, so the tree stage leaves its port net unbuffered
+export CLOCK_PORT_BUFFERS = scan_clk
 
 # Repair
 export HOLD_MARGIN = 10
@@ -33,3 +40,4 @@ export REPAIR_MODE = func_hi
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export DETAILED_ROUTE_TIME_LIMIT = 2400
+

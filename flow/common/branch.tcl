@@ -1,0 +1,74 @@
+# Clock branches: clock pins that must see a tree a set time before its registers leave
+# the tree builder's balancing and get a branch of their own. The SRAMs take one from the
+# root of core_clk's tree, 70 ps ahead of its registers (DR-7). The lanes' core_clk and
+# scan_clk pins take one from their ports, ahead of the top's registers by the lane's
+# own insertion behind the pin, so that the lanes' flops meet the top's. Each branch
+# gets a root buffer, a tree of its own and a delay chain up to its target.
+
+source flow/common/delay_chain.tcl
+
+# Each entry: name, pin pattern, source (a pin or a port), lead in ps and the modes
+# (joined by /) in whose session the branch is built
+proc branch_entries {} {
+  return [lmap entry [env_list CLOCK_BRANCHES] {split $entry ,}]
+}
+
+proc branch_pins {pattern} {
+  return [lmap pin [get_pins -quiet $pattern] {get_full_name $pin}]
+}
+
+proc detach_branch_pins {} {
+  set block [ord::get_db_block]
+  foreach entry [branch_entries] {
+    foreach name [branch_pins [lindex $entry 1]] {
+      [$block findITerm $name] disconnect
+    }
+  }
+}
+
+proc build_branch {name pattern source lead registers report} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set target [expr {[dict get $registers mean] - $lead}]
+
+  # Root buffer beside the source
+  if {[llength [get_ports -quiet $source]] > 0} {
+    set bterm [$block findBTerm $source]
+    set source_net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $unit), [$core xMax] - 2 * $unit)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $unit), [$core yMax] - 2 * $unit)}]
+  } else {
+    set pin [get_pins $source]
+    set source_net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(BRANCH_BUFFER)] ${name}_root]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$root findITerm A] connect $source_net
+  [$root findITerm Y] connect $net
+  foreach pin_name [branch_pins $pattern] {
+    [$block findITerm $pin_name] connect $net
+  }
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  detailed_placement
+
+  # Its own tree, then the chain
+  estimate_parasitics -placement
+  build_net_tree $name $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set tree [tree_figures [tree_sinks ${name}_root/Y]]
+  if {[dict get $tree sinks] == 0} {
+    error "branch $name: none of its pins is timed as a clock sink"
+  }
+  puts $report [format "branch %s: target %.1f ps, %.1f ps ahead of the register mean %.1f ps" \
+    $name $target $lead [dict get $registers mean]]
+  puts $report [clock_line "$name tree" $tree]
+  puts $report [delay_chain ${name}_root/Y ${name}_root/Y $target]
+  estimate_parasitics -placement
+  puts $report [clock_line $name [tree_figures [tree_sinks ${name}_root/Y]]]
+}
