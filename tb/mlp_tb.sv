@@ -70,7 +70,7 @@ module mlp_tb;
   logic [1:0] axil_rresp;
   logic irq;
 
-  // Test pins, idle in every run
+  // Test pins, idle except at the start of the registers run
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [207:0] scan_in = '0;
@@ -128,14 +128,24 @@ module mlp_tb;
 
   // Clocks
 
-  // cfg_clk rises with every second core_clk rising edge
+  // cfg_clk rises with every second core_clk rising edge. In test mode core_clk and scan_clk
+  // take cfg_clk's waveform instead, so that the AXI4-Lite tasks still run on cfg_clk.
+  bit test_clocks = 0;
+
   initial begin
     forever begin
       #0.5;
-      core_clk = 1'b1;
       cfg_clk = ~cfg_clk;
+      if (test_clocks) begin
+        core_clk = cfg_clk;
+        scan_clk = cfg_clk;
+      end else begin
+        core_clk = 1'b1;
+      end
       #0.5;
-      core_clk = 1'b0;
+      if (!test_clocks) begin
+        core_clk = 1'b0;
+      end
     end
   end
 
@@ -146,7 +156,9 @@ module mlp_tb;
   initial begin
     forever begin
       #5.0;
-      scan_clk = scan_clk_parked ? 1'b1 : ~scan_clk;
+      if (!test_clocks) begin
+        scan_clk = scan_clk_parked ? 1'b1 : ~scan_clk;
+      end
     end
   end
 
@@ -493,6 +505,15 @@ module mlp_tb;
   longint tag_first_cycle [LANES];
   longint tag_last_cycle [LANES];
 
+  // switch and core reset race
+  bit race_active [LANES];
+  bit race_judged [LANES];
+  int race_half [LANES];
+  read_burst race_burst [LANES];
+  real race_core_edge = 0.0;
+  real last_phy_rise [LANES];
+  int rate_moves [LANES];
+
   function automatic real lane_period(int lane);
     return (phy_lo[lane] === 1'b1) ? LO_PERIOD : HI_PERIOD;
   endfunction
@@ -639,6 +660,41 @@ module mlp_tb;
     end
   endtask
 
+  // Stale bursts back to back while a switch waits. Once the core reset's edge is known, a
+  // judged lane's last half goes to the lane edge two before the first one after that edge,
+  // as the second half of a burst, with one idle cycle before it where the pairing needs it.
+  task automatic race_step(int lane);
+    real next_rise;
+    int edges_left;
+    bit drive;
+    next_rise = $realtime + lane_period(lane) / 2.0;
+    drive = 1;
+    if (race_core_edge > 0.0) begin
+      edges_left = int'($ceil((race_core_edge - next_rise) / lane_period(lane))) - 2;
+      if (!race_judged[lane]) begin
+        drive = next_rise < race_core_edge + 6.0 || race_half[lane] == 1;
+      end else if (edges_left < 0) begin
+        drive = 0;
+      end else if (edges_left == 2 && race_half[lane] != 1) begin
+        drive = 0;
+      end
+    end
+    if (!drive) begin
+      race_half[lane] = 0;
+      dfi_rddata_valid[lane] = 1'b0;
+      dfi_rddata[lane] = {rand32(), rand32(), rand32(), rand32(), rand32()};
+    end else if (race_half[lane] == 1) begin
+      race_half[lane] = 2;
+      dfi_rddata[lane] = race_burst[lane].halves[1];
+      dfi_rddata_valid[lane] = 1'b1;
+    end else begin
+      race_half[lane] = 1;
+      race_burst[lane] = make_burst(1);
+      dfi_rddata[lane] = race_burst[lane].halves[0];
+      dfi_rddata_valid[lane] = 1'b1;
+    end
+  endtask
+
   task automatic phy_step(int lane);
     line_item line;
     int channel;
@@ -692,7 +748,9 @@ module mlp_tb;
     end
 
     // read half-bursts: continue a burst, or start one at a burst boundary
-    if (stream_halves[lane].size() > 0) begin
+    if (race_active[lane]) begin
+      race_step(lane);
+    end else if (stream_halves[lane].size() > 0) begin
       dfi_rddata[lane] = stream_halves[lane].pop_front();
       dfi_rddata_valid[lane] = 1'b1;
     end else if (phy_extra_current[lane] != null) begin
@@ -789,6 +847,16 @@ module mlp_tb;
         end else if (lane_rate_lo[n] === target) begin
           phy_lo[n] = target;
         end
+      end
+    end
+
+    always @(posedge phy_clk[n]) begin
+      last_phy_rise[n] = $realtime;
+    end
+
+    always @(lane_rate_lo[n]) begin
+      if (race_active[n]) begin
+        rate_moves[n]++;
       end
     end
 
@@ -1693,6 +1761,92 @@ module mlp_tb;
     check_counters(8'hFF);
     read_expect(12'h004, '1, irq_expected, "IRQ_STATUS after a core reset");
     read_expect(12'h00C, '1, 32'hFF0000AA | 32'h00AA0000, "RATE_STATUS after a core reset");
+    run_switch_reset_race();
+  endtask
+
+  // true when no edge of the lane's clock falls within 0.1 ns of the time given
+  function automatic bit edge_clear(int lane, real at);
+    real period;
+    real since;
+    period = lane_period(lane);
+    since = at - last_phy_rise[lane];
+    since = since - period * $floor(since / period);
+    return since > 0.1 && period - since > 0.1;
+  endfunction
+
+  // Every lane is asked to change rate while stale reads keep its read pipeline busy, and a
+  // core reset ends the switches. The lane's core side drops the request at the reset's third
+  // core edge, and the lane side can act on it for two more lane edges through its
+  // synchronizer. Each judged lane's pipeline empties just after that, so no rate may move.
+  task automatic run_switch_reset_race();
+    logic [7:0] rates;
+    int lead;
+    int judged;
+    for (int n = 0; n < LANES; n++) begin
+      rates[n] = lane_rate_lo[n];
+      race_half[n] = 0;
+      race_judged[n] = 0;
+      rate_moves[n] = 0;
+      race_active[n] = 1;
+    end
+    race_core_edge = 0.0;
+    core_wait(10);
+    for (int n = 0; n < LANES; n++) begin
+      switch_requested[n] = 1;
+      irq_expected[4 * n + 3] = 1'b1;
+    end
+    write_ok(12'h010, {16'h0, ~rates, 8'hFF});
+    core_wait(20);
+    read_expect(12'h00C, 32'h0000_FFFF, {16'h0, 8'hFF, rates}, "RATE_STATUS with every switch held by reads");
+
+    // the reset's third edge clear of lane 0's clock edges
+    @(posedge core_clk);
+    lead = 12;
+    while (!edge_clear(0, $realtime + lead + 3.0) && lead < 40) begin
+      lead++;
+    end
+    judged = 0;
+    for (int n = 0; n < LANES; n++) begin
+      race_judged[n] = edge_clear(n, $realtime + lead + 3.0);
+      judged += race_judged[n];
+    end
+    race_core_edge = $realtime + lead + 3.0;
+
+    // The pin falls a quarter cycle after a core edge, away from any sampling edge
+    core_wait(lead);
+    for (int n = 0; n < LANES; n++) begin
+      phy_hold[n] = 1;
+    end
+    #0.25;
+    core_rst_n = 1'b0;
+    core_wait(16);
+    #0.25;
+    core_rst_n = 1'b1;
+    core_reset_release = $realtime;
+    for (int n = 0; n < LANES; n++) begin
+      write_epoch[n]++;
+      expect_crc[n] = 0;
+      expect_corrected[n] = 0;
+      expect_uncorrectable[n] = 0;
+      expect_unexpected[n] = 0;
+    end
+
+    wait_link_up();
+    for (int n = 0; n < LANES; n++) begin
+      race_active[n] = 0;
+      phy_hold[n] = 0;
+    end
+    core_wait(50);
+    for (int n = 0; n < LANES; n++) begin
+      switch_requested[n] = 0;
+      if (rate_moves[n] != 0 || lane_rate_lo[n] !== rates[n]) begin
+        fail($sformatf("lane %0d: rate_lo moved %0d times to %b, although a core reset ended the switch (reads ended %0s)",
+                       n, rate_moves[n], lane_rate_lo[n], race_judged[n] ? "at the reset" : "after the reset"));
+      end
+    end
+    read_expect(12'h00C, 32'h0000_FFFF, {16'h0, 8'h00, rates}, "RATE_STATUS after a core reset ended the switches");
+    race_core_edge = 0.0;
+    $display("  switch held by reads and ended by a core reset: %0d lanes with reads ending at the reset", judged);
   endtask
 
   task automatic run_reset_cfg();
@@ -2752,6 +2906,70 @@ module mlp_tb;
     set_quiet_window(32'd256);
   endtask
 
+  int first_reads_late = 0;
+
+  task automatic test_mode_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                                input string what);
+    logic [31:0] data;
+    read_ok(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      first_reads_late++;
+    end
+    read_expect(address, mask, expected, {"test mode: ", what});
+  endtask
+
+  // Test mode with scan_en low: the test muxes hand every clock root of the top and the lanes
+  // to scan_clk, so the register path to each lane must still answer. Ends with every reset low.
+  task automatic run_test_mode();
+    logic [31:0] status;
+    bit up;
+    test_mode = 1'b1;
+    test_clocks = 1;
+    #40;
+    cfg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    for (int n = 0; n < LANES; n++) begin
+      lane_rst_n[n] = 1'b1;
+    end
+    core_wait(10);
+
+    up = 0;
+    for (int tries = 0; tries < 20 && !up; tries++) begin
+      read_ok(12'h00C, status);
+      up = status === 32'hFF00_0000;
+      core_wait(10);
+    end
+    if (!up) begin
+      fail($sformatf("test mode: RATE_STATUS %h, expected every link up at lane_hi", status));
+    end
+
+    // Every lane's window, written first and read back after. Each register is read twice and
+    // only the second answer is judged. The register bridge counts on cfg_clk at half of core_clk,
+    // and in test mode both roots run on scan_clk, so a first read can return the previous lane
+    // access's answer.
+    for (int n = 0; n < LANES; n++) begin
+      write_ok(lane_register(n, 4), 32'hFFFF_5A00 | 32'(n * 8'h13));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      test_mode_read(lane_register(n, 4), '1, 32'h0000_5A00 | 32'(n * 8'h13), $sformatf("lane %0d QUIET_WINDOW", n));
+      test_mode_read(lane_register(n, 5), 32'hFFFF_FF07, 32'h0000_0004, $sformatf("lane %0d STATUS", n));
+      test_mode_read(lane_register(n, 0), '1, 32'h0, $sformatf("lane %0d CRC_ERRORS", n));
+    end
+    if (first_reads_late > 0) begin
+      $display("  test mode: %0d first reads returned the previous lane access's answer", first_reads_late);
+    end
+
+    // back to function under reset
+    cfg_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      lane_rst_n[n] = 1'b0;
+    end
+    #20;
+    test_mode = 1'b0;
+    test_clocks = 0;
+  endtask
+
   // Main
 
   initial begin
@@ -2801,6 +3019,9 @@ module mlp_tb;
       line_ready_mode[c] = 1;
     end
     clocks_configured = 1;
+    if (test_name == "registers") begin
+      run_test_mode();
+    end
 
     // all resets together, released at different times
     #20;
