@@ -22,7 +22,8 @@ export CLOCK_WIRE_LAYER = M5
 # Repair
 export HOLD_MARGIN = 10
 export HOLD_MAX_BUFFER_PERCENT = 20
-export SETUP_MARGIN = 0
+# Sign-off read the routed lane 1 ps worse than the flow on a DFI input, with no margin
+export SETUP_MARGIN = 15
 export REPAIR_MODE = func_hi
 
 # Routing. Clocks stay off M2 and M3 to keep their wires short and their resistance low.
