@@ -381,6 +381,23 @@ The core_clk skew counts the registers of the top and all lanes. The cfg_clk
 tree is padded to meet core_clk at their interface registers. The SRAM clock
 pins are not part of the skew target and have their own planned offset.
 
+At the top, each tree gets its delay chain behind its test mux, so that scan_clk
+sees the same tree in shift. Every clock pin that must lead the top's registers
+by a set time gets a branch of its own, with a root buffer, a small tree and a
+chain of its own:
+
+===================  ==========================  ======================================
+Pins                 Branch starts at            Lead on the top's register mean
+===================  ==========================  ======================================
+SRAM ``clk``         core_clk's test mux         70 ps (section SRAM clock offset)
+lane ``core_clk``    the ``core_clk`` pin        the lane's core_clk insertion, 155 ps
+lane ``scan_clk``    the ``scan_clk`` pin        the lane's shift insertion, 202 ps
+===================  ==========================  ======================================
+
+The lanes' leads are their routed means at SS. The lane's own clock pins
+(``core_clk``, ``scan_clk``) would otherwise sit on the bare port nets, ahead of
+the top's chains, and a lane's flops would run 170 ps or more ahead of the top's.
+
 SRAM clock offset
 -----------------
 

@@ -50,21 +50,21 @@ $(ROUTE_RESULTS)/placed.odb: $(RESULTS)/placed.odb
 	mkdir -p $(ROUTE_RESULTS)
 	cp $< $@
 
-# The tree is built and repaired in the main mode, and so are the global routes. The other
-# modes then repair hold, each in a session of its own, on the same database.
+# The tree is built and repaired in the main mode, and so are the global routes. The modes
+# in HOLD_MODES then repair hold, each in a session of its own, on the same database.
 $(ROUTE_RESULTS)/cts.odb: $(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl flow/common/branch.tcl flow/common/delay_chain.tcl \
   flow/common/mode_branches.tcl flow/common/hold.tcl $(ROUTE_COMMON)
 	$(ROUTE_PNR) flow/common/cts.tcl 2>&1 | tee $(ROUTE_LOGS)/cts.log
 	for mode in $(BRANCH_MODES); do \
 	  export MODE=$$mode; $(ROUTE_PNR) flow/common/mode_branches.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_branches_$$mode.log || exit 1; \
 	done
-	for mode in $(filter-out $(REPAIR_MODE),$(MODES)); do \
+	for mode in $(HOLD_MODES); do \
 	  export STAGE=cts MODE=$$mode; $(ROUTE_PNR) flow/common/hold.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_hold_$$mode.log || exit 1; \
 	done
 
 $(ROUTE_RESULTS)/global_route.odb: $(ROUTE_RESULTS)/cts.odb flow/common/global_route.tcl flow/common/hold.tcl $(ROUTE_COMMON)
 	$(ROUTE_PNR) flow/common/global_route.tcl 2>&1 | tee $(ROUTE_LOGS)/global_route.log
-	for mode in $(filter-out $(REPAIR_MODE),$(MODES)); do \
+	for mode in $(HOLD_MODES); do \
 	  export STAGE=global_route MODE=$$mode; $(ROUTE_PNR) flow/common/hold.tcl 2>&1 | tee $(ROUTE_LOGS)/global_route_hold_$$mode.log || exit 1; \
 	done
 

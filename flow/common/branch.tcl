@@ -2,8 +2,10 @@
 # the tree builder's balancing and get a branch of their own. The SRAMs take one from the
 # root of core_clk's tree, 70 ps ahead of its registers (DR-7). The lanes' core_clk and
 # scan_clk pins take one from their ports, ahead of the top's registers by the lane's
-# own insertion behind the pin, so that the lanes' flops meet the top's. Each branch
-# gets a root buffer, a tree of its own and a delay chain up to its target.
+# own insertion behind the pin, so that the lanes' flops meet the top's. In shift, the
+# cfg_clk test mux takes scan_clk through one too, to meet core_clk's longer way from
+# the port. Each branch gets a root buffer, a tree of its own and a delay chain up to
+# its target, counted at the registers behind its pins.
 
 source flow/common/delay_chain.tcl
 
@@ -50,15 +52,22 @@ proc build_branch {name pattern source lead registers report} {
   [$root findITerm A] connect $source_net
   [$root findITerm Y] connect $net
   foreach pin_name [branch_pins $pattern] {
-    [$block findITerm $pin_name] connect $net
+    set iterm [$block findITerm $pin_name]
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $kept
   }
   $root setLocation $x $y
   $root setPlacementStatus PLACED
   detailed_placement
 
-  # Its own tree, then the chain
+  # Its own tree where it has several pins, then the chain
   estimate_parasitics -placement
-  build_net_tree $name $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW)
+  if {[llength [branch_pins $pattern]] > 1} {
+    build_net_tree $name $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW)
+  }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set tree [tree_figures [tree_sinks ${name}_root/Y]]

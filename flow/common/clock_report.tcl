@@ -1,6 +1,7 @@
 # Insertion and skew of a clock tree, from the root pin of the tree to the register clock pins
 
-# Register clock pins behind a pin, through the buffers and inverters of the tree
+# Register clock pins behind a pin, through the buffers and inverters of the tree and the
+# test muxes (AO22)
 proc tree_sinks {root} {
   set sinks {}
   set front [list [get_pins $root]]
@@ -14,7 +15,7 @@ proc tree_sinks {root} {
           continue
         }
         set cell [get_cells -of_objects $pin]
-        if {[regexp {^(BUF|INV|HB|CKINV)} [get_property [get_property $cell liberty_cell] name]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV|AO22)} [get_property [get_property $cell liberty_cell] name]]} {
           lappend next [get_pins -of_objects $cell -filter "direction==output"]
         }
       }

@@ -13,6 +13,14 @@ if {[env_list PLACE_THREADS] ne ""} {
   set_thread_count $::env(PLACE_THREADS)
 }
 
+# Ports that run straight into a hardened block's pin, such as the top's DFI stubs, keep
+# no buffer: the block buffers them itself, and a second buffer costs the DFI budget. Their
+# nets are held, since timing-driven placement and repair would buffer them too.
+set stubs [get_nets -quiet -of_objects [get_ports -quiet [env_list PORT_BUFFER_SKIP]]]
+if {[llength $stubs] > 0} {
+  set_dont_touch $stubs
+}
+
 # Timing-driven global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW)
@@ -21,8 +29,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
 source flow/common/scan_stitch.tcl
 buffer_ports
 
-# Ports that run straight into a hardened block's pin, such as the top's DFI stubs, keep
-# no buffer: the block buffers them itself, and a second buffer costs the DFI budget.
+# Port buffers on those stubs come out again
 set unbuffered {}
 foreach port [get_ports -quiet [env_list PORT_BUFFER_SKIP]] {
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
@@ -33,7 +40,9 @@ foreach port [get_ports -quiet [env_list PORT_BUFFER_SKIP]] {
   }
 }
 if {[llength $unbuffered] > 0} {
+  unset_dont_touch $stubs
   remove_buffers {*}[lsort -unique $unbuffered]
+  set_dont_touch [get_nets -of_objects [get_ports [env_list PORT_BUFFER_SKIP]]]
 }
 global_connect
 estimate_parasitics -placement

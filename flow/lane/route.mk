@@ -25,6 +25,7 @@ export HOLD_MAX_BUFFER_PERCENT = 20
 # Sign-off read the routed lane 1 ps worse than the flow on a DFI input, with no margin
 export SETUP_MARGIN = 15
 export REPAIR_MODE = func_hi
+export HOLD_MODES = func_lo shift
 
 # Routing. Clocks stay off M2 and M3 to keep their wires short and their resistance low.
 export MIN_CLOCK_ROUTING_LAYER = M4

@@ -6,6 +6,11 @@
 # take branches of their own (below).
 export CLOCK_TREE_ROOTS = core_clk:u_core_clock_mux.u_mux/Y cfg_clk:u_cfg_clock_mux.u_mux/Y
 export CLOCK_CELLS = u_core_clock_mux.* u_cfg_clock_mux.*
+# The tree builder places core_clk's test mux by the core_clk pin at the north edge, and
+# scan_clk reaches it from the west edge over some 350 um, bare in func_hi: 325 ps at FF,
+# after which shift hold repair broke func_hi by 660 ps. It gets repeaters every 60 um.
+export REPEATED_CLOCK_PINS = u_core_clock_mux.u_mux/B1
+export CLOCK_REPEATER_SPACING = 60
 export DELAY_CHAINS = u_core_clock_mux.u_mux/Y,u_core_clock_mux.u_mux/Y,590 u_cfg_clock_mux.u_mux/Y,u_cfg_clock_mux.u_mux/Y,590
 export DELAY_CHAIN_ALLOWANCE = 0
 export DELAY_CHAIN_CELL = BUFx2_ASAP7_75t_L
@@ -17,11 +22,14 @@ export CLOCK_WIRE_LAYER = M5
 # Clock branches: name, pins, source, lead on the register mean in ps, and modes.
 # The SRAMs' clock pins see core_clk 70 ps before the registers (DR-7), from the root of
 # the tree. The lanes' core_clk pins lead by the lane's own core_clk insertion (155.3 ps)
-# and their scan_clk pins, in shift, by its mean shift insertion (lane_clk 211.7 ps and
-# core_clk 191.8 ps); both from the lane's routed reports at SS.
+# and their scan_clk pins, in shift, by its mean shift insertion (lane_clk 212.7 ps and
+# core_clk 192.9 ps); both from the lane's routed reports at SS. The cfg_clk test mux
+# takes scan_clk late enough for its registers to meet core_clk's in shift, since
+# core_clk's test mux sits by the core_clk pin at the north edge, far from scan_clk.
 export CLOCK_BRANCHES = sram_clock,*.u_ram/clk,u_core_clock_mux.u_mux/Y,70,func_hi \
   lane_core_clock,u_lane*/core_clk,core_clk,155,func_hi \
-  lane_scan_clock,u_lane*/scan_clk,scan_clk,202,shift
+  lane_scan_clock,u_lane*/scan_clk,scan_clk,202,shift \
+  cfg_scan_clock,u_cfg_clock_mux.u_mux/B1,scan_clk,0,shift
 export BRANCH_TREE = u_core_clock_mux.u_mux/Y
 export BRANCH_BUFFER = BUFx4_ASAP7_75t_L
 export BRANCH_MODES = shift
@@ -35,6 +43,10 @@ export HOLD_MARGIN = 10
 export HOLD_MAX_BUFFER_PERCENT = 60
 export SETUP_MARGIN = 0
 export REPAIR_MODE = func_hi
+# Shift hold is not repaired at the top yet: at FF the lanes' and the top's scan trees
+# part by up to 60 ps, and its repair put 8,000 buffers on paths that func_hi needs
+# (DFI outputs -200 ps, register bridge -305 ps). Sign-off reports what is left.
+export HOLD_MODES = func_lo
 
 # Routing
 export MIN_CLOCK_ROUTING_LAYER = M4
