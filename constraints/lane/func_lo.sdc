@@ -80,17 +80,13 @@ set_false_path -hold -from [get_ports lane_rate_ack]
 # Gray pointers, FIFO words qualified by them and synchronized levels. The bound of the
 # shorter period keeps the bits of a pointer within one launch cycle of each other and lands
 # a FIFO word before its pointer can be seen.
-set_max_delay -ignore_clock_latency -from [get_clocks lane_lo] -to [get_clocks core_clk] 1000
-set_false_path -hold -from [get_clocks lane_lo] -to [get_clocks core_clk]
+# The same bound holds the scan links from the mux's lane_hi control flops into core_clk
+# flops, idle in this mode. Which of the two mux clocks has such links depends on the
+# chain order, so both share one exception.
+set_max_delay -ignore_clock_latency -from [get_clocks {lane_lo lane_hi}] -to [get_clocks core_clk] 1000
+set_false_path -hold -from [get_clocks {lane_lo lane_hi}] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_lo] 1000
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_lo]
-
-# Crossings between lane_hi and core_clk
-# Only scan links run from the mux's lane_hi control flops into core_clk flops (they lead
-# their chains), and the chains are idle in this mode. They get the bound of an
-# asynchronous crossing.
-set_max_delay -ignore_clock_latency -from [get_clocks lane_hi] -to [get_clocks core_clk] 833.333
-set_false_path -hold -from [get_clocks lane_hi] -to [get_clocks core_clk]
 
 # Crossings between the mux's two sides
 # Each gate's enable and rate_select reach the other side only through two-flop synchronizers.
