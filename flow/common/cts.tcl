@@ -8,8 +8,6 @@ set mode_sdc $::env(SDC_DIR)/$::env(REPAIR_MODE).sdc
 read_sdc $mode_sdc
 set_route_wire_values
 set_dont_use $::env(DONT_USE_CELLS)
-# Hold repair may use the kit's delay cells, which the platform's list bars
-unset_dont_use $::env(HOLD_DELAY_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(ROUTE_REPORTS)
 set start [clock seconds]

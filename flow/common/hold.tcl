@@ -10,8 +10,6 @@ read_sdc $::env(SDC_DIR)/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 set_route_wire_values
 set_dont_use $::env(DONT_USE_CELLS)
-# Hold repair may use the kit's delay cells, which the platform's list bars
-unset_dont_use $::env(HOLD_DELAY_CELLS)
 source flow/common/routing_layers.tcl
 if {$stage eq "global_route"} {
   global_route -allow_congestion

@@ -34,6 +34,3 @@ export SIGNOFF_SDC_DIR = /opt/signoff
 # Falling-edge flops, latches and flops with an asynchronous reset have no usable scan twin either.
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*
 export SCAN_SWAP = DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
-
-# Delay cells that hold repair may use after the clock tree
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
