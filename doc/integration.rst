@@ -184,14 +184,21 @@ Target                                         What it does
 ``make synth-lane``, ``make synth-top``        synthesis of each level
 ``make place-lane``, ``make place-top``        floorplan, power grid, scan, global placement, timing of
                                                every mode and the floorplan check of each level
-``make abstract-lane``                         the lane's LEF and its timing views at three corners
+``make cts-lane``, ``make cts-top``            clock trees, delay chains and branches, repair in func_hi,
+                                               hold repair in the other modes
+``make global-route-lane``, ``...-top``        global route and repair on its wires
+``make route-lane``, ``make route-top``        detailed route, setup repair on extracted wires
+``make finish-lane``, ``make finish-top``      fill, final database, netlist and SPEF, GDS, and the lane's
+                                               LEF and timing view of each corner (``abstract-lane``
+                                               builds the lane to its views)
 ``make equiv-lane``                            equivalence of the placed lane with its RTL
 ``make scan-shift-lane``, ``scan-shift-top``   a shift through every scan chain of the placed netlists
 ``make reset-x``                               four-state check that no control output is unknown after
                                                reset (``reset-x-placed`` on the placed netlists)
+``make measure``                               own measurements beside sign-off: flat timing, clock
+                                               insertion and skew, layout figures, latencies
+``make signoff``                               every level from a clean checkout to GDS, the sign-off
+                                               command on each with ``--record``, then ``make measure``
 =============================================  ===========================================================
 
-The clock trees, routing, GDS and ``make signoff`` (every level from a clean
-checkout to GDS, the hand-off views, the sign-off command and the project's
-own scripts) are the next stages of the flow and are not built yet.
 The tools behind each step and their versions are listed in tools/.
