@@ -7,7 +7,7 @@ ifndef DESIGN_CONFIG
 FINISH_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/stages.mk -f $(PROJECT_ROOT)/flow/route.mk \
   -f $(PROJECT_ROOT)/flow/finish.mk PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: finish-lane finish-top
+.PHONY: finish-lane finish-top picture-routed-lane picture-routed-top
 
 finish-lane:
 	$(FINISH_MAKE) $(LANE) finish views
@@ -15,6 +15,13 @@ finish-lane:
 # The top's GDS takes the finished lane's layout, and its timing the lane's views
 finish-top: finish-lane
 	$(FINISH_MAKE) $(TOP) finish
+
+# Pictures of the routed metals, from the GDS
+picture-routed-lane:
+	$(FINISH_MAKE) $(LANE) PICTURE_WIDTH=900 routed-picture
+
+picture-routed-top:
+	$(FINISH_MAKE) $(TOP) PICTURE_WIDTH=2400 routed-picture
 
 else
 
@@ -33,10 +40,11 @@ FINISH_CORNERS = slow typical fast
 FINAL = $(addprefix $(RESULTS)/,final.odb final.def final.v $(foreach corner,$(FINISH_CORNERS),final_$(corner).spef))
 VIEWS = $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(FINISH_CORNERS),$(RESULTS)/$(DESIGN_NAME)_$(corner).lib)
 
-.PHONY: finish views
+.PHONY: finish views routed-picture
 
 finish: $(FINAL) $(RESULTS)/final.gds
 views: $(VIEWS)
+routed-picture: $(RESULTS)/final.png
 
 $(FINAL) &: $(ROUTE_RESULTS)/route.odb flow/common/finish.tcl $(COMMON) $(ROUTE_COMMANDS)
 	$(PNR) flow/common/finish.tcl 2>&1 | tee $(LOGS)/finish.log
@@ -54,5 +62,8 @@ $(RESULTS)/$(DESIGN_NAME).lef: $(RESULTS)/final.odb flow/common/abstract.tcl $(C
 
 $(RESULTS)/$(DESIGN_NAME)_%.lib: $(RESULTS)/final.odb $(RESULTS)/final_%.spef $(VIEW_SDC) flow/common/timing_view.tcl $(COMMON)
 	export VIEW_CORNER=$*; $(PNR) flow/common/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
+
+$(RESULTS)/final.png: $(RESULTS)/final.gds scripts/gds_picture.py
+	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/gds_picture.py --gds $< --width $(PICTURE_WIDTH) --output $@
 
 endif
