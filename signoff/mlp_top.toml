@@ -65,6 +65,19 @@ modes = ["shift"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# The register interface ignores address bits [1:0] and the write strobes, and answers
+# only OKAY (0b00) or SLVERR (0b10), as the interface specifies
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]",
+         "axil_wstrb[0]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "every register access is a whole 32-bit word: address bits [1:0] and the write strobes are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "responses are OKAY (0b00) or SLVERR (0b10), so bit 0 is always 0"
+
 # Scan is stitched in the layout, and equivalence compares the functional mode
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -91,6 +104,6 @@ reason = "asynchronous levels wired to the lane partitions, which synchronize th
 # Lane scan outputs
 [[crossing]]
 scheme = "other"
-from = ["u_lane*.scan_out"]
-to = ["scan_out"]
-reason = "the lanes' scan outputs shift only in the shift mode, where scan_clk times them; until the chains are stitched they are tied low"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the lanes' scan inputs pass straight from the top's scan_in ports and shift only in the shift mode, where scan_clk times them; in function scan_en holds every chain idle"

@@ -1,0 +1,17 @@
+name,figure,value
+mlp_lane,bench_cycles,2499
+mlp_lane,bench_dfi_rate_pct,100
+mlp_lane,bench_line_rate_pct,100
+mlp_lane,cell_area_um2,3720.29
+mlp_lane,core_area_um2,6486.47
+mlp_lane,die_area_um2,6841.29
+mlp_lane,excepted_endpoints,2548
+mlp_lane,exceptions,51
+mlp_lane,hold_slack_ns,0.007864
+mlp_lane,max_delays_ns,11.8333
+mlp_lane,period_ns,1
+mlp_lane,power_mw,15.5792
+mlp_lane,setup_slack_ns,0.020272
+mlp_lane,synth_cells,18328
+mlp_lane,timed_endpoints,35008
+mlp_lane,wire_length_um,134672
