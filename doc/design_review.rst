@@ -14,11 +14,12 @@ PURUS-MLP specification and the PURUS-MLP interface.
 
 The covering column names the testbench run (by its plusargs), the project's
 own test or the sign-off item that covers each case. Every testbench run
-passes on the RTL (10 of 10), and sign-off's bench check passes 31 of 31
-items. The rate-switch pulse test passes with a shortest lane_clk phase of
-0.417 ns each way, and it fails as intended when given a 200 ps phase. Both
-protocol models pass. The checks on the synthesized and routed design have
-not been run yet, and the cases that rest on them say so.
+passes on the RTL (12 of 12), and sign-off's bench check passes 33 of 33
+items at the top. The rate-switch pulse test passes with a shortest lane_clk
+phase of 0.417 ns each way, and it fails as intended when given a 200 ps
+phase. Both protocol models pass. The lane passes its whole sign-off run on
+its routed layout; the top's routed layout has its first whole sign-off run,
+whose misses are listed in the README and the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +39,8 @@ not been run yet, and the cases that rest on them say so.
      - serious
      - Six FIFO entries, the top of the accepted range, which cover the loop
        at both rates. The loop is derived in the specification.
-     - ``+test=workload`` and ``+test=lane_lo`` with the lane clock's phase
-       moved, ``dfi_rate_pct`` of 100
+     - ``+test=workload`` with the lane clock's phase moved, ``dfi_rate_pct``
+       of 100, and ``+test=lane_lo``
      - pass on the RTL, ``dfi_rate_pct`` 100
    * - DR-2
      - Both lanes of a channel streaming reads at lane_hi in phase. With each
@@ -50,9 +51,11 @@ not been run yet, and the cases that rest on them say so.
      - The bank holds a line's first burst in a register and writes the whole
        line in one cycle, so each bank is written on 0.3 of the cycles and 0.7
        are left for reads.
-     - ``+test=workload`` and ``+test=lane_lo``, lanes in phase and offset,
-       ``line_rate_pct`` of 100 and ``tagN_ready`` high after warm-up
-     - pass on the RTL, ``line_rate_pct`` 100
+     - ``+test=workload`` with the lanes offset, ``line_rate_pct`` of 100.
+       Lanes in phase run only in ``+test=ordering``, which measures no line
+       rate, and no run checks ``tagN_ready`` high after warm-up.
+     - pass on the RTL for offset lanes, ``line_rate_pct`` 100; the in-phase
+       case is not measured (open)
    * - DR-3
      - Idle lanes and three complete lines in one bank, behind a single line
        output register. A second read lands while ``lineC_ready`` is low and
@@ -94,7 +97,8 @@ not been run yet, and the cases that rest on them say so.
        reach it.
      - sign-off timing of the top's shift mode at SS and FF, and the scan shift
        simulation through every chain
-     - not run yet, needs the routed top
+     - every lane scan pin is timed at the top; shift hold at the routed top
+       is not met yet (open, see the pending list)
    * - DR-7
      - Hold into the SRAMs at FF. A register's 40 ps clock-to-output against
        50 ps of hold and 8 ps of uncertainty fails on all 4,512 SRAM inputs at
@@ -104,7 +108,10 @@ not been run yet, and the cases that rest on them say so.
        that write them. Remaining hold buffers count in the top's size.
      - sign-off hold at FF on the routed top, and the buffer count on SRAM
        input nets in the runs table
-     - not run yet, needs the routed top
+     - the branch leads by 85.4 ps after routing, over the range (open); hold
+       at every corner in func_hi and func_lo passes in the top's first
+       sign-off run, SRAM inputs included; the buffer count on SRAM inputs is
+       not counted yet
    * - DR-8
      - A lane reset between the two bursts of a line. The first burst held in
        the bank kept real data, and only the second was poisoned.
@@ -119,8 +126,8 @@ not been run yet, and the cases that rest on them say so.
      - minor
      - Two lane cycles for the first half-burst and three for the second,
        against the limit of five.
-     - the testbench's latency assertion, in ``+test=workload`` and
-       ``+test=lane_lo``
+     - tests/rate_switch, which measures each latency to the cycle; the
+       testbench itself checks only an upper bound on idle writes and lines
      - pass on the RTL (2, 3 and 4 cycles)
    * - DR-10
      - Two syndrome copies drive 136 correctors each, not the fanout stated.
@@ -128,7 +135,8 @@ not been run yet, and the cases that rest on them say so.
      - Four copies of the 10-bit syndrome, 68 correctors each.
      - fanout of the R3 registers in the synthesized lane, and R3 to R4 setup
        slack at SS in func_hi
-     - not run yet
+     - setup passes in the lane's sign-off (worst +20 ps, on a DFI input, not
+       on R3 to R4); the fanout itself is not counted
    * - DR-11
      - A rate switch while the top still holds write credits. Writes already
        granted sit in the top's port registers and reach the FIFO after the
@@ -145,7 +153,8 @@ not been run yet, and the cases that rest on them say so.
      - serious
      - ``laneN_rate_lo`` tells the PHY the rate and ``laneN_rate_ack`` confirms
        it. The top reopens the ports only when both match the target.
-     - ``+test=rate_switch`` with a late acknowledge, and tests/rate_switch
+     - ``+test=protocol`` with a held-back acknowledge, ``+test=rate_switch``
+       and tests/rate_switch
      - pass on the RTL
    * - DR-13
      - Both lanes of a channel accept a tag in the same cycle. The order queue
@@ -239,8 +248,8 @@ not been run yet, and the cases that rest on them say so.
      - minor
      - The chain stands between the rate mux's OR and the test mux, so only
        the functional clocks pass it.
-     - the lane's routing trial: shift hold +2.6 ps at FF with 56 buffers
-     - pass in the trial; not judged by sign-off yet
+     - the lane's sign-off: shift hold at FF
+     - pass, +8 ps
 
 The review also found that six FIFO entries and the 100 um bank column
 no longer fitted the first outline. The outline estimate was raised to 690 by

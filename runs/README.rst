@@ -19,9 +19,15 @@ Commit      Level     Stage reached    WNS (ps)    TNS (ps)      Hold    Overflo
 c450206     top       global place     -393        -308,396      --      0.10      --   --       91,191     top-placement
 7e0e156     top       global place     -393        -308,110      --      0.10      --   80,197   91,231     top-placement
 7e0e156     lane      detailed route   +0.1        0             +2.6    0         0    --       --         lane-route-trial
+0efa552     lane      sign-off         +20         0             +8      0         0    18,328   3,720      first-full-pass
+0efa552     top       detailed route   -73.5       -2,255        +10.6   3,333     0    45,632   --         first-full-pass
+0efa552     top       sign-off         -58.5       -1,596        -267    3,333     --   45,632   --         first-full-pass
 ==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
 
-The top's WNS in the last two rows is the DFI pass-through, which waits for the
+From commit 0efa552 on, cells are the synthesized count and overflow the
+tracks over capacity after global route; the sign-off rows give the worst
+setup and hold over every mode and corner, and the top's worst hold is shift's.
+The top's WNS in the top-placement rows is the DFI pass-through, which waits for the
 lane's views after its clock tree (top-placement); its register-to-register
 slack is -284 ps and then +17.9 ps. Overflow is the placer's final density
 overflow.
