@@ -10,83 +10,115 @@ banks per channel, the port registers and an AXI4-Lite register block. Lines are
 released in request order per channel. Three timing modes (func_hi at 1.2 GHz
 lane clocks, func_lo at 889 MHz, shift) share one layout.
 
-![The placed top: eight lanes on the south edge, a bank column of three SRAMs above each lane, port rows on the north edge](doc/images/mlp_top_placed.png)
+![The routed top: eight lanes along the south edge, the SRAM bank columns (empty abstracts) and port rows above them](doc/images/mlp_top_routed.png)
 
-The picture is the placed top of run `runs/2026-12-20-top-placement.rst`
-(commit 7e0e156), drawn by `scripts/layout_picture.py` from the placed DEF.
+The picture shows the routing metals M2 to M7 of the top's GDS, with the lanes'
+own layout inside, from the build of commit 0efa552 (`make picture-routed-top`,
+drawn by `scripts/gds_picture.py`). The kit has no layout for its fakeram SRAMs,
+so their places stay empty. The lane alone is in `doc/images/mlp_lane_routed.png`.
 
 ## State
 
-The design is **not signed off**. Both levels are synthesized, floorplanned,
-scan-stitched and placed at full size at the requirements' clocks. A first trial
-has taken the lane through its clock trees and detailed routing
-(`runs/2026-12-20-lane-route-trial.rst`); the top's clock tree and routing, GDS
-and the whole sign-off run are the next work.
+**`mlp_lane` is signed off** (SIGNOFF PASS, every check, all three modes at
+every corner; build of commit 0efa552, run record
+`runs/2026-12-21-first-full-pass.rst`, figures in `runs/signoff.csv`).
+
+**`mlp_top` is not signed off.** It is routed to GDS with 0 router violations.
+Its first whole sign-off run had reported every check but drc, clocks,
+electrical, mutants and the constraint checks when this commit landed, and
+those items had not ended (the drc of 145 windows alone runs over an hour);
+its figures are therefore not in `runs/signoff.csv` yet. Every miss it had
+reported is in `signoff/pending` with its figure and listed below.
+
+**RTL freeze** is declared at commit 166607f, the last RTL change (known
+control outputs after reset in the netlists). From here on an RTL change needs
+a reason from a report, a review or a failing test, written in its commit
+message.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane placed setup, func_hi, SS | 0 ps (within 5% at placement) | +44.3 ps | lane placement, 7e0e156 |
-| Lane placed setup, func_lo, SS | 0 ps | +44.3 ps | lane placement, 7e0e156 |
-| Lane placed setup, shift, SS | 0 ps | +769.1 ps | lane placement, 7e0e156 |
-| Top placed setup, register to register, func_hi and func_lo | 0 ps | +17.9 ps | top placement, 7e0e156 |
-| Top DFI pass-through, func_hi / func_lo | 0 ps | -393 / -300 ps (open, see below) | top placement, 7e0e156 |
-| Top placed setup, shift | 0 ps | +244.9 ps | top placement, 7e0e156 |
-| Lane cells (planned 24,000) | 48,000 | 18,336 (5,592 registers) | lane placement, 7e0e156 |
-| Top cells, lanes excluded (planned 16,000) | 32,000 | 44,821 (12,617 registers), open | top placement, 7e0e156 |
-| Lane starting utilization | 52% | 52.2% (54.7% placed) | lane placement, 7e0e156 |
-| Lane channels | at most 12 um | 10.152 um | top placement, 7e0e156 |
-| Scan chains | at most 300 flops, within a partition | lane 20 chains of 273 to 287 flops, top 48 of 208 to 265 | both placements, 7e0e156 |
-| Write rate, `bench_dfi_rate_pct` | 100 | 100 | bench workload, fa10ce0 |
-| Line rate, `bench_line_rate_pct` | 100 | 100 | bench workload, fa10ce0 |
+| Lane setup, worst mode and corner | 0 ps | +20 ps (func_hi, SS) | lane sign-off, 0efa552 |
+| Lane hold, worst mode and corner | 0 ps | +8 ps (FF) | lane sign-off, 0efa552 |
+| Lane DRC, LVS (traced), IR drop | 0, pass, 0.8% | 0, pass, 0.45% | lane sign-off, 0efa552 |
+| lane_clk insertion, skew (SS, func_hi / func_lo) | 420 ps, at most 80 ps | 428.9 / 426.9 ps, 7.2 ps | flow report, 0efa552 |
+| Lane cells (planned 24,000) | 48,000 | 18,328 synthesized (5,592 registers) | lane sign-off, 0efa552 |
+| Lane utilization | 52% at the start | 57.4% routed | `make measure-layout`, 0efa552 |
+| Lane channels | at most 12 um | 10.152 um | `make measure-layout`, 0efa552 |
+| SLVT share | at most 25% | 0% (LVT and RVT only) | `make measure-layout`, 0efa552 |
+| Scan chains | at most 300 flops | lane 20 of 274 to 285, top 48 of 208 to 265 | `make measure-layout`, 0efa552 |
+| core_clk insertion, skew (SS, every register of the top and the lanes) | 590 ps, at most 100 ps | 579.9 ps mean; lanes 562.5 to 583.6 ps, top up to 613.8 ps; 127.3 ps skew as measured, SRAM pins included (open) | `make measure-clocks`, 0efa552 |
+| SRAM clock lead on the registers (DR-7) | 60 to 80 ps | 85.4 ps after routing (70 ps at the clock tree stage), open | `make measure-clocks`, 0efa552 |
+| cfg_clk against core_clk at their interface registers | balanced | -2.0 ps | `make measure-clocks`, 0efa552 |
+| Top setup, func_hi and func_lo (SS) | 0 ps | -58.5 ps on 63 endpoints (open); flat -47.7 ps | top sign-off, `make measure-flat`, 0efa552 |
+| Top DFI output hold, func (FF) | 0 ps | -141 ps on 1,168 outputs (open) | top sign-off, 0efa552 |
+| Hold inside each lane, flat at the top (FF) | 0 ps, within 6 ps of the lane alone | +12.3 ps, as the lane alone | `make measure-flat`, 0efa552 |
+| Top hold, shift | 0 ps | -267 ps at SS, -164 ps at FF (open, not repaired) | top sign-off, 0efa552 |
+| Top DRC | 0 | 0 router violations; sign-off's drc had not ended (open) | flow report, 0efa552 |
+| Top cells, lanes excluded (planned 16,000) | 32,000 | 45,632 synthesized (open) | top sign-off, 0efa552 |
+| Write rate, `bench_dfi_rate_pct` | 100 | 100 | bench, 25c078c |
+| Line rate, `bench_line_rate_pct` | 100 | 100 | bench, 25c078c |
 | Write latency, FIFO to DFI pins | at most 5 lane cycles | 2 and 3 | tests/rate_switch |
 | Read latency, last half-burst to FIFO | at most 5 lane cycles | 4 | tests/rate_switch |
 | Shortest lane_clk pulse through a switch | 417 ps | 417 ps, each way | tests/rate_switch |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | sign-off mutants in CI, fa10ce0 |
-| Lane routed (trial): lane_clk insertion, skew at SS | 420 ps, at most 80 ps | 421.6 / 423.3 ps (func_hi / func_lo), 5.8 ps | lane route trial, 29be0ab |
-| Lane routed (trial): setup SS / hold FF, worst mode | 0 ps | +0.1 ps (func_hi) / +2.6 ps (shift), 0 router violations | lane route trial, 29be0ab |
-| Protocol models | pass | pass (8.0 M and 0.43 M states) | make model |
-| Scan shift through every chain, placed netlists | pass | lane 20 of 20, top 208 of 208 | make scan-shift-lane scan-shift-top, 2be899f |
-| No control output unknown after reset (four-state) | pass | RTL pass, placed netlists fail (open) | make reset-x reset-x-placed, 2be899f |
+| Coverage, lines / branches | 90% / 90% | lane 97.8 / 98.5%, top 98.9 / 99.3% | sign-off coverage, 25c078c |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | lane 26 / 19, top 29 / 17 | sign-off mutants, 25c078c |
+| No control output unknown after reset (four-state) | pass | pass on the RTL and the placed netlists | `make reset-x reset-x-placed`, 166607f |
+| Scan shift through every chain, placed netlists | pass | 208 of 208 chains, longest 285 flops | `make scan-shift-top`, 0efa552 |
+| Protocol models | pass | pass (8.0 M and 0.43 M states) | `make model` |
 
-Figures at placement use estimated wires and ideal clocks; the SRAMs have only a
-typical view, timed with a 10% derate, so every figure that rests on them is an
-estimate.
+Timing figures of the top rest on the SRAMs' typical view, timed with a 10%
+derate, and are estimates where an SRAM path decides them.
 
 ## Open items
 
-- The top's clock tree and routing, GDS, the lane's views after its clock
-  tree, the whole sign-off run of both levels, flat timing, hold at the top
-  (DR-7's early SRAM branch is planned, not built) and coverage in CI are not
-  done yet. They are the next work. The lane's routing trial has not been
-  judged by sign-off; its func_hi setup margin is +0.1 ps, because two scan
-  links from the rate mux's control registers into lane_clk chains take hold
-  buffers in func_lo and shift.
-- The top's DFI pass-through wires read -393 ps (func_hi) and -300 ps
-  (func_lo) at placement, because the top counts them from the lane tree's
-  planned 420 ps insertion while the lane's placed view still has ideal clocks
-  (`signoff/pending`, row `top_dfi_placed_slack`).
-- The top's own logic is 44,821 cells at synthesis against the planned 16,000
-  and the limits file's stated ceiling of 32,000. About 11,000 are inverters
-  after the kit's single-output flops and about 20,000 are enable multiplexers,
-  since synthesis infers no clock gates yet (`top_cells`).
+- The top misses setup by 58.5 ps at SS on 63 endpoints in func_hi and
+  func_lo (`line1_ready` and the lanes' `rd_data` into the line buffers and
+  SRAM columns run through long buffered wires). The first routed top has had
+  no ECO stage yet.
+- The top's DFI outputs miss hold by 141 ps at FF, and 266 DFI inputs miss
+  setup by 1.8 ps at FF. The top's DFI budgets count from a virtual lane clock
+  with the PHY's 420 ps latency at every corner, while the lane's own tree is
+  about 240 ps at FF. The constraint's PHY latency has to follow the corner
+  before hold buffers can go there, since at SS the DFI outputs keep only
+  34 ps of setup. Until then, the lanes' views carry the real tree at each
+  corner and flat timing agrees with sign-off (-140.3 ps).
+- Shift misses hold at the top by up to 267 ps (SS). Shift hold is not
+  repaired there, since its repair put buffers on func_hi's paths, and after
+  routing the top's registers see scan_clk at 1,159 ps against 825 to 838 ps
+  in the lanes (own measurement at SS). The scan_clk tree needs its own
+  balance at every corner.
+- core_clk skew over every register reads 127.3 ps in our own measurement,
+  but that figure counts the 24 SRAM clock pins among the registers; the
+  lanes' registers span 562.5 to 583.6 ps and the top's reach 613.8 ps. The
+  SRAM branch leads the registers by 85.4 ps after routing, over the planned
+  60 to 80 ps (DR-7).
+
+- The top's hold repair left about 80,000 buffers in its netlist: every
+  core-side input bit needs about 60 ps at FF, since its budget counts from
+  the mean clock arrival with no margin, and the SRAM write paths take more.
+  The top's own cells are 45,632 at synthesis against the planned 16,000 and
+  the limits file's stated ceiling of 32,000, mostly inverters after the kit's
+  single-output flops and enable multiplexers (`top_cells`).
+- Shift hold is not repaired at the top: its repair put buffers on func_hi's
+  paths, because the top's and the lanes' scan trees part at FF. The scan_clk
+  tree needs its own balance at every corner first.
 - The flow runs its own stage scripts in the layout tool, in OpenROAD-flow-
   scripts' stage order and with its variable names, rather than through the
   OpenROAD-flow-scripts Makefile with hooks as the requirements describe.
   Make reruns a stage when an input's date changes, not its content.
-- Mutants that survive the bench: the register bridge's take term (it only
-  moves a request by one core cycle to the same cfg edge), the test clock
-  mux's select (acts only in test mode), three bits of the 32-bit event
-  counters (no short run reaches them) and the lane-reset clear of
-  `lane_rate_lo` on lane 6 (needs a cycle-exact check at a lane reset at
-  lane_lo). Both bars pass.
-- The four-state reset check fails on the placed netlists: the lane's reset
-  handshake reads an unknown echo until the lane clock starts, and the
-  order queue's head bank has no reset (`reset_x_placed`).
-- Not seen to fail yet: the twelve-code count in the FIFO pointer test, and
-  whether the bench's 300-CRC-error phase catches the counter's byte-1
-  mutant.
-- CI takes about 25 minutes against the 20-minute aim, most of it the top's
-  early sign-off (about 21 minutes, run beside the mutants).
+- Mutants that survive the bench: the register bridge's take term, the reset
+  value of a link synchronizer that is overwritten before the link rises, the
+  rate mux's parked-state term at a lane reset within two lo cycles of a flip,
+  the write path's idle term, and bits of the 32-bit event counters that need
+  over 65,536 events. Both bars pass at both levels.
+- In test mode with one clock on every domain, the first read of a lane
+  register returns the previous access's answer, because the register bridge
+  assumes cfg_clk at half core_clk. The specification promises only shift in
+  test mode; the bench reads twice there and counts the late reads.
+- Not seen to fail yet: the twelve-code count in the FIFO pointer test.
+- CI (`.ci/run`) took 20 minutes on a clean clone with an empty HOME at commit
+  0efa552. It no longer runs the top's early sign-off; the top's whole
+  sign-off is run and recorded apart.
 
 ## Using the repository
 
@@ -99,13 +131,14 @@ in `tools/`.
 | Command | What it does |
 |---|---|
 | `make test` | the project's own tests: the top-level bench runs, the rate-switch pulse test and the FIFO pointer-code test (the test command that CI calls) |
-| `make scan-shift-lane scan-shift-top reset-x` | the own scan shift and four-state reset checks (`-selftest` targets show each failing on a bad input) |
-| `make model` | both Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `make synth-lane place-lane abstract-lane` | the lane through global placement, and its LEF and timing views |
+| `make place-lane route-lane finish-lane` | the lane from RTL to GDS and its hand-off views (LEF, Liberty at three corners) |
+| `make place-top route-top finish-top` | the top on the finished lane's views, to GDS with the lanes' layout inside |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then `make measure` |
+| `make measure` | own measurements beside sign-off: flat timing, clock insertion and skew, layout figures, latencies |
 | `make equiv-lane` | equivalence of the placed lane with its RTL |
-| `make cts-lane global-route-lane route-lane` | the lane's clock trees, repair and routing (first trial) |
-| `make synth-top place-top` | the top through global placement on the lane's views |
-| `bash .ci/run` | the whole CI: own tests, sign-off of the sources, bench and mutants, the lane's flow with equivalence, early sign-off of both levels |
+| `make scan-shift-lane scan-shift-top reset-x reset-x-placed` | the own scan shift and four-state reset checks (`-selftest` targets show each failing on a bad input) |
+| `make model` | both Murphi protocol models (outside CI; needs the Debian package rumur) |
+| `bash .ci/run` | the whole CI: own tests, sign-off of the sources with bench, coverage and mutants, the lane to GDS with its floorplan check, scan shift, reset check and equivalence, the top's synthesis and the lane's early sign-off |
 
 `build/` is a link to a folder under /var/cache, made by hand and never
 committed; every result rebuilds from committed files.
@@ -116,5 +149,5 @@ committed; every result rebuilds from committed files.
 - `doc/interface.rst`: everything seen at the ports and registers.
 - `doc/design_review.rst`: the review table, DR-1 to DR-21.
 - `doc/integration.rst`: integration notes and make targets.
-- `runs/`: the run table and a record of each run that decided something.
+- `runs/`: the run table, a record of each run that decided something, and `signoff.csv`.
 - `model/README.rst`: the protocol models.
