@@ -26,7 +26,7 @@ every corner; build of commit 0efa552, run record
 **`mlp_top` is not signed off.** It is routed to GDS with 0 router violations.
 Its first whole sign-off run had reported every check but drc, clocks,
 electrical, mutants and the constraint checks when this commit landed, and
-those items had not ended (the drc of 145 windows alone runs over an hour);
+those items had not ended (its drc alone runs well over an hour);
 its figures are therefore not in `runs/signoff.csv` yet. Every miss it had
 reported is in `signoff/pending` with its figure and listed below.
 
