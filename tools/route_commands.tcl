@@ -26,3 +26,19 @@ proc count_violations {drc_file} {
 proc build_net_tree {net buffers max_skew} {
   clock_tree_synthesis -clk_nets $net -buf_list $buffers -max_skew $max_skew -apply_ndr none
 }
+
+# Repair on extracted wires in rounds, each routed and extracted again and undone where it
+# loses: slew and load only with design, then setup and hold. Margins in the SDC's time
+# unit, slew and load margins in percent.
+proc repair_on_routes {rules design setup_margin hold_margin slew_margin cap_margin time_limit rounds} {
+  set args [list -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit $time_limit] \
+    -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]]
+  if {!$design} { lappend args -skip_design }
+  repair_routed_timing {*}$args
+}
+
+# Wire estimates from the extraction rules, kept when the platform's scripts set wire values
+proc estimate_from_rules {rules} {
+  set_extraction_rules_file -flow $rules
+}
