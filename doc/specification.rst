@@ -364,7 +364,17 @@ Clock tree
 
 The PHY clocks its DFI flops 420 ps after its clock pin. The lane's DFI
 registers must see the same insertion at both rates, so that the 65% outside
-budget of the DFI ports holds on both sides. A delay chain between the OR and
+budget of the DFI ports holds on both sides.
+
+The requirements give the PHY's 420 ps as one figure. It is taken as the slow
+corner's, and the PHY's tree, on the same die, is taken to follow the corners
+as the lane's own does. The lane's routed views give its DFI tree 433.8 ps at
+the slow corner, 314.2 ps at the typical one and 245.3 ps at the fast one, so
+the top's constraints time the DFI ports against a PHY clock 420 ps, 304 ps
+and 237 ps after the pin. With 420 ps at every corner, the first routed top
+missed DFI output hold by 141 ps at the fast corner, which no layout could mend
+without breaking DFI setup at the slow one. The PHY's own figures at the typical
+and fast corners are an open question to the PHY's owner. A delay chain between the OR and
 the test mux brings the tree to the target. It stands ahead of the test mux so
 that scan_clk does not pass through it: in the first routing trial a chain after
 the test mux put the lane_clk registers about 220 ps behind core_clk in shift,

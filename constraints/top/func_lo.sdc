@@ -24,12 +24,23 @@ foreach lane $lanes {
 }
 
 # DFI reference clocks
-# The PHY clocks its DFI flops 420 ps after its clock pin, and the lane's own DFI registers
-# sit at the same insertion inside the lane's views. The DFI delays therefore count from a
-# virtual lane_clk_N that follows lane_lo_N by those 420 ps.
+# The PHY clocks its DFI flops 420 ps after its clock pin at the slow corner, and the lane's
+# own DFI registers sit at the same insertion inside the lane's views. The DFI delays
+# therefore count from a virtual lane_clk_N that follows lane_lo_N by the PHY's insertion.
+# That insertion is a tree on the same die, so it follows the corner as the lane's own tree
+# does: the lane's views give its DFI tree 433.8 ps (slow), 314.2 ps (typical) and 245.3 ps
+# (fast), hence 420 ps, 304 ps and 237 ps for the PHY. Sign-off names the corner it times in
+# SIGNOFF_ROLE; a session without it (the layout flow) times the slow corner's 420 ps.
+set phy_insertion {slow 420 typical 304 fast 237}
+set phy_corner slow
+if {[info exists ::SIGNOFF_ROLE]} {
+  set phy_corner $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set phy_corner $::env(SIGNOFF_ROLE)
+}
 foreach lane $lanes {
   create_clock -name lane_clk_$lane -period 1125
-  set_clock_latency -source 420 [get_clocks lane_clk_$lane]
+  set_clock_latency -source [dict get $phy_insertion $phy_corner] [get_clocks lane_clk_$lane]
   set_clock_uncertainty -setup 33.75 [get_clocks lane_clk_$lane]
   set_clock_uncertainty -hold 8 [get_clocks lane_clk_$lane]
 }
