@@ -46,7 +46,9 @@ finish: $(FINAL) $(RESULTS)/final.gds
 views: $(VIEWS)
 routed-picture: $(RESULTS)/final.png
 
-$(FINAL) &: $(ROUTE_RESULTS)/route.odb flow/common/finish.tcl $(COMMON) $(ROUTE_COMMANDS)
+# A level with ECO modes finishes the ECO's database, the others the routed one
+export FINISH_SOURCE = $(if $(strip $(ECO_MODES)),eco,route)
+$(FINAL) &: $(ROUTE_RESULTS)/$(FINISH_SOURCE).odb flow/common/finish.tcl $(COMMON) $(ROUTE_COMMANDS)
 	$(PNR) flow/common/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 
 $(RESULTS)/final.gds: $(RESULTS)/final.def scripts/gds_merge.py $(BLOCK_GDS)

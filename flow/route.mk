@@ -7,7 +7,7 @@ ifndef DESIGN_CONFIG
 ROUTE_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/stages.mk -f $(PROJECT_ROOT)/flow/route.mk \
   PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: cts-lane global-route-lane route-lane cts-top global-route-top route-top
+.PHONY: cts-lane global-route-lane route-lane cts-top global-route-top route-top eco-top
 
 cts-lane:
 	$(ROUTE_MAKE) $(LANE) cts cts-report
@@ -27,6 +27,9 @@ global-route-top:
 route-top:
 	$(ROUTE_MAKE) $(TOP) route route-report
 
+eco-top:
+	$(ROUTE_MAKE) $(TOP) eco
+
 else
 
 -include $(dir $(DESIGN_CONFIG))route.mk
@@ -40,11 +43,12 @@ export ROUTE_COMMANDS = tools/route_commands.tcl
 ROUTE_COMMON = $(COMMON) $(ROUTE_COMMANDS) $(addprefix flow/common/,corners.tcl clock_report.tcl routing_layers.tcl) $(MODE_SDC_FILES) \
   $(wildcard $(dir $(DESIGN_CONFIG))route.mk)
 
-.PHONY: cts global-route route
+.PHONY: cts global-route route eco
 
 cts: $(ROUTE_RESULTS)/cts.odb
 global-route: $(ROUTE_RESULTS)/global_route.odb
 route: $(ROUTE_RESULTS)/route.odb
+eco: $(ROUTE_RESULTS)/eco.odb
 
 $(ROUTE_RESULTS)/placed.odb: $(RESULTS)/placed.odb
 	mkdir -p $(ROUTE_RESULTS)
@@ -70,6 +74,17 @@ $(ROUTE_RESULTS)/global_route.odb: $(ROUTE_RESULTS)/cts.odb flow/common/global_r
 
 $(ROUTE_RESULTS)/route.odb: $(ROUTE_RESULTS)/global_route.odb flow/common/route.tcl $(ROUTE_COMMON)
 	$(ROUTE_PNR) flow/common/route.tcl 2>&1 | tee $(ROUTE_LOGS)/route.log
+
+# ECO on the routed database, one session for each mode in ECO_MODES, the main mode first.
+# Each session's report ends with its slack after the ECO; one that lacks it failed.
+ECO_MODES ?=
+$(ROUTE_RESULTS)/eco.odb: $(ROUTE_RESULTS)/route.odb flow/common/eco.tcl $(ROUTE_COMMON)
+	rm -f $@ $(foreach mode,$(ECO_MODES),$(ROUTE_REPORTS)/eco_$(mode).txt)
+	source=route; for mode in $(ECO_MODES); do \
+	  export MODE=$$mode ECO_SOURCE=$$source; $(ROUTE_PNR) flow/common/eco.tcl 2>&1 | tee $(ROUTE_LOGS)/eco_$$mode.log; \
+	  grep -q "after eco" $(ROUTE_REPORTS)/eco_$$mode.txt || { rm -f $@; exit 1; }; \
+	  source=eco; \
+	done
 
 # Clock trees and slack of every mode on a stage's database. These targets name no file,
 # so they always run.

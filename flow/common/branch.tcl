@@ -81,3 +81,43 @@ proc build_branch {name pattern source lead registers report} {
   estimate_parasitics -placement
   puts $report [clock_line $name [tree_figures [tree_sinks ${name}_root/Y]]]
 }
+
+# A clock that a mode holds constant is a plain net to that mode's repair, which buffered
+# the repeated wire from scan_clk to core_clk's test mux for length and slew and moved the
+# top's registers in shift from 776 ps after the tree to 1,165 ps after routing, while
+# the lanes' scan_clk branch kept its time. The buffers and nets from each port in
+# PROTECTED_CLOCK_PORTS up to the first cell that is not a buffer or inverter (the test
+# muxes, the lanes' pins) are therefore held as they are built.
+proc protect_clock_wires {} {
+  set block [ord::get_db_block]
+  set nets 0
+  set cells 0
+  foreach port_name [env_list PROTECTED_CLOCK_PORTS] {
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL"} {
+      error "protect_clock_wires: no port $port_name"
+    }
+    set todo [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $todo] > 0} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      $net setDoNotTouch 1
+      incr nets
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} continue
+        $inst setDoNotTouch 1
+        incr cells
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} { lappend todo [$out getNet] }
+        }
+      }
+    }
+  }
+  puts "Protected clock wires: $nets nets, $cells buffers from [env_list PROTECTED_CLOCK_PORTS]"
+}

@@ -21,4 +21,10 @@ proc read_corner_views {} {
 proc set_route_wire_values {} {
   set_wire_values
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  # A level that asks for it estimates its wires from the extraction rules instead, so
+  # that repair before routing sees what extraction will find after it
+  if {[env_or EXTRACTION_ESTIMATES 0]} {
+    source $::env(ROUTE_COMMANDS)
+    estimate_from_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
 }

@@ -65,6 +65,7 @@ if {[llength [env_list REPEATED_CLOCK_PINS]] > 0} {
   detailed_placement
   estimate_parasitics -placement
 }
+protect_clock_wires
 
 set report [open $reports/cts_clocks.txt w]
 tree_lines $report "tree"

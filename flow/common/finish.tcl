@@ -2,7 +2,7 @@
 
 source flow/common/views.tcl
 read_views
-read_db $::env(ROUTE_RESULTS)/route.odb
+read_db $::env(ROUTE_RESULTS)/[env_or FINISH_SOURCE route].odb
 set results $::env(RESULTS)
 set reports $results/reports
 file mkdir $reports

@@ -21,7 +21,9 @@ puts $report [slack_line "global route"]
 
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
-repair_design
+# A margin on slew and load leaves room for the detailed routes, which run longer than the
+# global ones (REPAIR_SLEW_MARGIN and REPAIR_CAP_MARGIN in percent, none by default)
+repair_design -slew_margin [env_or REPAIR_SLEW_MARGIN 0] -cap_margin [env_or REPAIR_CAP_MARGIN 0]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement

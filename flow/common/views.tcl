@@ -7,6 +7,14 @@ proc env_list {name} {
   return {}
 }
 
+# An environment variable's value, or the default when it is unset or empty
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 proc read_views {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) [env_list MACRO_LEFS] [env_list ADDITIONAL_LEFS]] {

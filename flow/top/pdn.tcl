@@ -1,6 +1,6 @@
 # Top grid: M1 and M2 rails, M5 and M6 straps between the blocks, M7 straps over
 # everything, M8 and M9 straps that are the block's supply pins. The lanes join the
-# M7 straps from their M6 pins, and the SRAMs join the M5 straps from their M4 rails.
+# M7 straps from their M6 pins, and the SRAMs join M5 straps from their M4 rails.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -27,5 +27,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells mlp_lane -halo {0 0 0 0}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_64x28} -halo {2 2 2 2}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2 2 2 2}
 add_pdn_connect -grid srams -layers {M4 M5}
+
+# The 6 um tall meta SRAMs have eight M4 rails a net, which the top's M5 straps at 5.4 um
+# cross only two or three times: the first routed top dropped 2.96% there against 1.2%.
+# Over them, M5 straps of their own every 1.08 um take the rails to the M6 straps.
+define_pdn_grid -name meta_srams -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {2 2 2 2}
+add_pdn_stripe -grid meta_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid meta_srams -layers {M4 M5}
+add_pdn_connect -grid meta_srams -layers {M5 M6}

@@ -33,23 +33,36 @@ export CLOCK_BRANCHES = sram_clock,*.u_ram/clk,u_core_clock_mux.u_mux/Y,70,func_
 export BRANCH_TREE = u_core_clock_mux.u_mux/Y
 export BRANCH_BUFFER = BUFx4_ASAP7_75t_L
 export BRANCH_MODES = shift
-# scan_clk is held low in func_hi, so the tree stage leaves its port net unbuffered
-export CLOCK_PORT_BUFFERS = scan_clk
+# scan_clk is held low in func_hi, so the tree stage leaves its port net unbuffered; cfg_clk
+# meets its test mux straight from the port, which sign-off's port check fails
+export CLOCK_PORT_BUFFERS = scan_clk cfg_clk
+# and the function modes' repair would take its wires for data: they are held as built
+export PROTECTED_CLOCK_PORTS = scan_clk
 
 # Repair
 export HOLD_MARGIN = 10
 # Every core-side input bit of the top needs about 60 ps at the fast corner, since its
 # budget counts from the mean arrival with no margin
 export HOLD_MAX_BUFFER_PERCENT = 60
-export SETUP_MARGIN = 0
+# The first routed top lost 20 to 30 ps of setup from the tree stage to detailed routing,
+# and its detailed routes left 346 pins over the slew limit at SS
+export SETUP_MARGIN = 25
+export REPAIR_SLEW_MARGIN = 20
+export REPAIR_CAP_MARGIN = 20
 export REPAIR_MODE = func_hi
-# Shift hold is not repaired at the top yet: at FF the lanes' and the top's scan trees
-# part by up to 60 ps, and its repair put 8,000 buffers on paths that func_hi needs
-# (DFI outputs -200 ps, register bridge -305 ps). Sign-off reports what is left.
-export HOLD_MODES = func_lo
+# Shift hold is repaired once the scan_clk wires are held as built: the first routed top,
+# whose repair had buffered them, missed shift hold by 267 ps after routing, and by
+# 52 ps at the tree stage where they were still as built.
+export HOLD_MODES = func_lo shift
+
+# The first routed top lost 20 to 30 ps of setup and left 346 pins over the slew limit
+# between global and detailed routing: its estimates come from the extraction rules
+export EXTRACTION_ESTIMATES = 1
 
 # Routing
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export DETAILED_ROUTE_TIME_LIMIT = 1800
 
+# ECO on the routed top, on extracted wires: shift first, then func_hi with slew and load
+export ECO_MODES = shift func_hi
