@@ -6,21 +6,23 @@ ifndef MEASURE_SESSION
 MEASURE_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/measure.mk MEASURE_SESSION=1 \
   PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: measure measure-flat measure-clocks measure-layout measure-latency
-.PHONY: measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-latency-selftest measure-selftest
+.PHONY: measure measure-flat measure-clocks measure-layout measure-latency measure-ports
+.PHONY: measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-latency-selftest
+.PHONY: measure-ports-selftest measure-selftest
 .PHONY: signoff
 
 # Every measurement runs, and the target fails at the end if any did
 measure:
 	$(MEASURE_MAKE) -k all
 
-measure-flat measure-clocks measure-layout measure-latency:
+measure-flat measure-clocks measure-layout measure-latency measure-ports:
 	$(MEASURE_MAKE) $(subst measure-,,$@)
 
-measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-latency-selftest:
+measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-latency-selftest measure-ports-selftest:
 	$(MEASURE_MAKE) $(subst measure-,,$@)
 
-measure-selftest: measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-latency-selftest
+measure-selftest: measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-latency-selftest \
+  measure-ports-selftest
 
 # Every level from a clean checkout to GDS, sign-off of each level in turn, then the own
 # measurements. A failed step stops the build, while a failed sign-off still lets the
@@ -85,9 +87,9 @@ session_inputs = $(PROJECT_ROOT)/flow/common/flat_design.tcl $(LANE_NETLIST) $(s
 session_env = export MODE=$(1) VIEW_CORNER=$(2) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(subst %,$(2),$(LANE_SPEF)) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(subst %,$(2),$(TOP_SPEF))
 
-.PHONY: all flat clocks layout latency
+.PHONY: all flat clocks layout latency ports
 
-all: flat clocks layout latency
+all: flat clocks layout latency ports
 
 # Flat timing: setup at the slow corner and hold at the fast one, the lane alone for its own hold
 FLAT = $(MEASURE_DIR)/flat_timing
@@ -141,6 +143,18 @@ layout: $(MEASURE_DIR)/layout_figures.txt
 $(MEASURE_DIR)/layout_figures.txt: $(LANE_DEF) $(TOP_DEF) $(LANE_LEF) $(PROJECT_ROOT)/scripts/layout_figures.py $(PROJECT_ROOT)/scripts/check_floorplan.py
 	$(LAYOUT_FIGURES) --lane-def $(LANE_DEF) --top-def $(TOP_DEF) --out $@
 
+# Port buffers of the top's ports that go straight to a lane's pin, which sign-off reads
+# by the lane's abstract: the lane's own buffer must stand alone behind each such pin
+BLOCK_PORTS = cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/block_port_buffers.py --top-module mlp_top --block-module mlp_lane
+
+ports: $(MEASURE_DIR)/block_ports.txt
+
+$(MEASURE_DIR)/block_ports.txt: $(TOP_NETLIST) $(LANE_NETLIST) $(PROJECT_ROOT)/scripts/block_port_buffers.py
+	mkdir -p $(MEASURE_DIR)
+	$(BLOCK_PORTS) --top $(TOP_NETLIST) --block $(LANE_NETLIST) > $@.part
+	cat $@.part
+	mv $@.part $@
+
 # Latencies and the rate switch, from fresh runs of the rate-switch test and the bench.
 # They run in folders of their own, so that no self-test run of the same test is read.
 SIM = $(MEASURE_DIR)/sim
@@ -184,6 +198,18 @@ layout-selftest: $(LANE_DEF) $(TOP_DEF) $(LANE_LEF)
 	  sub(/\( -?[0-9]+ /, "( " x + 5000 " "); inside = 0} {print}' $(TOP_DEF) > $(SELFTEST)/top_lane_moved.def
 	! cmp -s $(TOP_DEF) $(SELFTEST)/top_lane_moved.def
 	$(call must_fail,$(LAYOUT_FIGURES) --lane-def $(LANE_DEF) --top-def $(SELFTEST)/top_lane_moved.def --out $(SELFTEST)/layout.txt,$(SELFTEST)/layout.log,layout figures,u_lane2 to u_lane3.*MISS)
+
+# A lane whose input buffer behind dfi_rddata[5] is an inverter, and a top whose
+# dfi2_wrdata[7] also drives a cell of its own
+ports-selftest: $(TOP_NETLIST) $(LANE_NETLIST)
+	mkdir -p $(SELFTEST)
+	awk '/^ *BUF[^ ]* [^ ]* *\(\.A\(dfi_rddata\[5\]\)/ && !done {sub(/BUF[^ ]*/, "INVx1_ASAP7_75t_R"); done = 1} {print}' \
+	  $(LANE_NETLIST) > $(SELFTEST)/lane_inverted_port.v
+	! cmp -s $(LANE_NETLIST) $(SELFTEST)/lane_inverted_port.v
+	$(call must_fail,$(BLOCK_PORTS) --top $(TOP_NETLIST) --block $(SELFTEST)/lane_inverted_port.v,$(SELFTEST)/ports_lane.log,block port buffers,dfi_rddata\[5\] meets .*not a buffer)
+	awk '/^endmodule/ && !done {print " BUFx2_ASAP7_75t_R selftest_extra_load (.A(dfi2_wrdata[7]));"; done = 1} {print}' \
+	  $(TOP_NETLIST) > $(SELFTEST)/top_extra_load.v
+	$(call must_fail,$(BLOCK_PORTS) --top $(SELFTEST)/top_extra_load.v --block $(LANE_NETLIST),$(SELFTEST)/ports_top.log,block port buffers,FAIL dfi2_wrdata\[7\]: joins)
 
 # The rate-switch test with one lane_lo pulse cut short
 latency-selftest:
