@@ -49,7 +49,11 @@ proc build_branch {name pattern source lead registers report} {
   set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(BRANCH_BUFFER)] ${name}_root]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
+  # A held source net takes the root all the same
+  set kept [$source_net isDoNotTouch]
+  $source_net setDoNotTouch 0
   [$root findITerm A] connect $source_net
+  $source_net setDoNotTouch $kept
   [$root findITerm Y] connect $net
   foreach pin_name [branch_pins $pattern] {
     set iterm [$block findITerm $pin_name]

@@ -25,10 +25,11 @@ puts $report [slack_line "routed"]
 
 # Repair on the extracted wires in rounds, each placed, routed and extracted again, and
 # kept only where it gains. Slew and load are repaired in the main mode, setup and hold in
-# each.
+# each. The margins on slew and load are small here: on the first routed top, 20% put
+# 3,190 repeaters on routed wires and cost 45 ps of setup in one round.
 set design [expr {$mode eq $::env(REPAIR_MODE)}]
 repair_on_routes $::env(PLATFORM_DIR)/rcx_patterns.rules $design \
-  $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) [env_or REPAIR_SLEW_MARGIN 0] [env_or REPAIR_CAP_MARGIN 0] \
+  $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) [env_or ECO_SLEW_MARGIN 5] [env_or ECO_CAP_MARGIN 5] \
   $::env(DETAILED_ROUTE_TIME_LIMIT) [env_or ECO_ROUNDS 3]
 extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 puts $report [slack_line "after eco"]
