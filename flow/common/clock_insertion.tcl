@@ -39,11 +39,14 @@ proc verdict {figures key low high} {
   return pass
 }
 
-# Arrivals at the register clock pins of a clock, without macros, by level
+# Arrivals at the register clock pins of a clock, without macros, by level. The SRAMs'
+# Liberty models them as registers, and the flat design does not mark them as macros, so
+# they are left out by name.
 proc register_arrivals {clock} {
   set levels [dict create all {}]
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match fakeram* [get_property $cell ref_name]]} {
       continue
     }
     set time [arrivals [list $pin] 0]
