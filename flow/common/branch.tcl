@@ -91,7 +91,9 @@ proc build_branch {name pattern source lead registers report} {
 # top's registers in shift from 776 ps after the tree to 1,165 ps after routing, while
 # the lanes' scan_clk branch kept its time. The buffers and nets from each port in
 # PROTECTED_CLOCK_PORTS up to the first cell that is not a buffer or inverter (the test
-# muxes, the lanes' pins) are therefore held as they are built.
+# muxes, the lanes' pins) are therefore held as they are built, before the branches of
+# other modes hang on the port: held too, the lanes' scan_clk branch kept a bare 340 um
+# wire from its delay chain to its tree, 74 ps slower at FF after global routing.
 proc protect_clock_wires {} {
   set block [ord::get_db_block]
   set nets 0

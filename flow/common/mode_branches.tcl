@@ -23,7 +23,6 @@ foreach entry [branch_entries] {
     build_branch $name $pattern $source $lead $registers $report
   }
 }
-protect_clock_wires
 detailed_placement
 check_placement -verbose
 global_connect
