@@ -28,6 +28,35 @@ proc detach_branch_pins {} {
   }
 }
 
+# Repeaters on the wire to a load pin, every CLOCK_REPEATER_SPACING um on the way from its
+# driver (or port), each in front of the last from the load back
+proc repeat_wire {pin_name} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set load [get_pins $pin_name]
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] load_x load_y
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"] 0]
+  if {$driver ne ""} {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] driver_x driver_y
+  } else {
+    set box [[lindex [[[$block findNet [get_full_name [get_nets -of_objects $load]]] getBTerms] 0] getBBox]
+    set driver_x [$box xMin]
+    set driver_y [$box yMin]
+  }
+  set length [expr {double(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / $unit}]
+  set count [expr {int($length / $::env(CLOCK_REPEATER_SPACING))}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set fraction [expr {double($i - 1) / $count}]
+    set x [expr {($load_x + $fraction * ($driver_x - $load_x)) / $unit}]
+    set y [expr {($load_y + $fraction * ($driver_y - $load_y)) / $unit}]
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -load_pins $load -location [list $x $y] \
+      -buffer_name clock_repeater -net_name clock_repeater
+    set load [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]] -filter "direction==input"]
+  }
+  puts "Repeaters: $count on ${length} um to $pin_name"
+  return $count
+}
+
 proc build_branch {name pattern source lead registers report} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -72,6 +101,15 @@ proc build_branch {name pattern source lead registers report} {
   if {[llength [branch_pins $pattern]] > 1} {
     build_net_tree $name $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW)
   }
+  # The tree's first buffer sits among its pins, which can lie far from the root: that
+  # wire gets repeaters, as the delay chain will drive it. Bare, the lanes' scan_clk branch
+  # had 340 um there, 74 ps slower at FF on global routes than estimated at the tree.
+  set first [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"]
+  if {[llength $first] == 1 && [info exists ::env(CLOCK_REPEATER_SPACING)]} {
+    if {[repeat_wire [get_full_name $first]] > 0} {
+      detailed_placement
+    }
+  }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set tree [tree_figures [tree_sinks ${name}_root/Y]]
@@ -92,8 +130,7 @@ proc build_branch {name pattern source lead registers report} {
 # the lanes' scan_clk branch kept its time. The buffers and nets from each port in
 # PROTECTED_CLOCK_PORTS up to the first cell that is not a buffer or inverter (the test
 # muxes, the lanes' pins) are therefore held as they are built, before the branches of
-# other modes hang on the port: held too, the lanes' scan_clk branch kept a bare 340 um
-# wire from its delay chain to its tree, 74 ps slower at FF after global routing.
+# other modes hang on the port.
 proc protect_clock_wires {} {
   set block [ord::get_db_block]
   set nets 0

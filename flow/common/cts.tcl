@@ -37,29 +37,7 @@ estimate_parasitics -placement
 # wire is slow at every corner, and the balance that the chains set at the slow one
 # breaks at the fast one. Each repeater goes in front of the last, from the load back.
 foreach pin_name [env_list REPEATED_CLOCK_PINS] {
-  set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set load [get_pins $pin_name]
-  lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] load_x load_y
-  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"] 0]
-  if {$driver ne ""} {
-    lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] driver_x driver_y
-  } else {
-    set box [[lindex [[[$block findNet [get_full_name [get_nets -of_objects $load]]] getBTerms] 0] getBBox]
-    set driver_x [$box xMin]
-    set driver_y [$box yMin]
-  }
-  set length [expr {double(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / $unit}]
-  set count [expr {int($length / $::env(CLOCK_REPEATER_SPACING))}]
-  for {set i 1} {$i <= $count} {incr i} {
-    set fraction [expr {double($i - 1) / $count}]
-    set x [expr {($load_x + $fraction * ($driver_x - $load_x)) / $unit}]
-    set y [expr {($load_y + $fraction * ($driver_y - $load_y)) / $unit}]
-    insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -load_pins $load -location [list $x $y] \
-      -buffer_name clock_repeater -net_name clock_repeater
-    set load [get_pins -of_objects [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]] -filter "direction==input"]
-  }
-  puts "Repeaters: $count on ${length} um to $pin_name"
+  repeat_wire $pin_name
 }
 if {[llength [env_list REPEATED_CLOCK_PINS]] > 0} {
   detailed_placement

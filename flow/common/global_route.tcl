@@ -22,8 +22,14 @@ puts $report [slack_line "global route"]
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
 # A margin on slew and load leaves room for the detailed routes, which run longer than the
-# global ones (REPAIR_SLEW_MARGIN and REPAIR_CAP_MARGIN in percent, none by default)
-repair_design -slew_margin [env_or REPAIR_SLEW_MARGIN 0] -cap_margin [env_or REPAIR_CAP_MARGIN 0]
+# global ones (REPAIR_SLEW_MARGIN and REPAIR_CAP_MARGIN in percent, the tool's own by default)
+set margins {}
+foreach {option name} {-slew_margin REPAIR_SLEW_MARGIN -cap_margin REPAIR_CAP_MARGIN} {
+  if {[env_or $name ""] ne ""} {
+    lappend margins $option $::env($name)
+  }
+}
+repair_design {*}$margins
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 detailed_placement

@@ -64,5 +64,7 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export DETAILED_ROUTE_TIME_LIMIT = 1800
 
-# ECO on the routed top, on extracted wires: shift first, then func_hi with slew and load
-export ECO_MODES = shift func_hi
+# ECO on the routed top, on extracted wires, in func_hi with slew and load. Shift is left
+# out: its hold repair there put buffers on func_hi's paths and took func_hi's setup from
+# -42 to -401 ps, which func_hi's ECO then brought back only to -101 ps.
+export ECO_MODES = func_hi
