@@ -50,10 +50,11 @@ export SETUP_MARGIN = 25
 export REPAIR_SLEW_MARGIN = 20
 export REPAIR_CAP_MARGIN = 20
 export REPAIR_MODE = func_hi
-# Shift hold is repaired once the scan_clk wires are held as built: the first routed top,
-# whose repair had buffered them, missed shift hold by 267 ps after routing, and by
-# 52 ps at the tree stage where they were still as built.
-export HOLD_MODES = func_lo shift
+# Shift hold is not repaired at the top. Its repair at the tree and global route stages
+# put chains of up to 20 hold buffers on the register bridge's paths, which took func_hi
+# to -940 ps after detailed routing, since it sees no other mode's setup. With the scan_clk
+# wires held as built, shift misses hold by some 60 ps rather than 267 ps.
+export HOLD_MODES = func_lo
 
 # The first routed top lost 20 to 30 ps of setup and left 346 pins over the slew limit
 # between global and detailed routing: its estimates come from the extraction rules
