@@ -100,14 +100,14 @@ proc build_branch {name pattern source lead registers report} {
   estimate_parasitics -placement
   if {[llength [branch_pins $pattern]] > 1} {
     build_net_tree $name $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW)
-  }
-  # The tree's first buffer sits among its pins, which can lie far from the root: that
-  # wire gets repeaters, as the delay chain will drive it. Bare, the lanes' scan_clk branch
-  # had 340 um there, 74 ps slower at FF on global routes than estimated at the tree.
-  set first [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"]
-  if {[llength $first] == 1 && [info exists ::env(CLOCK_REPEATER_SPACING)]} {
-    if {[repeat_wire [get_full_name $first]] > 0} {
-      detailed_placement
+    # The tree's first buffer sits among its pins, which can lie far from the root: that
+    # wire gets repeaters, as the delay chain will drive it
+    set first [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"]
+    if {[llength $first] == 1 && [info exists ::env(CLOCK_REPEATER_SPACING)]
+        && ![[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $first]]] isDoNotTouch]} {
+      if {[repeat_wire [get_full_name $first]] > 0} {
+        detailed_placement
+      }
     }
   }
   set_propagated_clock [all_clocks]
