@@ -95,6 +95,8 @@ if {$level eq "top"} {
   set annotated lane
 }
 
+# The constraints take the corner as sign-off names it, for the PHY's clock at the top
+set ::SIGNOFF_ROLE $corner
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
