@@ -188,6 +188,8 @@ Target                                         What it does
                                                hold repair in the other modes
 ``make global-route-lane``, ``...-top``        global route and repair on its wires
 ``make route-lane``, ``make route-top``        detailed route, setup repair on extracted wires
+``make eco-top``                               the top's ECO stage: repair on extracted wires in rounds,
+                                               in the modes of ``ECO_MODES`` (func_hi)
 ``make finish-lane``, ``make finish-top``      fill, final database, netlist and SPEF, GDS, and the lane's
                                                LEF and timing view of each corner (``abstract-lane``
                                                builds the lane to its views)
@@ -196,7 +198,9 @@ Target                                         What it does
 ``make reset-x``                               four-state check that no control output is unknown after
                                                reset (``reset-x-placed`` on the placed netlists)
 ``make measure``                               own measurements beside sign-off: flat timing, clock
-                                               insertion and skew, layout figures, latencies
+                                               insertion and skew, layout figures, latencies, and the
+                                               buffers behind the ports that reach a lane straight
+                                               (``measure-ports``)
 ``make signoff``                               every level from a clean checkout to GDS, the sign-off
                                                command on each with ``--record``, then ``make measure``
 =============================================  ===========================================================
