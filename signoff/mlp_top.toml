@@ -1,6 +1,10 @@
 include = "signoff/mlp_top.limits.toml"
 design = "designs/mlp_top.json"
 
+# The constraint audit of one mode and corner traces each of the top's 6,785 ports in turn:
+# in the whole run of the build of ed278d6 it had not ended after the 60 minutes allowed
+patience = 3
+
 # cfg_clk is core_clk divided by two outside the block, with aligned rising edges
 related_clocks = [["core_clk", "cfg_clk"]]
 
