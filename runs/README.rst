@@ -22,11 +22,16 @@ c450206     top       global place     -393        -308,396      --      0.10   
 0efa552     lane      sign-off         +20         0             +8      0         0    18,328   3,720      first-full-pass
 0efa552     top       detailed route   -73.5       -2,255        +10.6   3,333     0    45,632   --         first-full-pass
 0efa552     top       sign-off         -58.5       -1,596        -267    3,333     --   45,632   --         first-full-pass
+1be2a96     top       ECO              -101.0      -2,915        +10.9   --        0    45,632   --         second-top-layout
+ed278d6     top       detailed route   +26.3       0             +9.7    --        0    45,632   --         second-top-layout
+ed278d6     top       sign-off         +22.3       0             -68.1   --        0    45,632   --         second-top-layout
 ==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
 
 From commit 0efa552 on, cells are the synthesized count and overflow the
 tracks over capacity after global route; the sign-off rows give the worst
 setup and hold over every mode and corner, and the top's worst hold is shift's.
+In the second-top-layout rows the flow's figures are func_hi's (setup at SS,
+hold at FF), and overflow was not recorded.
 The top's WNS in the top-placement rows is the DFI pass-through, which waits for the
 lane's views after its clock tree (top-placement); its register-to-register
 slack is -284 ps and then +17.9 ps. Overflow is the placer's final density
