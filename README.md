@@ -144,8 +144,9 @@ both netlists flat with both levels' SPEF.
   test mode; the bench reads twice there and counts the late reads.
 - Not seen to fail yet: the twelve-code count in the FIFO pointer test.
 - CI (`.ci/run`) took 23 minutes on a clean clone with an empty HOME at
-  commit ed278d6 ("ci: 9 passed, 0 failed"). It does not run the top's
-  whole sign-off, which is run and recorded apart.
+  commit ed278d6 and 17 minutes at 1a33def ("ci: 9 passed, 0 failed" both
+  times). It does not run the top's whole sign-off, which is run and recorded
+  apart.
 
 ## Using the repository
 
