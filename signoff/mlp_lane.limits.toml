@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned 24,000 cells; the ceiling is twice that, since synthesis settings alone move the count by half
+# Planned 24,000 cells, set here at twice that, since synthesis settings alone move the
+# count by half; the size check allows 1.5 times this setting
 cells = 48000
 
 [limits]
@@ -53,3 +54,9 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at RTL freeze: 74.088 by 92.34 um, from 52% starting utilization of the first
+# synthesis with scan flops and taps
+[[goal]]
+figure = "die_area_um2"
+max = 6842

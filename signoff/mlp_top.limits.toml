@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned 16,000 cells of the top's own; the ceiling is twice that
+# Planned 16,000 cells of the top's own, set here at twice that; the size check allows
+# 1.5 times this setting
 cells = 32000
 
 [limits]
@@ -94,3 +95,9 @@ min = 100
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100
+
+# Outline at RTL freeze: 684.504 by 208.44 um, from the eight lanes' outline, channels of
+# at most 12 um, the SRAM columns and the port rows
+[[goal]]
+figure = "die_area_um2"
+max = 142700
