@@ -133,7 +133,10 @@ def main():
     if missing:
         sys.exit("no layout for: " + " ".join(sorted(missing)))
 
-    layout.write(arguments.output)
+    # No dates in the header, so that a rebuild of the same layout gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.output, save_options)
     print(f"{arguments.output}: {len(design.called_cells()) + 1} cells, {len(blocks)} blocks, "
           f"empty by choice: {' '.join(sorted(empty)) or 'none'}")
 
