@@ -2,11 +2,16 @@
 PURUS-MLP integration notes
 =============================
 
-PURUS-MLP is delivered as one hardened block, ``mlp_top``, with the eight lanes
-already placed inside it. It sits between the memory controller's core logic
-and the four LPDDR6 PHYs, with its south edge against the PHY slices. The ports
-and registers are specified in the PURUS-MLP interface, and the design in the
-PURUS-MLP specification.
+PURUS-MLP is delivered as one hardened block, ``mlp_top``, with its eight lanes
+(``mlp_lane``) already placed and routed inside it. It sits between the memory
+controller's core logic and the four LPDDR6 PHYs, with its south edge against
+the PHY slices. The ports and registers are specified in the PURUS-MLP
+interface, and the design in the PURUS-MLP specification.
+
+``mlp_lane`` is signed off. ``mlp_top`` is not signed off yet, and section
+Open items lists what it still misses. Figures below name the build they come
+from: the lane's layout is the build of commit 0efa552, the top's the build of
+commit ed278d6, and the RTL has not changed since commit 166607f.
 
 Instantiation
 =============
@@ -49,68 +54,200 @@ Lane N belongs to sub-channel N in the PHY's order, and the two sub-channels
 of channel C are lanes 2C and 2C+1. The lanes abut the south edge in that
 order, lane 0 at the west end, so each PHY slice must face its own lane.
 
-Physical view
-=============
+Outline and pins
+================
 
-The first outline is 690 by 198 um, and the run records give the outline of
-each build. DFI, the PHY clocks, resets and rate pins are on the south edge,
-in each lane's span. Write, tag and line ports are on the north edge above
-their lane or channel, with ``core_clk`` and ``core_rst_n`` at its centre.
-AXI4-Lite, ``irq``, ``cfg_clk``, ``cfg_rst_n`` and the test ports are on the
-west edge. Signals inside the block use M1 to M7. The supply pins are the M8
-and M9 straps, and the SoC must not route signals over the block.
+=========  =====================  ==========  ======================
+Level      Outline (um)           Area (um2)  Signal routing layers
+=========  =====================  ==========  ======================
+mlp_top    684.504 x 208.44       142,678     M2 to M7
+mlp_lane   74.088 x 92.34         6,841       M2 to M6
+=========  =====================  ==========  ======================
+
+The outlines are those of RTL freeze. The lanes stand in R0 at a pitch of
+84.24 um from x = 10.368 um, 2.16 um above the south edge, so the channels
+between them are 10.152 um wide. The top uses M8 and M9 only for its supply
+straps, and the SoC must not route signals over the block.
+
+Every pin is placed by the flow's pin scripts, which find the ports by name
+and spread each group evenly along its edge, alternating between two layers
+so that neighbours sit on different tracks.
+
+===============  ======  ==========================================================  ======
+Level and edge   Pins    Ports                                                       Layers
+===============  ======  ==========================================================  ======
+top, south       2,360   DFI, PHY clocks, reset and rate of each lane                M3, M5
+top, north       4,362   write, tag and line ports, ``core_clk``, ``core_rst_n``     M5, M7
+top, west        528     AXI4-Lite, ``irq``, ``cfg_clk``, ``cfg_rst_n``, test ports  M4, M6
+lane, south      295     DFI, PHY clocks, reset and rate                             M3, M5
+lane, north      675     every core-side port, ``core_clk``, test ports              M3, M5
+===============  ======  ==========================================================  ======
+
+A lane's south edge runs from west to east as ``dfi_wrdata[0]`` to
+``dfi_wrdata[143]`` and ``dfi_wrdata_en``, then ``lane_hi_clk``,
+``lane_lo_clk``, ``lane_rst_n``, ``lane_rate_lo``, ``lane_rate_ack``, then
+``dfi_rddata_valid`` and ``dfi_rddata[0]`` to ``dfi_rddata[143]``. Each of the
+top's south pins lies straight below the lane pin that it joins, on the same
+layer, 2.16 um away. The DFI and rate pins are joined by a bare stub with no
+buffer of the top's, so the PHY drives, or is loaded by, the lane's own port
+buffer. ``make measure-ports`` finds that buffer alone behind each of the
+2,352 top ports that reach a lane pin straight (build of ed278d6, 0
+failures).
+
+On the north edge each channel has one row over lanes 2C and 2C+1: lane 2C's
+write and tag ports, then line C, then lane 2C+1's write and tag ports.
+``core_clk`` and ``core_rst_n`` sit at the centre, between lanes 3 and 4, on
+M5. On the west edge the test ports fill the lower 70% (``scan_clk`` in the
+middle of them) and ``cfg_clk``, ``cfg_rst_n``, AXI4-Lite and ``irq`` the rest,
+beside the register block in the north-west corner.
+
+Power
+=====
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M8 and
+M9 straps, 1.6 um wide at a pitch of 21.6 um. Inside, the top's M7 straps
+(10.8 um pitch) cross every lane and join the lane's own supply pins, which
+are its M6 straps (0.288 um wide at a pitch of 5.4 um).
+
+The specification's static drop limit is 2% of the supply on each rail,
+counted from the block's supply pins. The drop of the SoC's grid down to
+those pins is not part of it. Since a lane cell sees the top's drop plus the
+lane's own, the limit is shared between the levels:
+
+=========  ========  ==========================  ========================
+Level      Share     Measured                    Run
+=========  ========  ==========================  ========================
+mlp_lane   0.8%      0.45%                       lane sign-off, 0efa552
+mlp_top    1.2%      2.81% (VDD), 2.55% (VSS)    top sign-off, ed278d6
+=========  ========  ==========================  ========================
+
+The top's drop rests on estimated SRAM power (4 mW for each 64x256 and 1 mW
+for each 64x28), so it is an estimate. Its worst point is at the meta SRAMs by
+the north edge, and it is an open item.
 
 Clocks
 ======
 
-=================  ===================  ======================================================================
-Pin                Frequency            Requirement
-=================  ===================  ======================================================================
-``laneN_hi_clk``   1,200 MHz            from PHY slice N, running whenever lane N is in use
-``laneN_lo_clk``   889 MHz              from PHY slice N, running whenever lane N is in use
-``core_clk``       1,000 MHz            the memory controller's core clock
-``cfg_clk``        500 MHz              divided from ``core_clk``, rising edges aligned at the pins
-``scan_clk``       100 MHz              shift only, may be stopped in functional use
-=================  ===================  ======================================================================
+Every clock is created on its own pin with no source latency, and the
+constraints assume that the SoC delivers it there with the edges below. The
+one exception is the PHY's DFI clock, which is described after the table.
 
-Both lane clocks of a slice must run during a rate switch and during a lane
-reset. The lane stops the old clock at its own gate before it starts the new
-one, and the lane reset parks the lo side of the mux in the lo clock, so a
-stopped source would hold the switch or the reset forever. The lane clocks are asynchronous
-to each other and to ``core_clk``.
+==================  ==========  ==================  ===============================================
+Pin                 Frequency   SDC name            Source and requirement
+==================  ==========  ==================  ===============================================
+``laneN_hi_clk``    1,200 MHz   ``lane_hi_N``       PHY slice N (14,400 MT/s / 12)
+``laneN_lo_clk``    889 MHz     ``lane_lo_N``       PHY slice N (10,667 MT/s / 12)
+``core_clk``        1,000 MHz   ``core_clk``        the memory controller's core clock
+``cfg_clk``         500 MHz     ``cfg_clk``         ``core_clk`` divided by two, rising edges aligned
+``scan_clk``        100 MHz     ``scan_clk``        the test controller, shift only
+==================  ==========  ==================  ===============================================
 
-The insertion inside the block is 590 ps for ``core_clk``, and ``cfg_clk`` is
-balanced to it at their interface registers. The SoC's tree must therefore
-deliver the two pins edge-aligned. The lane clock insertion is 420 ps, which
-matches the delay from the PHY's clock pin to its DFI flops.
+The two lane clocks of a slice are asynchronous to each other and to
+``core_clk``. Both must run whenever lane N is in use, and in particular
+during a rate switch and during a lane reset. The lane stops the old clock at
+its own gate before it starts the new one, and the lane reset parks the lo
+side of the mux in the lo clock, so a stopped source would hold the switch or
+the reset forever. ``scan_clk`` may be stopped in functional use.
+
+``cfg_clk`` is synchronous to ``core_clk`` at half its rate, and its rising
+edges coincide with every second rising edge of ``core_clk``. The constraints
+create both clocks on their pins without latency, so the pair is timed as one
+synchronous domain, and the SoC must deliver the two pins with aligned rising
+edges. Inside the block the ``cfg_clk`` tree is padded to meet
+``core_clk`` at the interface registers between the two. It lands 40.1 ps
+early at SS and 35.0 ps early at FF (``make measure-clocks``, ed278d6), which
+the related-clock timing of the function modes covers. Any skew that the SoC
+adds between the two pins adds to this, and must be covered by timing the pair
+at chip level.
+
+DFI clock
+---------
+
+The PHY clocks its DFI flops some time after its clock pin, behind its own
+tree. The top's constraints therefore time the DFI ports against a virtual
+clock per lane, ``lane_clk_N``, with the period of the selected rate and a
+source latency equal to the PHY's insertion. The lane's own DFI registers sit
+at the same insertion, through the rate mux and a delay chain, so that the 65%
+outside budget holds in both directions.
+
+The requirements give the PHY's insertion as 420 ps, and we take that as the
+slow corner's. The PHY's tree is on the same die, so we take it to follow the
+corners as the lane's own DFI tree does:
+
+=========  ===============================  ===============================
+Corner     Lane's DFI tree (lane's views)   PHY insertion in the top's SDC
+=========  ===============================  ===============================
+slow       433.8 ps                         420 ps
+typical    314.2 ps                         304 ps
+fast       245.3 ps                         237 ps
+=========  ===============================  ===============================
+
+The constraints pick the corner from the Tcl or environment variable
+``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``), and take the slow
+corner's 420 ps when it is not set. A chip-level session at the typical or
+fast corner must set it, or DFI hold is timed against the slow insertion.
+
+With 420 ps at every corner, the first routed top (build of 0efa552) missed
+DFI output hold by 141 ps at FF, and no layout could meet that and DFI setup
+at SS together. The question for the PHY's owner is therefore: what
+is the PHY's insertion from its clock pin to its DFI flops at the typical and
+fast corners, and does it track the corner as assumed? The constraints also
+take the PHY's clock output and the block's clock pin as one point, so the wire
+between them must stay short, as it does with each slice facing its lane.
+
+Insertion inside the block
+--------------------------
+
+===============================  ======================  ============================  ==========================
+Clock                            Target                  Measured at SS                Run
+===============================  ======================  ============================  ==========================
+lane_clk, pin to lane flops      420 ps, skew <= 80 ps   429.9 ps (func_hi),           ``make measure-clocks``,
+                                                         428.0 ps (func_lo),           ed278d6
+                                                         skew 7.2 ps
+core_clk, top and lane flops     590 ps, skew <= 100 ps  600.5 ps mean, 575.5 to       ``make measure-clocks``,
+                                                         643.8 ps (skew 68.3 ps)       ed278d6
+scan_clk in shift, every flop    none                    695.7 to 843.0 ps             ``make measure-clocks``,
+                                                                                       ed278d6
+===============================  ======================  ============================  ==========================
+
+The core_clk insertion at the typical and fast corners is not recorded yet.
+The Liberty views carry each corner's insertion in their clock arcs.
 
 Resets
 ======
 
-``core_rst_n``, ``cfg_rst_n`` and each ``laneN_rst_n`` are active low and may
-be asserted and released at any time, since each is synchronized inside its
-domain. Every register in the block has a synchronous reset, so the clocks
-below must run while a reset is low, and the reset must stay low for at least
-the time given. Each reset takes effect at the third edge of its domain's
-clock after the pin falls.
+``core_rst_n``, ``cfg_rst_n`` and each ``laneN_rst_n`` are active low and
+asynchronous. Each is taken by a two-flop synchronizer in its own domain, and
+every register behind it has a synchronous reset, because the kit has no scan
+flop with an asynchronous reset. The clocks below must therefore run while a
+reset is low, and the reset must stay low for at least the time given.
 
-===============  ==================================  ==================================
-Pin              Clocks that must run                Low for at least
-===============  ==================================  ==================================
-``core_rst_n``   ``core_clk``                        4 ``core_clk`` cycles (4 ns)
-``cfg_rst_n``    ``cfg_clk``                         4 ``cfg_clk`` cycles (8 ns)
-``laneN_rst_n``  ``laneN_hi_clk``, ``laneN_lo_clk``  16 ``laneN_lo_clk`` cycles (18 ns)
-===============  ==================================  ==================================
+===============  ==================================  ===================================  ==================================
+Pin              Clocks that must run                Takes effect                         Low for at least
+===============  ==================================  ===================================  ==================================
+``core_rst_n``   ``core_clk``                        third ``core_clk`` edge              4 ``core_clk`` cycles (4 ns)
+``cfg_rst_n``    ``cfg_clk``                         third ``cfg_clk`` edge               4 ``cfg_clk`` cycles (8 ns)
+``laneN_rst_n``  ``laneN_hi_clk``, ``laneN_lo_clk``  third edge of lane N's lane clock    16 ``laneN_lo_clk`` cycles (18 ns)
+===============  ==================================  ===================================  ==================================
 
 The lane reset is the longest because the lane must clear its rate select in
 its own lane clock and park the lo side of its clock mux before the hi clock
 may start, and at the lo rate that takes the lo clock that is being stopped.
 
-``laneN_rst_n`` must be the reset of PHY slice N's DFI side, because both
-return to the hi rate with it. After a lane reset the lane's link stays down
-for at least six core cycles, and until ``laneN_rate_ack`` is back at 0. Each
-reset can be applied alone, and the PURUS-MLP specification says what each
-does.
+No order is required between the resets, in assertion or release. At power-up
+all of them should be asserted together with every clock running, and may then
+be released in any order. The testbench releases ``cfg_rst_n`` first, then
+``core_rst_n``, then the lanes one by one, and the four-state reset check
+(``make reset-x``) releases each after its own minimum time. Each reset can
+also be applied alone in operation, and the PURUS-MLP specification says what
+each does.
+
+``laneN_rst_n`` must be the reset of PHY slice N's DFI side, because the lane
+and the PHY both return to the hi rate with it. After a lane reset the lane's
+link stays down for at least six core cycles, and until ``laneN_rate_ack`` is
+back at 0. After a core or lane reset, the lane accepts tags again only once
+its read bus has been quiet for ``QUIET_WINDOW`` lane cycles (256 after a core
+reset).
 
 Memory controller rules
 =======================
@@ -121,88 +258,272 @@ The controller must keep three rules that the block cannot enforce:
   ``tagN_valid``, since read data that finds no outstanding tag is dropped.
 * One tag stands for one line, which is two consecutive bursts on the lane's
   sub-channel.
-* The PHY's write latency is programmed for the lane's fixed DFI pipeline,
-  which the PURUS-MLP specification gives in section Lane pipeline.
+* The PHY's write latency is programmed for the lane's fixed DFI pipeline:
+  two lane cycles from the FIFO read to the first half-burst at the pins and
+  three to the second, at both rates.
 
-Rate handshake with the PHY
-===========================
+``QUIET_WINDOW`` must be programmed longer than the longest DRAM read latency
+in lane cycles.
 
-Software requests a rate change by writing ``RATE_SWITCH``. The block closes
-the lane's write and tag ports and drains the lane. Once the lane's quiet
-window has also passed since its last reset, the lane changes its clock and
-drives ``laneN_rate_lo`` (1 for the lo rate) from a lane clock register. PHY
-slice N must then move its DFI side to that rate and drive ``laneN_rate_ack``
-to the same level. The block takes ``laneN_rate_ack`` as an asynchronous level
-and synchronizes it in ``core_clk``. It must change only in answer to
-``laneN_rate_lo``, or return to 0 with the lane reset.
+Rate switch
+===========
 
-The lane's ports stay closed until the two match, so a slow PHY only lengthens
-the switch. The same holds after any reset, since the lane's link does not
-come up while ``laneN_rate_ack`` and ``laneN_rate_lo`` differ. A switch
-requested while the lane's link is down is ignored, and a lane reset ends a
-switch in progress with the lane and the PHY on the hi rate. Software sees the
-state in ``RATE_STATUS``.
+Software switches a lane's rate through two registers of the PURUS-MLP
+interface. ``RATE_SWITCH`` (0x010) starts a switch for each lane N whose bit N
+is set, to the lo rate if bit 8+N is 1 and to the hi rate if it is 0.
+``RATE_STATUS`` (0x00C) shows, for lane N, the lo clock in bit N, a switch in
+progress in bit 8+N, the PHY's lo rate in bit 16+N and the link up in bit
+24+N. A switch runs as follows:
 
-Test mode
-=========
+#. Software writes ``RATE_SWITCH``. The block closes ``wrN_ready`` and
+   ``tagN_ready``, and bit 8+N of ``RATE_STATUS`` rises.
+#. The block waits until its port registers for the lane are empty, all write
+   credits are back and no tag of the lane is outstanding.
+#. The lane waits until its FIFOs and pipelines are empty and its quiet window
+   has passed since the last reset, then flips its rate select. The old clock
+   stops on a whole pulse before the new one starts, so no lane_clk pulse is
+   shorter than 417 ps.
+#. ``laneN_rate_lo`` follows one lane cycle later, 1 for the lo rate.
+#. PHY slice N moves its DFI side to the new rate and then drives
+   ``laneN_rate_ack`` to the same level.
+#. The block reopens the lane's ports once both the lane's select and
+   ``laneN_rate_ack`` show the target, and bit 8+N of ``RATE_STATUS`` falls.
+   Software polls that bit.
 
-``test_mode`` is held at 1 for the whole scan test and at 0 in functional use.
-With it high, ``scan_clk`` replaces every clock root in the block, including
-the lane clock muxes. ``scan_en`` at 1 shifts, and the only timed test mode is
-shift at 100 MHz. There are 208 chains of at most 300 flops, so a full load
-takes at most 300 shift cycles. Lane N's chains are bits 20N to 20N+19 of
-``scan_in`` and ``scan_out``, and the top's own are bits 160 to 207. The chains
-are stitched in the layout, so the RTL ties ``scan_out`` low and the routed
-netlist gives the chain order.
+``laneN_rate_ack`` is taken as an asynchronous level and synchronized in
+``core_clk`` inside the lane. It must change only in answer to
+``laneN_rate_lo``, or return to 0 with the lane reset. The ports stay closed
+until the two match, so a slow PHY only lengthens the switch. The same holds
+after any reset, since the lane's link does not come up while
+``laneN_rate_ack`` and ``laneN_rate_lo`` differ.
+
+A switch to the rate that the lane already runs closes, drains and reopens
+the ports without touching the clock. A switch requested while the lane is
+already switching, or while its link is down, is ignored for that lane. A
+core reset ends a switch without changing the rate, and a lane reset ends it
+with the lane and the PHY on the hi rate. The other lanes are not affected.
+The rate-switch test (``make rate-switch``) checks each direction with traffic
+on both sides.
+
+Test
+====
+
+``test_mode`` is a static pin. It is held at 1 for the whole scan test and at
+0 in functional use. With it high, ``scan_clk`` replaces every clock root in
+the block, the lane clock muxes included, and ``scan_en`` at 1 shifts the
+chains. Shift at 100 MHz is the only timed test mode. Capture (``scan_en`` at
+0 with ``test_mode`` at 1) is not among the constrained modes.
+
+=========  ======  ==============================  ===============================
+Level      Chains  ``scan_in``, ``scan_out`` bits  Flops a chain
+=========  ======  ==============================  ===============================
+lane N     20      20N to 20N+19                   274 to 285 (limit 300)
+top        48      160 to 207                      208 to 265 (limit 300)
+=========  ======  ==============================  ===============================
+
+A full load takes 285 shift cycles, the longest chain (``make
+measure-layout``, ed278d6). The chains are stitched in the layout, each within
+its level, so the RTL ties ``scan_out`` low and the final netlists give the
+chain order. ``make scan-shift-top`` shifts through all 208 chains of the
+placed netlists and passes (ed278d6). Shift hold at the top is still open, and
+a slower ``scan_clk`` does not help it.
+
+In test mode with one clock on every domain, the first read of a lane register
+returns the answer of the previous access, because the register bridge assumes
+``cfg_clk`` at half ``core_clk``. The specification promises only shift in
+test mode.
+
+Constraints
+===========
+
+Each level has one SDC file for each mode, in ``constraints/top/`` and
+``constraints/lane/``. They are written in picoseconds and femtofarads.
+
+=========  =============================================================================
+Mode       Setting
+=========  =============================================================================
+func_hi    every lane on its hi clock; ``test_mode``, ``scan_en`` and ``scan_clk`` at 0,
+           every ``laneN_lo_clk`` held at 0
+func_lo    every lane on its lo clock; the same, with every ``laneN_hi_clk`` held at 0
+shift      ``test_mode`` and ``scan_en`` at 1, ``scan_clk`` only; ``core_clk`` and the PHY
+           clocks held at 0
+=========  =============================================================================
+
+Lanes share no lane_clk paths, so a mix of rates across lanes is covered by
+the two functional modes. Each file times its level on its own. It sets the
+driving cell of every input (``BUFx4_ASAP7_75t_R``) and 4 fF on every output,
+5% OCV on cells and nets and 10% on the SRAMs, the port budgets of the
+interface as input and output delays, and bounds without hold on the
+asynchronous inputs (resets and ``laneN_rate_ack``). The port delays count from
+the mean clock arrival at the port registers, through the procedure
+``at_mean_arrival``, which the files read from the sign-off installation.
+
+At chip level the block's neighbours are real, so the port delays, driving
+cells and loads are replaced by the chip's own paths, and the procedure is no
+longer needed. What must carry over into the chip's SDC for each mode is the
+following:
+
+* the same case analysis on ``test_mode``, ``scan_en`` and the idle clocks,
+  applied where the chip drives those pins,
+* ``cfg_clk`` as ``core_clk`` divided by two, so that the pair stays one
+  synchronous domain,
+* the bounds without hold on the asynchronous inputs, from the chip's driver
+  of each pin.
+
+A chip that times the block by its Liberty views needs no more, since the
+views carry the block's own paths and no port path of the block runs between
+a PHY clock and ``core_clk``.
+
+A chip that times the block flat reads both levels' final netlists, links
+``mlp_top`` with every ``u_laneN`` linked to the lane's netlist, and reads the
+top's SPEF and the lane's SPEF once for each instance (``read_spef -path
+u_laneN``). It also keeps the 10% derate on the SRAMs, which have only a
+typical view. The top's mode files see each lane as its Liberty view and carry
+none of the lane's own crossing bounds, so a flat session must add them for
+each lane. From that lane's selected PHY clock to ``core_clk`` and back, the
+bound is the shorter of the two periods, set with ``set_max_delay
+-ignore_clock_latency``, with no hold check. Clock groups must not stand in
+for these bounds, since they would leave the Gray pointers untimed. ``make
+measure-flat`` times the block this way, and the scripts behind it serve as an
+example.
+
+The lane has a fourth file, ``constraints/lane/view.sdc``, from which its
+Liberty views are written, one corner a session. In it ``lane_hi``,
+``lane_lo``, ``core_clk`` and ``scan_clk`` are all live on their pins, with
+``test_mode`` and ``scan_en`` left free, so every lane pin has arcs for each
+clock that can reach it, scan_clk included. The clocks are physically
+exclusive behind the muxes. The file has no driving cell, because the view
+would otherwise count a port driver into every arc, and its planned 420 ps
+lane clock latency is replaced by the built tree. The lane's own mode files
+time the lane alone, with 60% of the core period outside on its core-side
+ports, and are needed only to repeat the lane's sign-off.
 
 Hand-off views
 ==============
 
-=====================  ===========================================================
-View                   Content
-=====================  ===========================================================
-GDS                    the merged layout of the top with its eight lanes
-LEF                    the block's abstract, pins and obstructions
-Liberty                the block's timing view at each corner (SS, TT, FF)
-netlist                the routed Verilog netlist, with the scan chains stitched
-SPEF                   the extracted parasitics at each corner
-SDC                    one file per mode: ``func_hi``, ``func_lo`` and ``shift``
-=====================  ===========================================================
+``make handoff`` collects the views of the finished levels into
+``build/handoff/``, building what is missing first:
 
-The SRAMs have a typical timing view only, timed with a 10% derate, so every
-figure that depends on an SRAM path is an estimate.
+=====================  ================================================  ========================================
+View                   Content                                           Made by
+=====================  ================================================  ========================================
+GDS                    ``mlp_top`` with the eight lanes' layout inside   ``make finish-top``
+LEF                    abstracts of ``mlp_lane`` and ``mlp_top``         ``make finish-lane``, ``make finish-top``
+Liberty                each level at the slow, typical and fast corners  ``make finish-lane``, ``make finish-top``
+Verilog netlists       each level as synthesized and as finished, the    ``make synth-lane``, ``make synth-top``,
+                       final ones with the scan chains stitched          ``make finish-lane``, ``make finish-top``
+SPEF                   each level at the slow, typical and fast corners  ``make finish-lane``, ``make finish-top``
+SDC                    each level's func_hi, func_lo and shift files,    committed in ``constraints/``
+                       and the lane's view file
+manifest               each file with the target that made it, the       ``make handoff``
+                       commit it comes from, and whether its figures
+                       rest on the SRAMs' typical-only view
+=====================  ================================================  ========================================
+
+The kit has no layout for its fakeram SRAMs, so their places in the GDS stay
+empty. The SRAMs
+have a typical timing view only, which every corner's Liberty of the top uses
+with a 10% derate. Every figure that an SRAM path decides is therefore an
+estimate, and the manifest marks the views that carry one.
 
 Make targets
 ============
 
-=============================================  ===========================================================
-Target                                         What it does
-=============================================  ===========================================================
-``make test``                                  the testbench on the RTL, every run, the rate-switch pulse
-                                               test and the FIFO pointer-code test
-``make model``                                 the two protocol models (not part of CI)
-``make synth-lane``, ``make synth-top``        synthesis of each level
-``make place-lane``, ``make place-top``        floorplan, power grid, scan, global placement, timing of
-                                               every mode and the floorplan check of each level
-``make cts-lane``, ``make cts-top``            clock trees, delay chains and branches, repair in func_hi,
-                                               hold repair in the other modes
-``make global-route-lane``, ``...-top``        global route and repair on its wires
-``make route-lane``, ``make route-top``        detailed route, setup repair on extracted wires
-``make eco-top``                               the top's ECO stage: repair on extracted wires in rounds,
-                                               in the modes of ``ECO_MODES`` (func_hi)
-``make finish-lane``, ``make finish-top``      fill, final database, netlist and SPEF, GDS, and the lane's
-                                               LEF and timing view of each corner (``abstract-lane``
-                                               builds the lane to its views)
-``make equiv-lane``                            equivalence of the placed lane with its RTL
-``make scan-shift-lane``, ``scan-shift-top``   a shift through every scan chain of the placed netlists
-``make reset-x``                               four-state check that no control output is unknown after
-                                               reset (``reset-x-placed`` on the placed netlists)
-``make measure``                               own measurements beside sign-off: flat timing, clock
-                                               insertion and skew, layout figures, latencies, and the
-                                               buffers behind the ports that reach a lane straight
-                                               (``measure-ports``)
-``make signoff``                               every level from a clean checkout to GDS, the sign-off
-                                               command on each with ``--record``, then ``make measure``
-=============================================  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-The tools behind each step and their versions are listed in tools/.
+   * - Target
+     - What it does
+   * - ``make handoff``
+     - the hand-off views above, in ``build/handoff/``
+   * - ``make test``
+     - the testbench on the RTL, every run, the rate-switch pulse test and the
+       FIFO pointer-code test
+   * - ``make place-lane route-lane finish-lane``
+     - the lane from RTL to GDS and its views
+   * - ``make place-top cts-top global-route-top route-top finish-top``
+     - the top on the finished lane's views, to GDS with the lanes' layout
+       inside (``finish-top`` runs the ECO stage, ``eco-top``, first)
+   * - ``make signoff``
+     - both levels from a clean checkout to GDS, the sign-off command on each
+       with ``--record``, then ``make measure``
+   * - ``make measure``
+     - own measurements beside sign-off: flat timing, clock insertion and
+       skew, layout figures, latencies, and the buffers behind the ports that
+       reach a lane straight
+   * - ``make scan-shift-lane scan-shift-top``
+     - a shift through every scan chain of the placed netlists
+   * - ``make reset-x reset-x-placed``
+     - four-state check that no control output is unknown after reset, on the
+       RTL and on the placed netlists
+
+The tools behind each step and their versions are listed in ``tools/``.
+
+Open items
+==========
+
+These stand as of the top's whole sign-off run on the build of commit ed278d6
+and the own measurements of the same build. The lane has none. Each row is
+updated when a later build is recorded, and the pending list of the sign-off
+configuration holds the same misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Figure (build of ed278d6)
+     - Cause and next step
+   * - Shift hold at the top
+     - -53.1 ps at SS (39 endpoints), -43.5 ps at TT (218), -68.1 ps at FF
+       (764); scan outputs -46.7 ps at FF (41); flat -93.0 ps at FF
+     - The top repairs no shift hold. Its repair sees no other mode and put
+       chains of hold buffers on func_hi's paths (-940 ps in one layout). The
+       worst paths are ``scan_in`` to the first flop of a top chain, the
+       register bridge (``cfg_clk`` registers see ``scan_clk`` 35 to 40 ps
+       before ``core_clk``'s) and the DFI inputs. Next is a repair with
+       several modes in one session.
+   * - Constraint checks not judged
+     - clocks, sdc, constrained and exceptions
+     - Their shared audit traces each of the 6,785 ports in turn and had not
+       ended after its 60-minute time-out. A longer time-out is set for the
+       next run, and ``make measure-clocks`` gave the clock figures.
+   * - Slew
+     - 44 pins over 320 ps at SS (30 at TT, 27 at FF), worst 409 ps
+     - Long routed wires between repair buffers. The ECO's rounds that mended
+       them each lost setup and were undone.
+   * - IR drop at the top
+     - 2.81% (VDD) and 2.55% (VSS) against 1.2%, estimate
+     - Each meta SRAM by the north edge draws about 2.3 mA through one M6
+       strap and 5.4 um of an M7 strap to the nearest M8 strap. The upper grid
+       needs straps over these SRAMs.
+   * - DFI ports without a top buffer
+     - 2,336 ports flagged by sign-off; 2,352 pass ``make measure-ports``
+     - The lanes abut the PHY, so these ports join a lane pin straight, and
+       sign-off counts a hardened block's pin as logic. The own check stands
+       in and finds the lane's buffer alone behind each.
+   * - PHY's DFI clock insertion
+     - 420, 304 and 237 ps assumed at SS, TT and FF
+     - The requirements give only 420 ps. The typical and fast figures are a
+       question for the PHY's owner (section DFI clock).
+   * - SRAM clock lead (DR-7) and ``cfg_clk`` balance
+     - 29.3 ps against 60 to 80 ps; ``cfg_clk`` 40.1 ps early at SS
+     - The branch was set at 70 ps on placement estimates. SRAM hold passes in
+       sign-off all the same, and the related-clock timing covers ``cfg_clk``
+       in the function modes.
+   * - Flat timing of one line port
+     - ``line0_data[0]`` -22.2 ps at SS, met in sign-off
+     - Flat, the mean clock arrival for port budgets counts the lanes'
+       registers too (600.5 ps against the top's own 621.6 ps).
+   * - Size and buffers of the top
+     - 45,600 own cells at synthesis against 16,000 planned; 67,360 buffers
+       in the layout
+     - Inverters after the kit's single-output flops and enable multiplexers.
+       Most buffers are hold buffers on input-port paths (about 60 ps a bit at
+       FF) and on SRAM write paths.
+   * - Lane run for the top's level check
+     - levels failed
+     - The lane's passing run lay in another folder than the one the top's run
+       reads. With it there, levels passes on the same build, and ``make
+       signoff`` writes it there.
