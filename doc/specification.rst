@@ -637,9 +637,11 @@ core_clk and lane_clk logic.
 Floorplan
 =========
 
-The die is a rectangle near 3.5:1, first estimated at 690 by 198 um. The eight
-lanes abut the south edge in the PHY's sub-channel order, lane 0 at the west
-end, with channels of 10 um between them (at most 12 um). Above each lane
+The die is a rectangle near 3.5:1, first estimated at 690 by 198 um and set
+at RTL freeze to 684.504 by 208.44 um (section Sizes). The eight lanes abut the
+south edge in the PHY's sub-channel order, lane 0 at the west end, with
+channels of 10 um between them in the estimate and 10.152 um in the layout (at
+most 12 um). Above each lane
 stands its bank as a column, and the port register rows run along the north
 edge. ::
 
@@ -730,43 +732,79 @@ The SRAM figures are estimates, so the top's drop is an estimate too.
 Sizes
 =====
 
-The first synthesis run of the trial netlist gives the figures below at the
-slow corner. The top's figures count its own cells only, with the lanes as
-black boxes.
+Both levels are synthesized at the slow corner with the requirements' clocks.
+The top's figures count its own cells, with the lanes and SRAMs as blocks. The
+first synthesis (commit 4c276b6) gave 17,299 lane cells and 44,233 top cells
+after the protocol models' fixes, and corrected the plan's estimates. The
+figures below are those at RTL freeze, from the synthesis of commit d5f7727
+(``make synth-lane synth-top``), whose RTL is that of commit 166607f.
 
-=====================================  ======  ========
+=====================================  ======  ======
 Item                                   Lane    Top
-=====================================  ======  ========
+=====================================  ======  ======
 cells, planned                         24,000  16,000
-cells, first synthesis                 17,299  43,597
-cell area, first synthesis (um2)       2,943   31,286
-registers, first synthesis             5,553   12,450
+cells, synthesized                     18,328  45,600
+registers                              5,592   12,617
+inverters                              3,758   14,344
+AO32 cells                             2,924   12,514
+cell area (um2)                        2,982   6,587
+``cells`` setting of the limits        48,000  32,000
 scan chains built, at most 300 flops   20      48
 SLVT share, at most                    25%     25%
-=====================================  ======  ========
+=====================================  ======  ======
 
-The lane's registers are mostly the two FIFOs (3,230 flops at six entries) and
-the pipeline registers W1, L1, L2, R1 to R3 and C1 (about 1,550). The tag queue
-of 32 IDs, the counters and the control add the rest. The lane comes out well
-under its plan, so the write credit loop keeps its six entries. Its cell area
-would fill about 5,660 um2 at 52% utilization, against the 6,750 um2 of the
-first outline.
+The lane synthesizes to 18,328 cells at six FIFO entries, the top of the
+accepted range and so the depth that brings it nearest to its planned 24,000.
+Its registers are mostly the two FIFOs (3,230 flops at six entries) and the
+pipeline registers W1, L1, L2, R1 to R3 and C1 (about 1,550). The tag queue of
+32 IDs, the counters and the control add the rest. The lane stays under its
+plan, so the write credit loop keeps its six entries.
 
-The top's registers are the holding registers (266 a bank), the output
-buffers (about 1,620 a channel), the north port registers (272 a lane), the
-order queues and the register block, about 12,450 in all. About 11,000 of its
-cells are inverters after single-output flops. The top is above both its plan
-and the specification's ceiling of 32,000 cells, and this stays open. The
-planned total is 8 x 24,000 + 16,000 = 208,000 cells, and the first synthesis
-gives 8 x 17,299 + 43,597 = 181,989.
+The top synthesizes to 45,600 cells of its own, or 45,632 with its eight lanes
+and 24 SRAMs, as the synthesis report counts them. Its 12,617 registers are
+the holding registers (266 a bank), the output buffers (about 1,620 a
+channel), the north port registers (272 a lane), the order queues and the
+register block. The kit's scan flops and their plain twins have only an
+inverted output, and the registers keep their polarity, so most of the 14,344
+inverters stand behind flops. Synthesis adds no clock gates on enables, so a
+register that loads on an enable gets a multiplexer, and these are most of the
+12,514 AO32 cells. The top is thus well above its plan of 16,000 cells and above the
+``cells`` setting of 32,000, though within the 1.5 times that the size check
+allows, and this stays open. Its cell area is 31,467 um2 with the SRAMs.
+
+The planned total is 8 x 24,000 + 16,000 = 208,000 cells. At RTL freeze the
+design synthesizes to 8 x 18,328 + 45,600 = 192,224 cells, about 192,000.
+Layout adds buffers, mostly for hold on the top's input-port and SRAM write
+paths. The routed top holds 112,810 cells besides fill, 67,360 of them buffers
+(``make measure-layout``, build of ed278d6).
 
 The chain counts leave room above the minimum::
 
-    lane: 5,553 / 300  = 18.5, so 19 chains at least, 20 built
-    top:  12,450 / 300 = 41.5, so 42 chains at least, 48 built
+    lane: 5,592 / 300  = 18.6, so 19 chains at least, 20 built
+    top:  12,617 / 300 = 42.1, so 43 chains at least, 48 built
 
-The scan ports are in the RTL from the start, and the PURUS-MLP interface gives
-their bit assignment.
+The chains came out at 274 to 285 flops in the lane and 208 to 265 at the top
+(``make measure-layout``, build of ed278d6). The scan ports are in the RTL from
+the start, and the PURUS-MLP interface gives their bit assignment.
+
+Outline at RTL freeze
+---------------------
+
+The lane's cells, with the scan swap and the taps, take 3,394 um2, which at
+the starting utilization of 52% needs 6,527 um2 of core. A core of 1,332 sites
+by 334 rows gives 6,486 um2 (52.3%), and 1.08 um around it gives the outline::
+
+    lane width  = 1.08 + 71.928 + 1.08                       =  74.088 um
+    lane height = 1.08 + 90.18 + 1.08                        =  92.34 um
+    top width   = 10.368 + 8 x 74.088 + 7 x 10.152 + 10.368  = 684.504 um
+    top height  = 208.44 um
+
+Lane and SRAM origins sit on a 0.432 um grid in x and a 2.16 um grid in y, so
+that their pins fall on the top's tracks, and that sets the 10.152 um channels
+and the 10.368 um ends. The top's height stacks 2.16 um of DFI stubs, the lane,
+4.32 um for the lane's north pins, the SRAM column and the port register rows.
+The outline is 3.28 to 1, and it joins the limits as a goal on the die area
+(6,842 um2 a lane, 142,700 um2 the top).
 
 Protocol models
 ===============
