@@ -184,7 +184,7 @@ fast       245.3 ps                         237 ps
 
 The constraints pick the corner from the Tcl or environment variable
 ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``), and take the slow
-corner's 420 ps when it is not set. A chip-level session at the typical or
+corner's 420 ps when it is not set. A chip-level timing run at the typical or
 fast corner must set it, or DFI hold is timed against the slow insertion.
 
 With 420 ps at every corner, the first routed top (build of 0efa552) missed
@@ -379,7 +379,7 @@ A chip that times the block flat reads both levels' final netlists, links
 top's SPEF and the lane's SPEF once for each instance (``read_spef -path
 u_laneN``). It also keeps the 10% derate on the SRAMs, which have only a
 typical view. The top's mode files see each lane as its Liberty view and carry
-none of the lane's own crossing bounds, so a flat session must add them for
+none of the lane's own crossing bounds, so a flat timing run must add them for
 each lane. From that lane's selected PHY clock to ``core_clk`` and back, the
 bound is the shorter of the two periods, set with ``set_max_delay
 -ignore_clock_latency``, with no hold check. Clock groups must not stand in
@@ -388,7 +388,7 @@ measure-flat`` times the block this way, and the scripts behind it serve as an
 example.
 
 The lane has a fourth file, ``constraints/lane/view.sdc``, from which its
-Liberty views are written, one corner a session. In it ``lane_hi``,
+Liberty views are written, one corner at a time. In it ``lane_hi``,
 ``lane_lo``, ``core_clk`` and ``scan_clk`` are all live on their pins, with
 ``test_mode`` and ``scan_en`` left free, so every lane pin has arcs for each
 clock that can reach it, scan_clk included. The clocks are physically
@@ -483,7 +483,7 @@ configuration holds the same misses.
        worst paths are ``scan_in`` to the first flop of a top chain, the
        register bridge (``cfg_clk`` registers see ``scan_clk`` 35 to 40 ps
        before ``core_clk``'s) and the DFI inputs. Next is a repair with
-       several modes in one session.
+       several modes timed together.
    * - Constraint checks not judged
      - clocks, sdc, constrained and exceptions
      - Their shared audit traces each of the 6,785 ports in turn and had not

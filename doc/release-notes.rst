@@ -157,12 +157,12 @@ commit ed278d6 and the own measurements of the same build.
        TT (2); flat -93.0 ps at FF
      - The top repairs no shift hold. That repair sees no other mode, and it
        put chains of hold buffers on func_hi's paths (the register bridge at
-       -940 ps in one layout, and -401 ps after the ECO's shift session). The
+       -940 ps in one layout, and -401 ps after the ECO's shift repair). The
        worst paths are ``scan_in`` to the first flop of a top chain, the
        register bridge's ``cfg_clk`` to ``core_clk`` paths, where ``cfg_clk``'s
        registers see ``scan_clk`` 35 to 40 ps before ``core_clk``'s, and the
        DFI inputs, whose stubs to the lanes take no buffer. A repair that
-       keeps func_hi's setup in view, with several modes in one session, is
+       keeps func_hi's setup in view, with several modes timed together, is
        the next step.
    * - Constraint checks of the top not judged
      - clocks, sdc, constrained and exceptions
