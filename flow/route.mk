@@ -55,9 +55,10 @@ $(ROUTE_RESULTS)/placed.odb: $(RESULTS)/placed.odb
 	cp $< $@
 
 # The tree is built and repaired in the main mode, and so are the global routes. The modes
-# in HOLD_MODES then repair hold, each in a session of its own, on the same database.
+# in HOLD_MODES then repair hold, each in a session of its own, on the same database, and
+# the modes in SCENE_REPAIR_MODES repair setup and hold together in one session.
 $(ROUTE_RESULTS)/cts.odb: $(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl flow/common/branch.tcl flow/common/delay_chain.tcl \
-  flow/common/mode_branches.tcl flow/common/hold.tcl $(ROUTE_COMMON)
+  flow/common/mode_branches.tcl flow/common/hold.tcl flow/common/repair.tcl $(ROUTE_COMMON)
 	$(ROUTE_PNR) flow/common/cts.tcl 2>&1 | tee $(ROUTE_LOGS)/cts.log
 	for mode in $(BRANCH_MODES); do \
 	  export MODE=$$mode; $(ROUTE_PNR) flow/common/mode_branches.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_branches_$$mode.log || exit 1; \
@@ -65,12 +66,14 @@ $(ROUTE_RESULTS)/cts.odb: $(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl flow/c
 	for mode in $(HOLD_MODES); do \
 	  export STAGE=cts MODE=$$mode; $(ROUTE_PNR) flow/common/hold.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_hold_$$mode.log || exit 1; \
 	done
+	$(if $(strip $(SCENE_REPAIR_MODES)),export STAGE=cts; $(ROUTE_PNR) flow/common/repair.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_scenes.log)
 
-$(ROUTE_RESULTS)/global_route.odb: $(ROUTE_RESULTS)/cts.odb flow/common/global_route.tcl flow/common/hold.tcl $(ROUTE_COMMON)
+$(ROUTE_RESULTS)/global_route.odb: $(ROUTE_RESULTS)/cts.odb flow/common/global_route.tcl flow/common/hold.tcl flow/common/repair.tcl $(ROUTE_COMMON)
 	$(ROUTE_PNR) flow/common/global_route.tcl 2>&1 | tee $(ROUTE_LOGS)/global_route.log
 	for mode in $(HOLD_MODES); do \
 	  export STAGE=global_route MODE=$$mode; $(ROUTE_PNR) flow/common/hold.tcl 2>&1 | tee $(ROUTE_LOGS)/global_route_hold_$$mode.log || exit 1; \
 	done
+	$(if $(strip $(SCENE_REPAIR_MODES)),export STAGE=global_route; $(ROUTE_PNR) flow/common/repair.tcl 2>&1 | tee $(ROUTE_LOGS)/global_route_scenes.log)
 
 $(ROUTE_RESULTS)/route.odb: $(ROUTE_RESULTS)/global_route.odb flow/common/route.tcl $(ROUTE_COMMON)
 	$(ROUTE_PNR) flow/common/route.tcl 2>&1 | tee $(ROUTE_LOGS)/route.log

@@ -83,7 +83,10 @@ puts $report [slack_line "before repair"]
 # The clock muxes and the delay chains keep their cells
 set_dont_touch [get_cells -quiet [concat $::env(CLOCK_CELLS) clock_delay*]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+# A level with scene repair mends hold in the session of every mode that follows
+if {[env_list SCENE_REPAIR_MODES] eq ""} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+}
 detailed_placement
 check_placement -verbose
 global_connect

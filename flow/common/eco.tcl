@@ -1,16 +1,22 @@
-# ECO on the routed database, one mode a session: repair on extracted wires, then place and
-# route what changed. The first mode reads the routed stage's database, the next ones the
-# ECO's own.
+# ECO on the routed database: repair on extracted wires, then place and route what changed.
+# A session repairs one mode, or every mode at both corners together where MODE is "all".
+# The first session reads the routed stage's database, the next ones the ECO's own.
 
 source flow/common/corners.tcl
 source flow/common/clock_report.tcl
-read_corner_views
 set mode $::env(MODE)
 set source $::env(ECO_SOURCE)
-read_db $::env(ROUTE_RESULTS)/$source.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_DIR)/$mode.sdc
-set_propagated_clock [all_clocks]
+if {$mode eq "all"} {
+  read_scene_libs
+  read_db $::env(ROUTE_RESULTS)/$source.odb
+  set scenes [define_mode_scenes $::env(MODES)]
+} else {
+  read_corner_views
+  read_db $::env(ROUTE_RESULTS)/$source.odb
+  read_sdc $::env(SDC_DIR)/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
 set_route_wire_values
 set_dont_use $::env(DONT_USE_CELLS)
 source flow/common/routing_layers.tcl
@@ -18,21 +24,29 @@ source $::env(ROUTE_COMMANDS)
 set reports $::env(ROUTE_REPORTS)
 set start [clock seconds]
 
+proc eco_slack {label} {
+  if {$::mode eq "all"} {
+    return [scene_lines $label $::scenes]
+  }
+  return [slack_line $label]
+}
+
 set report [open $reports/eco_$mode.txt w]
 extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 puts $report "eco, mode $mode, from $source.odb"
-puts $report [slack_line "routed"]
+puts $report [eco_slack "routed"]
 
 # Repair on the extracted wires in rounds, each placed, routed and extracted again, and
-# kept only where it gains. Slew and load are repaired in the main mode, setup and hold in
-# each. The margins on slew and load are small here: on the first routed top, 20% put
-# 3,190 repeaters on routed wires and cost 45 ps of setup in one round.
-set design [expr {$mode eq $::env(REPAIR_MODE)}]
+# kept only where it gains. Slew and load are repaired in the main mode or in the session
+# of every mode, setup and hold in each. The margins on slew and load are small here: on
+# the first routed top, 20% put 3,190 repeaters on routed wires and cost 45 ps of setup in
+# one round.
+set design [expr {$mode in [list $::env(REPAIR_MODE) all]}]
 repair_on_routes $::env(PLATFORM_DIR)/rcx_patterns.rules $design \
   $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) [env_or ECO_SLEW_MARGIN 5] [env_or ECO_CAP_MARGIN 5] \
   $::env(DETAILED_ROUTE_TIME_LIMIT) [env_or ECO_ROUNDS 3]
 extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
-puts $report [slack_line "after eco"]
+puts $report [eco_slack "after eco"]
 set violations [count_violations $reports/eco_${mode}_drc_check.rpt]
 puts $report "detailed route: $violations violations, run time [expr {[clock seconds] - $start}] s"
 close $report

@@ -31,7 +31,10 @@ foreach {option name} {-slew_margin REPAIR_SLEW_MARGIN -cap_margin REPAIR_CAP_MA
 }
 repair_design {*}$margins
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+# A level with scene repair mends hold in the session of every mode that follows
+if {[env_list SCENE_REPAIR_MODES] eq ""} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt -allow_congestion
 check_placement -verbose

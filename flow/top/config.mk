@@ -20,6 +20,7 @@ export SYNTH_MACRO_LIBS = $(MACRO_LIBS)
 LANE_RESULTS = $(PROJECT_ROOT)/build/mlp_lane
 export ADDITIONAL_LEFS = $(LANE_RESULTS)/mlp_lane.lef
 export ADDITIONAL_LIBS = $(LANE_RESULTS)/mlp_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(LANE_RESULTS)/mlp_lane_fast.lib
 export HARD_BLOCKS = mlp_lane
 
 # Floorplan, from the lane's 74.088 by 92.34 um and the SRAM columns. Lane and SRAM

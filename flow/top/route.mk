@@ -50,11 +50,14 @@ export SETUP_MARGIN = 25
 export REPAIR_SLEW_MARGIN = 20
 export REPAIR_CAP_MARGIN = 20
 export REPAIR_MODE = func_hi
-# Shift hold is not repaired at the top. Its repair at the tree and global route stages
-# put chains of up to 20 hold buffers on the register bridge's paths, which took func_hi
-# to -940 ps after detailed routing, since it sees no other mode's setup. With the scan_clk
-# wires held as built, shift misses hold by some 60 ps rather than 267 ps.
-export HOLD_MODES = func_lo
+# Hold is repaired with every mode at both corners in one session, after the tree and on
+# the global routes. Repaired one mode at a time, shift put chains of up to 20 hold buffers
+# on the register bridge's paths, which took func_hi to -940 ps after detailed routing,
+# since that session saw no other mode's setup.
+export HOLD_MODES =
+export SCENE_REPAIR_MODES = func_hi func_lo shift
+# The kit's delay cells, barred elsewhere, are let into hold repair alone
+export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_*
 
 # The first routed top lost 20 to 30 ps of setup and left 346 pins over the slew limit
 # between global and detailed routing: its estimates come from the extraction rules
@@ -65,7 +68,7 @@ export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export DETAILED_ROUTE_TIME_LIMIT = 1800
 
-# ECO on the routed top, on extracted wires, in func_hi with slew and load. Shift is left
-# out: its hold repair there put buffers on func_hi's paths and took func_hi's setup from
-# -42 to -401 ps, which func_hi's ECO then brought back only to -101 ps.
-export ECO_MODES = func_hi
+# ECO on the routed top, on extracted wires, with slew and load, in one session of every
+# mode at both corners. A session of shift alone once put hold buffers on func_hi's paths
+# and took func_hi's setup from -42 to -401 ps.
+export ECO_MODES = all
