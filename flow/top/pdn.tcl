@@ -14,7 +14,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# Both nets' M8 straps of the northmost pair run over the row of meta SRAMs (y 196.56 to
+# 202.56), so that these SRAMs reach M8 straight up
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 1.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -32,8 +34,15 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 # The 6 um tall meta SRAMs have eight M4 rails a net, which the top's M5 straps at 5.4 um
 # cross only two or three times: the first routed top dropped 2.96% there against 1.2%.
-# Over them, M5 straps of their own every 1.08 um take the rails to the M6 straps.
+# Over them, M5 straps of their own every 1.08 um take the rails up. With one M6 strap of
+# the top's over each, the second top still dropped 2.81%, nearly all of it in that strap
+# and in 5.4 um of M7 to the nearest M8 strap. Their own M6 straps every 2.16 um and M7
+# straps every 4.32 um now carry the current straight up to the M8 straps above.
 define_pdn_grid -name meta_srams -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {2 2 2 2}
 add_pdn_stripe -grid meta_srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid meta_srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.4
+add_pdn_stripe -grid meta_srams -layer M7 -width 0.544 -spacing 0.512 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid meta_srams -layers {M4 M5}
 add_pdn_connect -grid meta_srams -layers {M5 M6}
+add_pdn_connect -grid meta_srams -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid meta_srams -layers {M7 M8}
