@@ -24,18 +24,33 @@ measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-la
 measure-selftest: measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-latency-selftest \
   measure-ports-selftest
 
-# Every level from a clean checkout to GDS, sign-off of each level in turn, then the own
-# measurements. A failed step stops the build, while a failed sign-off still lets the
-# measurements run, and the target fails at the end.
+# Every level from a clean checkout to GDS, sign-off of each level, then the own
+# measurements. The lane's sign-off runs beside the top's flow, and the top's sign-off
+# reads the lane's run from its usual folder (levels). A failed step stops the build,
+# while a failed sign-off still lets the measurements run, and the target fails at the
+# end. The wall time of each part goes to build/signoff_times.txt.
+SIGNOFF_TIMES = $(PROJECT_ROOT)/build/signoff_times.txt
 signoff:
 	rm -rf $(PROJECT_ROOT)/build/mlp_lane $(PROJECT_ROOT)/build/mlp_lane_route \
-	  $(PROJECT_ROOT)/build/mlp_top $(PROJECT_ROOT)/build/mlp_top_route $(PROJECT_ROOT)/build/measure
-	$(MAKE) place-lane cts-lane global-route-lane route-lane finish-lane
-	$(MAKE) place-top cts-top global-route-top route-top finish-top
+	  $(PROJECT_ROOT)/build/mlp_top $(PROJECT_ROOT)/build/mlp_top_route $(PROJECT_ROOT)/build/measure \
+	  $(PROJECT_ROOT)/build/signoff/mlp_lane $(PROJECT_ROOT)/build/signoff/mlp_top
+	mkdir -p $(PROJECT_ROOT)/build
+	echo "commit $$(git -C $(PROJECT_ROOT) describe --always --dirty)" > $(SIGNOFF_TIMES)
+	start=$$(date +%s); $(MAKE) finish-lane; echo "lane flow $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES)
 	status=0; \
-	cd $(PROJECT_ROOT) && signoff run signoff/mlp_lane.toml --record || status=1; \
-	cd $(PROJECT_ROOT) && signoff run signoff/mlp_top.toml --record || status=1; \
-	$(MAKE) measure || status=1; \
+	cd $(PROJECT_ROOT); \
+	( start=$$(date +%s); signoff run signoff/mlp_lane.toml --record -j 4 > build/signoff_lane.log 2>&1; lane=$$?; \
+	  echo "lane sign-off $$(( $$(date +%s) - start )) s, exit $$lane" >> $(SIGNOFF_TIMES); exit $$lane ) & \
+	lane_job=$$!; \
+	start=$$(date +%s); $(MAKE) place-top cts-top global-route-top route-top finish-top || { wait $$lane_job; exit 1; }; \
+	echo "top flow $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); \
+	wait $$lane_job || status=1; \
+	tail -1 build/signoff_lane.log; \
+	start=$$(date +%s); signoff run signoff/mlp_top.toml --record -j 8 || status=1; \
+	echo "top sign-off $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); \
+	start=$$(date +%s); $(MAKE) measure || status=1; \
+	echo "measurements $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); \
+	cat $(SIGNOFF_TIMES); \
 	exit $$status
 
 else
