@@ -5,7 +5,7 @@ module gray_code_tb;
 
   localparam int STATES = 2 * mlp_pkg::FIFO_DEPTH;
   localparam int CODE_BITS = $clog2(STATES);
-  localparam int POINTERS = 5;
+  localparam int POINTERS = 6;
   localparam int WRITES = 400;
   localparam int READS = 400;
 
@@ -115,7 +115,8 @@ module gray_code_tb;
 
   // Code checker: each pointer must step to a code one bit away, and use exactly 2 x FIFO_DEPTH codes
   string pointer_name [POINTERS] = '{"write FIFO write pointer", "write FIFO read pointer",
-                                     "read FIFO write pointer", "read FIFO read pointer", "plain Gray sequence"};
+                                     "read FIFO write pointer", "read FIFO read pointer", "plain Gray sequence",
+                                     "short Gray cycle"};
   logic [CODE_BITS-1:0] previous [POINTERS];
   bit seen_any [POINTERS];
   bit used [POINTERS][2 ** CODE_BITS];
@@ -201,6 +202,10 @@ module gray_code_tb;
     end
   end
 
+  string code_file;
+  logic [CODE_BITS:0] file_codes [2 ** CODE_BITS];
+  int file_states;
+
   initial begin
     $timeformat(-9, 3, " ns", 12);
     #20;
@@ -217,6 +222,24 @@ module gray_code_tb;
         take_code(4, CODE_BITS'((k % STATES) ^ ((k % STATES) >> 1)));
       end
       check_pointer(4);
+    end
+
+    // A cyclic Gray code read from a file, run for four wraps. With fewer codes than
+    // 2 x FIFO_DEPTH every step is still one bit, so only the code count can refuse it.
+    if ($value$plusargs("codes=%s", code_file)) begin
+      // entries that the file leaves out keep their top bit set
+      for (int k = 0; k < 2 ** CODE_BITS; k++) begin
+        file_codes[k] = '1;
+      end
+      $readmemb(code_file, file_codes);
+      file_states = 0;
+      while (file_states < 2 ** CODE_BITS && !file_codes[file_states][CODE_BITS]) begin
+        file_states++;
+      end
+      for (int k = 0; k < 4 * file_states + 1; k++) begin
+        take_code(5, file_codes[k % file_states][CODE_BITS-1:0]);
+      end
+      check_pointer(5);
     end
 
     wait (writes_sent == WRITES && halves_sent == 2 * READS);

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Pointer codes of the lane's crossing FIFOs: builds with Verilator, runs the lane, then
-# runs the checker on a plain Gray count, which it must refuse.
+# runs the checker on two bad inputs, each of which one of its checks must refuse.
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${MLP_GRAY_BUILD:-$root/build/gray_code}
@@ -36,3 +36,18 @@ if passed "$build/plain_gray.log"; then
 fi
 grep "plain Gray" "$build/plain_gray.log" | head -3
 echo "gray code test: plain Gray count refused as expected"
+
+# A ten-state cyclic Gray code steps one bit at a time, so only the code count may refuse it
+"$build/obj/gray_code_tb" +codes=tests/cases/gray_ten_states.mem > "$build/ten_states.log" 2>&1
+if passed "$build/ten_states.log"; then
+  echo "gray code test: the checker took a ten-state Gray cycle"
+  exit 1
+fi
+if ! grep -q "short Gray cycle used 10 codes, expected 12" "$build/ten_states.log" || \
+   ! grep -q "TEST FAIL 1 errors" "$build/ten_states.log"; then
+  grep "TEST FAIL" "$build/ten_states.log" | head -3
+  echo "gray code test: the ten-state Gray cycle was not refused by the code count"
+  exit 1
+fi
+grep "short Gray cycle used" "$build/ten_states.log"
+echo "gray code test: ten-state Gray cycle refused by the code count as expected"
