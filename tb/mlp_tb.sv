@@ -13,6 +13,7 @@ module mlp_tb;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam int LOCAL_CYCLES = 2;
   localparam int LANE_CYCLES = LOCAL_CYCLES + 4;
+  localparam int LANE_RESET_READY_EDGES = 9;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -444,6 +445,7 @@ module mlp_tb;
 
   // PHY controls
   bit phy_hold [LANES];
+  bit phy_line_hold [LANES];
   bit phy_hold_after_first [LANES];
   bit phy_paused_mid_line [LANES];
   line_item phy_current [LANES];
@@ -513,6 +515,12 @@ module mlp_tb;
   real race_core_edge = 0.0;
   real last_phy_rise [LANES];
   int rate_moves [LANES];
+
+  // read bursts of an odd lane that start on the same edge as one of its even neighbour
+  bit count_burst_starts = 0;
+  real burst_start_time [LANES];
+  longint bursts_started [LANES];
+  longint bursts_in_step [LANES];
 
   function automatic real lane_period(int lane);
     return (phy_lo[lane] === 1'b1) ? LO_PERIOD : HI_PERIOD;
@@ -634,6 +642,15 @@ module mlp_tb;
   task automatic count_burst(int lane, line_item line, int burst);
     read_burst sent;
     sent = line.bursts[burst];
+    burst_start_time[lane] = $realtime;
+    if (count_burst_starts) begin
+      if (lane % 2 == 1) begin
+        bursts_started[lane]++;
+      end
+      if (burst_start_time[lane ^ 1] == $realtime) begin
+        bursts_in_step[lane | 1]++;
+      end
+    end
     if (line.stale) begin
       if (stale_first[lane] == 0.0) begin
         stale_first[lane] = $realtime - core_reset_release;
@@ -723,6 +740,11 @@ module mlp_tb;
       if (measure_dfi) begin
         write_halves[lane]++;
       end
+      // a core reset stops DFI writes once a burst already read from the FIFO is out
+      if (core_reset_cycles >= 12) begin
+        fail($sformatf("lane %0d drove a write half-burst %0d core cycles into a core reset", lane,
+                       core_reset_cycles));
+      end
       if (lane_rate_lo[lane] !== phy_lo[lane]) begin
         fail($sformatf("lane %0d drove a write half-burst at rate_lo %b while the PHY runs at %b",
                        lane, lane_rate_lo[lane], phy_lo[lane]));
@@ -791,8 +813,8 @@ module mlp_tb;
       dfi_rddata[lane] = phy_extra_current[lane].halves[0];
       dfi_rddata_valid[lane] = 1'b1;
       phy_extra_half[lane] = 1;
-    end else if (!phy_hold[lane] && phy_current[lane] == null && phy_pending[lane].size() > 0 &&
-                 phy_pending[lane][0].ready_at <= $realtime) begin
+    end else if (!phy_hold[lane] && !phy_line_hold[lane] && phy_current[lane] == null &&
+                 phy_pending[lane].size() > 0 && phy_pending[lane][0].ready_at <= $realtime) begin
       line = phy_pending[lane][0];
       phy_current[lane] = line;
       count_burst(lane, line, 0);
@@ -959,6 +981,9 @@ module mlp_tb;
     end
     line = line_expected[channel].pop_front();
     lines_checked[channel]++;
+    if (line.may_poison && line_flags[channel] === 8'hFF) begin
+      line.poisoned = 1;
+    end
     last_progress_cycle = core_cycles;
     data = line.data();
     if (line_id[channel] !== line.id || line_meta[channel] !== line.meta() || line_flags[channel] !== line.flags() ||
@@ -985,8 +1010,91 @@ module mlp_tb;
     end
   endtask
 
+  // The reset synchronizers of the top, as the specification gives them: two flops, and the
+  // logic a cycle after the second. Bit 2 is high in every cycle in which the logic is in reset,
+  // and bit 3 from the edge at which the logic is reset.
+  logic [2:0] core_reset_stages = 3'b111;
+  logic [3:0] cfg_reset_stages = 4'b1111;
+
+  // in-phase read window
+  bit watch_tag_ready = 0;
+  longint tag_ready_low [LANES];
+
+  // the first cycle after a reset, and the edges until a lane reset closes the ports
+  bit watch_first [LANES];
+  bit first_edge_seen [LANES];
+  real released_at [LANES];
+  real first_write_wait [LANES];
+  real first_tag_wait [LANES];
+  int ready_fall_edges [LANES];
+  int last_ready_fall [LANES];
+  int worst_ready_fall = 0;
+
+  task automatic watch_first_cycle(int lane);
+    released_at[lane] = $realtime;
+    first_edge_seen[lane] = 0;
+    first_write_wait[lane] = -1.0;
+    first_tag_wait[lane] = -1.0;
+    watch_first[lane] = 1;
+  endtask
+
   always @(posedge core_clk) begin
     core_cycles++;
+
+    // no core port ready, and no line offered, while the top's core logic is in reset
+    if (started && core_reset_stages[2]) begin
+      for (int n = 0; n < LANES; n++) begin
+        if (wr_ready[n] !== 1'b0 || tag_ready[n] !== 1'b0) begin
+          fail($sformatf("lane %0d: write or tag port ready while the core logic is in reset", n));
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (line_valid[c] !== 1'b0) begin
+          fail($sformatf("line%0d_valid high while the core logic is in reset", c));
+        end
+      end
+    end
+    core_reset_stages = {core_reset_stages[1:0], core_rst_n !== 1'b1};
+
+    // after a reset of the lane or the core: the transfers offered in the first cycle, and
+    // when the ports first take one
+    for (int n = 0; n < LANES; n++) begin
+      if (started && watch_first[n] && $realtime > released_at[n]) begin
+        if (!first_edge_seen[n]) begin
+          first_edge_seen[n] = 1;
+          if (wr_valid[n] !== 1'b1 || tag_valid[n] !== 1'b1) begin
+            fail($sformatf("lane %0d: no write and tag offered in the first cycle after the reset", n));
+          end
+        end
+        if (first_write_wait[n] < 0.0 && wr_valid[n] && wr_ready[n] === 1'b1) begin
+          first_write_wait[n] = $realtime - released_at[n];
+        end
+        if (first_tag_wait[n] < 0.0 && tag_valid[n] && tag_ready[n] === 1'b1) begin
+          first_tag_wait[n] = $realtime - released_at[n];
+        end
+      end
+
+      // a lane reset closes the lane's write and tag ports within a bounded number of edges
+      if (started && lane_rst_n[n] === 1'b0 && ready_fall_edges[n] < 0 &&
+          wr_ready[n] === 1'b0 && tag_ready[n] === 1'b0) begin
+        ready_fall_edges[n] = lane_reset_cycles[n];
+        last_ready_fall[n] = ready_fall_edges[n];
+        if (ready_fall_edges[n] > worst_ready_fall) begin
+          worst_ready_fall = ready_fall_edges[n];
+        end
+      end
+      if (lane_rst_n[n] === 1'b1) begin
+        ready_fall_edges[n] = -1;
+      end
+    end
+
+    if (watch_tag_ready) begin
+      for (int n = 0; n < LANES; n++) begin
+        if (tag_ready[n] !== 1'b1) begin
+          tag_ready_low[n]++;
+        end
+      end
+    end
 
     // reset ages, in core cycles
     if (core_rst_n === 1'b0) begin
@@ -1034,7 +1142,7 @@ module mlp_tb;
         if (core_reset_cycles >= 4 && (wr_ready[n] || tag_ready[n])) begin
           fail($sformatf("lane %0d: write or tag port ready during a core reset", n));
         end
-        if (lane_reset_cycles[n] >= 12 && (wr_ready[n] || tag_ready[n])) begin
+        if (lane_reset_cycles[n] > LANE_RESET_READY_EDGES && (wr_ready[n] || tag_ready[n])) begin
           fail($sformatf("lane %0d: write or tag port ready during the lane's reset", n));
         end
         // a lane reset takes the PHY to lane_hi at once and the lane two lane cycles later
@@ -1189,6 +1297,29 @@ module mlp_tb;
     seen_rvalid <= axil_rvalid;
     seen_rdata <= axil_rdata;
     seen_rresp <= axil_rresp;
+  end
+
+  // No AXI4-Lite ready while the cfg logic is in reset, and no response or irq from the first
+  // edge of its reset on
+  int cfg_falls = 0;
+
+  always @(negedge cfg_clk) begin
+    cfg_falls++;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (started && cfg_reset_stages[2]) begin
+      if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0) begin
+        fail("AXI4-Lite ready high while the cfg logic is in reset");
+      end
+    end
+    if (started && cfg_reset_stages[3]) begin
+      if (axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0 || irq !== 1'b0) begin
+        fail($sformatf("AXI4-Lite response or irq high while the cfg logic is in reset: bvalid %b rvalid %b irq %b",
+                       axil_bvalid, axil_rvalid, irq));
+      end
+    end
+    cfg_reset_stages = {cfg_reset_stages[2:0], cfg_rst_n !== 1'b1};
   end
 
   // cfg cycles from the last address or data handshake to the response, of the last access
@@ -1710,6 +1841,7 @@ module mlp_tb;
       line_ready_mode[c] = 0;
     end
     core_wait(20);
+    tag_cap = 64;
     pulse_core_reset(16, 1);
     core_reset_release = $realtime;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1731,15 +1863,29 @@ module mlp_tb;
       end
     join_none
 
-    // first cycle after the reset: writes and tags are still offered, and a register access is made
-    axil_read(lane_register(0, 5), data, response);
-    if (response !== OKAY && response !== SLVERR) begin
-      fail($sformatf("lane register read right after a core reset: response %b", response));
+    // First cycle after the reset: writes and tags are still offered on every lane, and a lane
+    // register read is refused at once, since the register bus is not up yet.
+    for (int n = 0; n < LANES; n++) begin
+      watch_first_cycle(n);
     end
+    axil_read(lane_register(0, 5), data, response, cfg_clk === 1'b0);
+    if (response !== SLVERR || data !== 32'h0 || read_cycles != LOCAL_CYCLES) begin
+      fail($sformatf("lane register read right after a core reset: response %b data %h after %0d cycles, expected SLVERR and 0 after %0d",
+                     response, data, read_cycles, LOCAL_CYCLES));
+    end
+    tag_cap = 16;
     read_expect(12'h00C, 32'h000000FF, 32'h000000AA, "RATE_STATUS right after a core reset");
     core_wait(360);
     switch_requested[0] = 0;
     core_wait(1200);
+    for (int n = 0; n < LANES; n++) begin
+      watch_first[n] = 0;
+      if (first_write_wait[n] < 0.0 || first_tag_wait[n] < 0.0) begin
+        fail($sformatf("lane %0d: the write or tag offered from the first cycle after the core reset was never taken", n));
+      end
+    end
+    $display("  lane 0: first write taken %0.1f ns, first tag %0.1f ns after the core reset",
+             first_write_wait[0], first_tag_wait[0]);
     for (int n = 0; n < LANES; n++) begin
       if (lane_rate_lo[n] !== rate_expected[n]) begin
         fail($sformatf("lane %0d rate_lo %b after a core reset, expected %b", n, lane_rate_lo[n], rate_expected[n]));
@@ -1853,6 +1999,8 @@ module mlp_tb;
     logic [31:0] data;
     logic [1:0] response;
     bit seen;
+    int writes_before;
+    int lines_before;
     switch_rate(8'hF0, 8'hF0, seen);
     write_ok(12'h008, 32'hFFFFFFFF);
     inject_single = 10;
@@ -1899,9 +2047,121 @@ module mlp_tb;
     read_expect(12'h00C, '1, 32'hFFF0_00F0, "RATE_STATUS after a cfg reset");
     read_expect(lane_register(1, 4), '1, 32'd256, "lane 1 QUIET_WINDOW after a cfg reset");
     write_ok(lane_register(4, 4), 32'd256);
+
+    // A write offered while the block is in reset is not taken, and its valids stay high
+    // into the first cycle after the reset, where it is taken. Traffic goes on meanwhile.
+    writes_before = 0;
+    lines_before = 0;
+    for (int n = 0; n < LANES; n++) begin
+      writes_before += writes_checked[n];
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      lines_before += lines_checked[c];
+    end
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(negedge cfg_clk);
+    fork
+      axil_write(12'h008, 32'h0000_0F00, response);
+      begin
+        repeat (4) @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    if (response !== OKAY || write_cycles != LOCAL_CYCLES) begin
+      fail($sformatf("IRQ_ENABLE write offered during a cfg reset: response %b after %0d cycles", response,
+                     write_cycles));
+    end
+    read_expect(12'h008, '1, 32'h0000_0F00, "IRQ_ENABLE written by an access offered during a cfg reset");
+    write_ok(12'h008, 32'h0);
+    for (int n = 0; n < LANES; n++) begin
+      writes_before -= writes_checked[n];
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      lines_before -= lines_checked[c];
+    end
+    if (writes_before >= 0 || lines_before >= 0) begin
+      fail("writes or lines stopped during a cfg reset");
+    end
     core_wait(600);
     finish_traffic();
     check_counters(8'hFF);
+  endtask
+
+  // Each lane's reset alone, in mid-traffic, one lane after the other. Writes and tags stay
+  // offered on every lane, so the reset lane's valids are high in the first cycle after its
+  // pin rises, and its register window is read in the first cfg cycle after.
+  task automatic reset_each_lane();
+    logic [31:0] data;
+    logic [1:0] response;
+    int writes_before [LANES];
+    real window_ns;
+    for (int n = 0; n < LANES; n++) begin
+      for (int tries = 0; tries < 300 && (phy_pending[n].size() == 0 || wr_valid[n] !== 1'b1); tries++) begin
+        core_wait(1);
+      end
+      if (phy_pending[n].size() == 0) begin
+        fail($sformatf("lane %0d had no read outstanding at its reset", n));
+      end
+      for (int m = 0; m < LANES; m++) begin
+        writes_before[m] = writes_checked[m];
+      end
+
+      // A line whose last half-burst arrived shortly before the reset may still be inside the
+      // lane, and then its tag is outstanding and the line comes back poisoned.
+      #(0.05 + 0.001 * rand_below(900));
+      lane_rst_n[n] = 1'b0;
+      foreach (line_expected[n / 2][k]) begin
+        if (line_expected[n / 2][k].lane == n && line_expected[n / 2][k].halves_sent == 4 &&
+            line_expected[n / 2][k].completed_at > $realtime - 12.0) begin
+          line_expected[n / 2][k].may_poison = 1;
+        end
+      end
+      core_wait(20);
+      for (int m = 0; m < LANES; m++) begin
+        if (m != n && writes_checked[m] == writes_before[m]) begin
+          fail($sformatf("lane %0d wrote nothing while lane %0d alone was in reset", m, n));
+        end
+      end
+      if (wr_ready[n] !== 1'b0 || tag_ready[n] !== 1'b0 || dfi_wrdata_en[n] !== 1'b0) begin
+        fail($sformatf("lane %0d: a port still open at the end of its reset", n));
+      end
+
+      // a start for a lane whose link is down is ignored
+      write_ok(12'h010, 32'h0000_0101 << n);
+      read_expect(12'h00C, 32'h0101_0101 << n, 32'h0, $sformatf("RATE_STATUS after a start for lane %0d in reset", n));
+
+      #(0.05 + 0.001 * rand_below(900));
+      lane_rst_n[n] = 1'b1;
+      write_epoch[n]++;
+      rate_expected[n] = 1'b0;
+      watch_first_cycle(n);
+      axil_read(lane_register(n, 5), data, response, 1);
+      if (response !== OKAY || read_cycles != LANE_CYCLES + n / 2 || data[0] !== 1'b0) begin
+        fail($sformatf("lane %0d STATUS read in the first cfg cycle after its reset: %h response %b after %0d cycles",
+                       n, data, response, read_cycles));
+      end
+      core_wait(30);
+    end
+
+    // The first tag waits for the quiet window, counted after the reset handshake and seen at
+    // the port through two synchronizer stages and two registers, for which we allow 100 ns.
+    window_ns = 256.0 * HI_PERIOD;
+    core_wait(360);
+    for (int n = 0; n < LANES; n++) begin
+      watch_first[n] = 0;
+      $display("  lane %0d reset alone: ports closed %0d edges after the pin fell; first write taken %0.1f ns, first tag %0.1f ns after release",
+               n, last_ready_fall[n], first_write_wait[n], first_tag_wait[n]);
+      if (first_write_wait[n] < 0.0 || first_write_wait[n] > 40.0) begin
+        fail($sformatf("lane %0d: the write offered from the first cycle after its reset taken after %0.1f ns",
+                       n, first_write_wait[n]));
+      end
+      if (first_tag_wait[n] < window_ns || first_tag_wait[n] > window_ns + 100.0) begin
+        fail($sformatf("lane %0d: the tag offered from the first cycle after its reset taken after %0.1f ns, expected %0.1f to %0.1f",
+                       n, first_tag_wait[n], window_ns, window_ns + 100.0));
+      end
+    end
+    $display("  slowest close of the ports after a lane reset pin fell: %0d core edges", worst_ready_fall);
   endtask
 
   task automatic run_reset_lane();
@@ -1909,7 +2169,7 @@ module mlp_tb;
     logic [1:0] response;
     bit seen;
     int rate;
-    switch_rate(8'h20, 8'h20, seen);
+    switch_rate(8'hA0, 8'hA0, seen);
     traffic(1, 1);
     wait_tags_started();
     core_wait(300);
@@ -1951,7 +2211,7 @@ module mlp_tb;
       fail($sformatf("lane 2 STATUS right after its reset: response %b", response));
     end
     core_wait(600);
-    read_expect(12'h00C, 32'hFFFFFFFF, 32'hFF000000, "RATE_STATUS after lane resets");
+    read_expect(12'h00C, 32'hFFFFFFFF, 32'hFF80_0080, "RATE_STATUS after lane resets");
     switch_requested[2] = 0;
 
     // the restored credits must carry full write rate again
@@ -1963,6 +2223,8 @@ module mlp_tb;
     if (rate < 100) begin
       fail($sformatf("lanes 2 and 5 write at %0d%% after their reset, expected 100%%", rate));
     end
+    reset_each_lane();
+    read_expect(12'h00C, 32'hFFFFFFFF, 32'hFF00_0000, "RATE_STATUS after each lane's reset");
     finish_traffic();
     $display("  poisoned lines checked: %0d", poisoned_checked);
     if (poisoned_checked < 2) begin
@@ -2062,6 +2324,123 @@ module mlp_tb;
     expect_uncorrectable[3] = 0;
     expect_unexpected[3] = 0;
     check_counters(8'h08);
+    requests_meeting_events();
+  endtask
+
+  // Requests that meet an event in one cycle. A read returns the state before the event of its
+  // own cycle, and a clear acts before that event, so a read and a clear issued at the same
+  // offset from an event split it between them: exactly one of the two sees it. Each trial
+  // starts on the same phase of the lane clock against cfg_clk, which repeats every 10 ns,
+  // on the lane whose clock edges lie farthest from core_clk's.
+  function automatic int quietest_lane();
+    int best;
+    real best_margin;
+    real margin;
+    best = 0;
+    best_margin = -1.0;
+    for (int n = 0; n < LANES; n++) begin
+      margin = (hi_phase[n] - 0.5) * 6.0;
+      margin = margin - $floor(margin);
+      margin = (margin < 0.5 ? margin : 1.0 - margin) / 6.0;
+      if (margin > best_margin) begin
+        best_margin = margin;
+        best = n;
+      end
+    end
+    return best;
+  endfunction
+
+  // One trial: the access is offered a number of cfg cycles after the start, and the burst
+  // is pushed to the PHY after a number of lane cycles
+  task automatic event_trial(int lane, int access_delay, int event_delay, bit clear, logic [11:0] address,
+                             logic [31:0] clear_value, output logic [31:0] result);
+    read_burst burst;
+    payload_t payload;
+    logic [31:0] data;
+    do begin
+      @(negedge cfg_clk);
+    end while (cfg_falls % 5 != 0);
+    payload = rand_payload();
+    burst = new(payload, INJECT_CRC_BOTH, 3, 5, 0);
+    fork
+      begin
+        repeat (event_delay) @(posedge phy_clk[lane]);
+        phy_extra[lane].push_back(burst);
+      end
+      begin
+        repeat (access_delay) @(negedge cfg_clk);
+        if (clear) begin
+          write_ok(address, clear_value);
+        end else begin
+          read_ok(address, data);
+        end
+      end
+    join
+    core_wait(40);
+    if (clear) begin
+      read_ok(address, data);
+    end
+    result = data;
+  endtask
+
+  task automatic requests_meeting_events();
+    int lane;
+    logic [31:0] seen [12];
+    logic [31:0] kept [12];
+    logic [31:0] bit_mask;
+    lane = quietest_lane();
+
+    // CRC_ERRORS: a burst with both CRC fields wrong and no tag adds 2. The burst moves by
+    // one lane cycle a trial, so that it reaches the counter in core cycles of either parity
+    // against the access, which the register bus delivers on every second core cycle only.
+    for (int k = 0; k < 12; k++) begin
+      write_ok(lane_register(lane, 0), 32'h0);
+      event_trial(lane, 2, k, 0, lane_register(lane, 0), 32'h0, seen[k]);
+      write_ok(lane_register(lane, 0), 32'h0);
+      event_trial(lane, 2, k, 1, lane_register(lane, 0), 32'h0, kept[k]);
+    end
+    for (int k = 0; k < 12; k++) begin
+      $display("  lane %0d CRC_ERRORS, event %0d lane cycles after the start: read %0d, kept by a clear %0d",
+               lane, k, seen[k], kept[k]);
+      if (!((seen[k] == 0 && kept[k] == 2) || (seen[k] == 2 && kept[k] == 0))) begin
+        fail($sformatf("lane %0d CRC_ERRORS with the event %0d lane cycles after the start: read %0d and a clear kept %0d, expected one of them 2",
+                       lane, k, seen[k], kept[k]));
+      end
+    end
+    if (seen[0] != 2 || seen[11] != 0) begin
+      fail("the counter trials did not span the cycle in which the event is counted");
+    end
+
+    // IRQ_STATUS: the same bursts raise events 0 and 3 of the lane, and a W1C clears them
+    bit_mask = 32'h9 << (4 * lane);
+    for (int k = 0; k < 8; k++) begin
+      write_ok(12'h004, '1);
+      event_trial(lane, k, 0, 0, 12'h004, 32'h0, seen[k]);
+      write_ok(12'h004, '1);
+      event_trial(lane, k, 0, 1, 12'h004, bit_mask, kept[k]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      $display("  IRQ_STATUS, access %0d cfg cycles after lane %0d's event: read %h, left by a W1C %h",
+               k, lane, seen[k], kept[k]);
+      if (!((seen[k] == 0 && kept[k] == bit_mask) || (seen[k] == bit_mask && kept[k] == 0))) begin
+        fail($sformatf("IRQ_STATUS %0d cfg cycles after lane %0d's event: read %h and a W1C left %h, expected one of them %h",
+                       k, lane, seen[k], kept[k], bit_mask));
+      end
+    end
+    if (seen[0] != 0 || seen[7] != bit_mask) begin
+      fail("the IRQ_STATUS trials did not span the cycle in which the event is taken");
+    end
+
+    write_ok(12'h004, '1);
+    irq_expected = '0;
+    for (int a = 0; a < 4; a++) begin
+      write_ok(lane_register(lane, a), 32'h0);
+    end
+    expect_crc[lane] = 0;
+    expect_corrected[lane] = 0;
+    expect_uncorrectable[lane] = 0;
+    expect_unexpected[lane] = 0;
+    check_counters(8'(1 << lane));
   endtask
 
   task automatic run_backpressure();
@@ -2119,6 +2498,10 @@ module mlp_tb;
 
   task automatic run_ordering();
     int rate;
+    int line_rate;
+    int lines_before [CHANNELS];
+    longint window_start;
+    longint window_cycles;
     // odd lanes answer much sooner, yet the even lane's line leaves first
     for (int n = 0; n < LANES; n++) begin
       read_latency_ns[n] = (n % 2 == 0) ? 60.0 : 8.0;
@@ -2135,16 +2518,69 @@ module mlp_tb;
       read_latency_ns[n] = 20.0;
     end
 
-    // in-phase lanes at full read rate
+    // DR-2: both lanes of each channel stream reads in phase at lane_hi with lineC_ready high.
+    // The channel must release 0.6 lines a core cycle, and every tag port stays open.
     traffic(1, 1);
     core_wait(300);
+
+    // Both lanes of a channel start their lines on one edge: every PHY finishes its line and
+    // waits, and all start again together. Back to back, they then stay in step.
+    for (int n = 0; n < LANES; n++) begin
+      phy_line_hold[n] = 1;
+    end
+    core_wait(12);
+    for (int n = 0; n < LANES; n++) begin
+      phy_line_hold[n] = 0;
+    end
+    core_wait(100);
     start_window();
+    for (int c = 0; c < CHANNELS; c++) begin
+      lines_before[c] = lines_checked[c];
+    end
+    for (int n = 0; n < LANES; n++) begin
+      tag_ready_low[n] = 0;
+      bursts_started[n] = 0;
+      bursts_in_step[n] = 0;
+    end
+    window_start = core_cycles;
+    watch_tag_ready = 1;
+    count_burst_starts = 1;
     core_wait(900);
     measure_dfi = 0;
+    watch_tag_ready = 0;
+    count_burst_starts = 0;
+    window_cycles = core_cycles - window_start;
     rate = window_rate(1, 8'hFF);
     $display("  in-phase read and write rate: %0d%%", rate);
     if (rate < 100) begin
       fail($sformatf("in-phase lanes moved %0d%% of a half-burst per lane clock, expected 100%%", rate));
+    end
+
+    // 0.6 lines a core cycle is 100%, rounded to the nearest percent
+    line_rate = 100;
+    for (int c = 0; c < CHANNELS; c++) begin
+      longint lines;
+      int channel_rate;
+      lines = lines_checked[c] - lines_before[c];
+      channel_rate = int'((lines * 1000 + 3 * window_cycles) / (6 * window_cycles));
+      $display("  line %0d: %0d lines in %0d core cycles (%0d%% of 0.6 a cycle), bursts in step %0d of %0d",
+               c, lines, window_cycles, channel_rate, bursts_in_step[2 * c + 1], bursts_started[2 * c + 1]);
+      if (channel_rate < line_rate) begin
+        line_rate = channel_rate;
+      end
+      if (bursts_in_step[2 * c + 1] * 10 < bursts_started[2 * c + 1] * 9) begin
+        fail($sformatf("lanes %0d and %0d started only %0d of %0d bursts on the same lane clock edge",
+                       2 * c, 2 * c + 1, bursts_in_step[2 * c + 1], bursts_started[2 * c + 1]));
+      end
+    end
+    $display("FIGURE inphase_line_rate_pct %0d", line_rate);
+    if (line_rate < 100) begin
+      fail($sformatf("in-phase lanes: a channel released %0d%% of 0.6 lines a core cycle, expected 100%%", line_rate));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (tag_ready_low[n] != 0) begin
+        fail($sformatf("in-phase lanes: tag%0d_ready low in %0d cycles after warm-up", n, tag_ready_low[n]));
+      end
     end
   endtask
 
@@ -2207,6 +2643,23 @@ module mlp_tb;
     read_expect(lane_register(7, 6), '1, 32'h0, "lane 7 register 6");
     read_expect(lane_register(7, 15), '1, 32'h0, "lane 7 register 15");
     write_ok(lane_register(7, 9), 32'h1234_5678);
+    read_expect(lane_register(7, 9), '1, 32'h0, "lane 7 register 9 after a write");
+
+    // writes to read-only and unmapped addresses change nothing, also where an address
+    // decoded on too few bits would alias a register
+    write_ok(12'h00C, 32'h00FF_FFFF);
+    write_ok(lane_register(2, 5), 32'hFFFF_FFFF);
+    write_ok(12'h300, 32'hFFFF_FFFF);
+    write_ok(12'h408, 32'hFFFF_FFFF);
+    write_ok(12'h510, 32'h0000_FFFF);
+    write_ok(12'h904, 32'hFFFF_FFFF);
+    write_ok(12'hF00, 32'h0000_FFFF);
+    read_expect(12'h00C, '1, 32'hFF00_0000, "RATE_STATUS after writes to read-only and unmapped addresses");
+    read_expect(12'h008, '1, 32'h0, "IRQ_ENABLE after writes to unmapped addresses");
+    read_expect(lane_register(2, 5), 32'h0000_3F1F, 32'h0000_001C, "lane 2 STATUS after a write");
+    read_expect(lane_register(0, 4), '1, 32'd256, "lane 0 QUIET_WINDOW after writes to unmapped addresses");
+    read_expect(12'h300, '1, 32'h0, "unmapped 300 after a write");
+    read_expect(12'h408, '1, 32'h0, "unmapped 408 after a write");
 
     // outstanding tags counted by the lane
     phy_hold[1] = 1;
@@ -2236,11 +2689,25 @@ module mlp_tb;
       fail("the idle latency checks did not run on every lane");
     end
 
-    // a switch request for a lane already switching is ignored
+    // A start for a lane already switching is ignored for that lane, even with another target,
+    // and a start for another lane in the same write is taken
     switch_requested[0] = 1;
+    switch_requested[1] = 1;
     write_ok(12'h010, 32'h0000_0101);
-    write_ok(12'h010, 32'h0000_0001);
-    switch_rate(8'h01, 8'h01, seen);
+    read_expect(12'h00C, 32'h0000_0300, 32'h0000_0100, "RATE_STATUS with lane 0 switching");
+    write_ok(12'h010, 32'h0000_0203);
+    for (int tries = 0; tries < 300; tries++) begin
+      read_ok(12'h00C, data);
+      if (data[15:8] == 8'h00) begin
+        break;
+      end
+    end
+    read_expect(12'h00C, '1, 32'hFF03_0003, "RATE_STATUS after a second start for lane 0 during its switch");
+    switch_requested[0] = 0;
+    switch_requested[1] = 0;
+    rate_expected[0] = 1'b1;
+    rate_expected[1] = 1'b1;
+    switch_rate(8'h02, 8'h00, seen);
     read_expect(12'h00C, '1, 32'hFF01_0001, "RATE_STATUS with lane 0 at lane_lo");
     read_expect(lane_register(0, 5), 32'h0000_0007, 32'h0000_0007, "lane 0 STATUS at lane_lo");
     switch_rate(8'h01, 8'h00, seen);
@@ -2688,6 +3155,7 @@ module mlp_tb;
   endtask
 
   task automatic run_limits();
+    real lowered_at;
     logic [31:0] data;
     logic [1:0] response;
     int writes_landed_after_error;
@@ -2885,6 +3353,16 @@ module mlp_tb;
       opened[n] = -1.0;
       tag_enable[n] = 1;
     end
+
+    // lane 0's window is lowered while it runs, below the count already reached
+    lowered_at = -1.0;
+    fork
+      begin
+        #1000.0;
+        write_ok(lane_register(0, 4), 32'h0000_0100);
+        lowered_at = $realtime;
+      end
+    join_none
     while ($realtime - release_time < window_ns + 200.0) begin
       core_wait(1);
       for (int n = 0; n < LANES; n++) begin
@@ -2895,11 +3373,18 @@ module mlp_tb;
     end
     // The window is counted after the reset handshake and reaches the port through two
     // synchronizer stages and two registers, which we allow 100 ns.
-    for (int n = 0; n < LANES; n++) begin
+    for (int n = 1; n < LANES; n++) begin
       if (opened[n] < window_ns || opened[n] > window_ns + 100.0) begin
         fail($sformatf("lane %0d took tags %0.1f ns after its reset with QUIET_WINDOW 0x1100, expected %0.1f to %0.1f",
                        n, opened[n], window_ns, window_ns + 100.0));
       end
+    end
+    $display("  lane 0 took tags %0.1f ns after its window was lowered to 0x100 while it ran",
+             opened[0] + release_time - lowered_at);
+    if (lowered_at < 0.0 || opened[0] + release_time < lowered_at - 15.0 ||
+        opened[0] + release_time > lowered_at + 100.0) begin
+      fail($sformatf("lane 0 took tags %0.1f ns after its reset, with its window lowered at %0.1f ns",
+                     opened[0], lowered_at - release_time));
     end
     $display("  tags taken %0.1f to %0.1f ns after the lane resets with a window of %0.1f ns",
              opened[0], opened[7], window_ns);
@@ -3013,6 +3498,9 @@ module mlp_tb;
       closed_until_ack[n] = 0;
       release_on_link[n] = 0;
       stale_on_link[n] = 0;
+      watch_first[n] = 0;
+      ready_fall_edges[n] = -1;
+      burst_start_time[n] = -1.0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       line_ready[c] = 1'b1;
