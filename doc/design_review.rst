@@ -51,11 +51,15 @@ whose misses are listed in the README and the pending list.
      - The bank holds a line's first burst in a register and writes the whole
        line in one cycle, so each bank is written on 0.3 of the cycles and 0.7
        are left for reads.
-     - ``+test=workload`` with the lanes offset, ``line_rate_pct`` of 100.
-       Lanes in phase run only in ``+test=ordering``, which measures no line
-       rate, and no run checks ``tagN_ready`` high after warm-up.
-     - pass on the RTL for offset lanes, ``line_rate_pct`` 100; the in-phase
-       case is not measured (open)
+     - ``+test=workload`` with the lanes offset, ``line_rate_pct`` of 100,
+       and ``+test=ordering`` for lanes in phase at lane_hi: both lanes of
+       each channel start their lines on one lane clock edge and stream reads
+       back to back for 900 core cycles with ``lineC_ready`` high, and each
+       channel must release 0.6 lines a core cycle
+       (``inphase_line_rate_pct``) with every ``tagN_ready`` high throughout
+     - pass on the RTL, ``line_rate_pct`` 100 and ``inphase_line_rate_pct``
+       100 (540 lines in 900 cycles on every channel, every burst of both
+       lanes in step); lanes in phase at lane_lo are not run
    * - DR-3
      - Idle lanes and three complete lines in one bank, behind a single line
        output register. A second read lands while ``lineC_ready`` is low and
@@ -75,8 +79,9 @@ whose misses are listed in the README and the pending list.
      - Tags are refused after a core or lane reset until the read bus has been
        quiet for ``QUIET_WINDOW`` lane cycles. A burst with no outstanding tag
        is dropped and counted.
-     - ``+test=reset_core``, with a tag offered in the first cycle after the
-       reset
+     - ``+test=reset_core``, with a write and a tag offered on every lane in
+       the first cycle after the reset and a lane register read refused with
+       SLVERR in that cycle
      - pass on the RTL
    * - DR-5
      - A core reset while a lane runs at lane_lo. The rate select, kept in the
@@ -178,7 +183,8 @@ whose misses are listed in the README and the pending list.
        sequence, gray(2) to gray(13), whose wrap changes one bit.
      - the pointer code test (``tests/gray_code``): every step of both FIFOs'
        pointers, the wrap included, changes one bit over twelve codes
-     - pass on the RTL; the test fails on a plain Gray count
+     - pass on the RTL; the step check fails on a plain Gray count, and the
+       code count on a ten-state cyclic Gray code (``tests/cases``)
    * - DR-15
      - A lane reset leaves the top's credit counter for the lane at its old
        value, while the lane's FIFO has been flushed, so credits are counted
@@ -186,8 +192,10 @@ whose misses are listed in the README and the pending list.
      - serious
      - ``ctl_link_up`` low forces the top's counter to zero, and the lane grants
        exactly ``FIFO_DEPTH`` credits when the link comes up.
-     - ``+test=reset_lane`` in mid-traffic, with a write offered in the first
-       cycle after the reset
+     - ``+test=reset_lane`` in mid-traffic: lanes 2 and 5 together, then
+       each lane's reset alone (one of them at lane_lo), with a write and a
+       tag offered in the first cycle after each reset and the lane's
+       register window read in the first cfg cycle after it
      - pass on the RTL
    * - DR-16
      - A core reset during an AXI4-Lite access to a lane register. The lane's

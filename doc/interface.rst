@@ -399,6 +399,13 @@ write offered while the top holds no credit            ``wrN_ready`` is low, and
 tags accepted on both lanes of a channel in one cycle  both are taken, and the even lane's line leaves first
 bank write and line read on one bank in one cycle      the write wins, and the read goes a cycle later
 write and tag on one lane in one cycle                 independent, both are taken
+write offered while its lane's link is down            ``wrN_ready`` is low, and the write waits until the link is up
+tag offered while its lane's link is down              ``tagN_ready`` is low, and the tag waits until the link is up and
+                                                       the quiet window has passed
+write or tag taken before the ready falls at a reset   see section Resets (a write is discarded, a tag comes back
+                                                       poisoned)
+line completed just before a lane reset                the line leaves whole or poisoned, which of the two is free (see
+                                                       section Resets)
 read burst with no outstanding tag                     dropped, counted in ``UNEXPECTED``, event 3 raised
 read burst during the quiet window after a reset       dropped, counted in ``UNEXPECTED``, event 3 raised
 half-burst with a CRC error                            flagged in its line and counted, data still decoded, event 0 raised
@@ -414,8 +421,9 @@ writes and tags offered to the lane during the switch  ``wrN_ready`` and ``tagN_
 writes and tags accepted before the switch             completed at the old rate, none lost or repeated
 read data arriving during the switch                   no tag is outstanding, so it is dropped and counted as unexpected
 the other lanes                                        not affected
-``RATE_SWITCH`` for a lane already switching           ignored for that lane
-``RATE_SWITCH`` for a lane whose link is down          ignored for that lane
+``RATE_SWITCH`` for a lane already switching           ignored for that lane, whatever its target bit
+``RATE_SWITCH`` for a lane whose link is down          ignored for that lane, also during the lane's own reset
+``RATE_SWITCH`` naming several lanes                   each lane is started or ignored on its own
 ``RATE_SWITCH`` to the rate the lane runs              the ports close, drain and reopen, the clock does not change
 ``RATE_SWITCH`` while the core side is in reset        answered OKAY and dropped
 core reset during a switch                             the switch ends, and the rate does not change
@@ -429,13 +437,29 @@ Registers
 Case                                                     Outcome
 =======================================================  ============================================================
 read and write of one register waiting in one cycle      the write is served first, so the read returns the new value
+read of ``IRQ_STATUS`` and a new event in one cycle      the read returns the bit as it was, and the event sets it
 W1C of an ``IRQ_STATUS`` bit and a new event in a cycle  the event wins, and the bit stays set
+counter read and an event in one cycle                   the read returns the count before the event, which is counted
 counter cleared by a write and an event in one cycle     the clear acts first, and the event is counted
+``QUIET_WINDOW`` written while the lane's window runs    the window passes once the count has reached the new value
+                                                         (at once if it is already past it); after the window has
+                                                         passed, a new value acts from the next reset
+write to ``ID``, ``RATE_STATUS`` or a lane's ``STATUS``  OKAY, and the write is ignored
+write to an unmapped address or lane words 6 to 15       OKAY, and the write is ignored; a read returns 0 with OKAY
+lane register access while the lane is in reset          served as usual, since the lane registers are in the core side
 lane register access cut by a core reset                 SLVERR, read data 0, effect in the lane not defined
 lane register access before the register bus is up       SLVERR at once, read data 0
-access offered while the cfg side is in reset            not accepted, since the ready outputs are low
+access offered while the cfg side is in reset            not accepted, since the ready outputs are low; with its valids
+                                                         held, it is accepted after the reset
 access in progress when ``cfg_rst_n`` is asserted        dropped without a response
 =======================================================  ============================================================
+
+Because a read returns the state before an event of its own cycle and a clear acts
+before it, a read and a clear that reach a register at the same time never both see
+an event, nor both miss it. The cycle in which an event reaches a counter is not
+visible at the ports, so the testbench checks this pairing, for a counter and for
+``IRQ_STATUS``, by moving the event in steps of one lane cycle or one cfg cycle
+against the access.
 
 Resets
 ======
@@ -456,15 +480,22 @@ Pin              Takes effect                         Low for at least
 No port accepts a transfer while the logic behind it is in reset. Every
 ready and ``lineC_valid`` is cleared at the same edge at which the logic behind
 it enters reset or earlier, so each is low in every cycle in which that logic
-is in reset, and stays low until the logic has left reset. A transfer offered
-in the first cycle after a reset pin is released therefore waits with valid
-held, and is then accepted normally. A lane reset reaches the top's ports of
-lane N through the lane's link, so ``wrN_ready`` and ``tagN_ready`` fall a few
-core cycles after the lane side enters reset. A write or tag accepted in
-those cycles is handled as given in section Handshakes. The PHY's read data
-cannot be refused, so read data that arrives while either side of the lane is
-in reset is ignored and not counted. What each reset does inside is given in
-the PURUS-MLP specification, section Reset of each domain alone.
+is in reset, and stays low until the logic has left reset. At the top the
+readies fall at the third edge after the pin falls, and the logic, with
+``irq``, ``axil_bvalid`` and ``axil_rvalid``, is reset at the fourth. A
+transfer offered in the first cycle after a reset pin is released therefore
+waits with valid held, and is then accepted normally.
+
+A lane reset reaches the top's ports of lane N through the lane's link, so
+``wrN_ready`` and ``tagN_ready`` are low from the ninth ``core_clk`` edge after
+``laneN_rst_n`` falls at the latest. A write accepted before then is discarded,
+and a tag comes back as a poisoned line, as given in section Handshakes. A
+line whose last half-burst reached the pins less than 12 ns before
+``laneN_rst_n`` fell may still be inside the lane when the reset takes effect,
+and then leaves poisoned, else whole. The PHY's read data cannot be refused, so
+read data that arrives while either side of the lane is in reset is ignored and
+not counted. What each reset does inside is given in the PURUS-MLP
+specification, section Reset of each domain alone.
 
 Core reset
 ----------
@@ -475,7 +506,7 @@ Port                During the reset  After it
 ``wrN_ready``       low               rises once the lane's link is up and its credits are granted
 ``tagN_ready``      low               rises once the lane's quiet window has passed
 ``lineC_valid``     low               rises with the first line completed after the reset
-``dfiN_wrdata_en``  low               follows new writes
+``dfiN_wrdata_en``  low (see below)   follows new writes
 ``dfiN_rddata``     ignored           bursts with no outstanding tag are dropped and counted
 ``laneN_rate_lo``   unchanged         unchanged
 lane registers      SLVERR            SLVERR until the register bus is up, then normal
@@ -483,21 +514,25 @@ lane registers      SLVERR            SLVERR until the register bus is up, then 
 
 A core reset loses the writes that the lane side has not yet taken from its
 FIFO, and the lines not yet released. A write that the lane side has taken is
-driven whole. Reads already issued keep arriving from the PHY, and are dropped and
+driven whole, so ``dfiN_wrdata_en`` can stay high for a few lane cycles into
+the reset. It is low from nine core cycles after the reset takes effect at the
+latest. Reads already issued keep arriving from the PHY, and are dropped and
 counted as unexpected once the lane's reset handshake is done.
 
 Cfg reset
 ---------
 
-=================================  ================  ====================================
-Port                               During the reset  After it
-=================================  ================  ====================================
-``axil_awready``, ``axil_wready``  low               rise when the block is out of reset
-``axil_arready``                   low               rises when the block is out of reset
-``axil_bvalid``, ``axil_rvalid``   low               normal
-``irq``                            low               low until a new enabled event
-traffic and DFI ports              not affected      not affected
-=================================  ================  ====================================
+=================================  =============================  ====================================
+Port                               During the reset               After it
+=================================  =============================  ====================================
+``axil_awready``, ``axil_wready``  low                            rise when the block is out of reset
+``axil_arready``                   low                            rises when the block is out of reset
+``axil_bvalid``, ``axil_rvalid``   low, from an edge after the    normal
+                                   readies
+``irq``                            low, from an edge after the    low until a new enabled event
+                                   readies
+traffic and DFI ports              not affected                   not affected
+=================================  =============================  ====================================
 
 A cfg reset changes no rate and loses no traffic. ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` come out of it at 0. Events during the reset are counted in the
