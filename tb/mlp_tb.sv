@@ -677,6 +677,24 @@ module mlp_tb;
     end
   endtask
 
+  // A burst with no tag counts as unexpected, and its errors count too
+  task automatic count_extra(int lane, read_burst sent);
+    expect_unexpected[lane]++;
+    irq_expected[4 * lane + 3] = 1'b1;
+    if (sent.flags[1:0] != 2'b00) begin
+      expect_crc[lane] += crc_halves(sent);
+      irq_expected[4 * lane] = 1'b1;
+    end
+    if (sent.flags[2]) begin
+      expect_corrected[lane]++;
+      irq_expected[4 * lane + 1] = 1'b1;
+    end
+    if (sent.flags[3]) begin
+      expect_uncorrectable[lane]++;
+      irq_expected[4 * lane + 2] = 1'b1;
+    end
+  endtask
+
   // Stale bursts back to back while a switch waits. Once the core reset's edge is known, a
   // judged lane's last half goes to the lane edge two before the first one after that edge,
   // as the second half of a burst, with one idle cycle before it where the pairing needs it.
@@ -808,8 +826,7 @@ module mlp_tb;
       end
     end else if (!phy_hold[lane] && phy_extra[lane].size() > 0) begin
       phy_extra_current[lane] = phy_extra[lane].pop_front();
-      expect_unexpected[lane]++;
-      irq_expected[4 * lane + 3] = 1'b1;
+      count_extra(lane, phy_extra_current[lane]);
       dfi_rddata[lane] = phy_extra_current[lane].halves[0];
       dfi_rddata_valid[lane] = 1'b1;
       phy_extra_half[lane] = 1;
@@ -2325,6 +2342,32 @@ module mlp_tb;
     expect_unexpected[3] = 0;
     check_counters(8'h08);
     requests_meeting_events();
+
+    // Every counter of every lane past 256, so that each carries into its second byte: bursts
+    // with no tag, 300 with a single-bit error and 300 with a double error
+    for (int n = 0; n < LANES; n++) begin
+      for (int k = 0; k < 600; k++) begin
+        read_burst burst;
+        payload_t payload;
+        int where_a;
+        payload = rand_payload();
+        where_a = rand_below(CODEWORD_BITS);
+        burst = new(payload, k < 300 ? INJECT_SINGLE : INJECT_DOUBLE, where_a,
+                    (where_a + 1 + rand_below(CODEWORD_BITS - 1)) % CODEWORD_BITS, rand_below(2));
+        phy_extra[n].push_back(burst);
+      end
+    end
+    for (int tries = 0; tries < 2000 && phy_extra[0].size() + phy_extra[7].size() > 0; tries++) begin
+      core_wait(1);
+    end
+    core_wait(40);
+    for (int n = 0; n < LANES; n++) begin
+      if (expect_corrected[n] < 256 || expect_uncorrectable[n] < 256 || expect_unexpected[n] < 256) begin
+        fail($sformatf("lane %0d counters expected at %0d, %0d and %0d, not all past 256", n, expect_corrected[n],
+                       expect_uncorrectable[n], expect_unexpected[n]));
+      end
+    end
+    check_counters(8'hFF);
   endtask
 
   // Requests that meet an event in one cycle. A read returns the state before the event of its
