@@ -15,7 +15,9 @@ PURUS-MLP specification and the PURUS-MLP interface.
 The covering column names the testbench run (by its plusargs), the project's
 own test or the sign-off item that covers each case. Every testbench run
 passes on the RTL (12 of 12), and sign-off's bench check passes 33 of 33
-items at the top. The rate-switch pulse test passes with a shortest lane_clk
+items at the top (``signoff run --only lock,design,bench,coverage,mutants``
+at 4d301d3, with coverage at 98.9% of lines and 99.3% of branches and 30 of
+30 mutants caught, 17 of 20 in control logic). The rate-switch pulse test passes with a shortest lane_clk
 phase of 0.417 ns each way, and it fails as intended when given a 200 ps
 phase. Both protocol models pass. The lane passes its whole sign-off run on
 its routed layout; the top's routed layout has its first whole sign-off run,
@@ -59,7 +61,8 @@ whose misses are listed in the README and the pending list.
        (``inphase_line_rate_pct``) with every ``tagN_ready`` high throughout
      - pass on the RTL, ``line_rate_pct`` 100 and ``inphase_line_rate_pct``
        100 (540 lines in 900 cycles on every channel, every burst of both
-       lanes in step); lanes in phase at lane_lo are not run
+       lanes in step; ``make test`` at 4d301d3); lanes in phase at lane_lo
+       are not run
    * - DR-3
      - Idle lanes and three complete lines in one bank, behind a single line
        output register. A second read lands while ``lineC_ready`` is low and
