@@ -99,7 +99,7 @@ proc build_branch {name pattern source lead registers report} {
   # Its own tree where it has several pins, then the chain
   estimate_parasitics -placement
   if {[llength [branch_pins $pattern]] > 1} {
-    build_net_tree $name $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW)
+    build_net_tree $name $::env(CTS_BUFFERS) [env_or BRANCH_MAX_SKEW $::env(CTS_MAX_SKEW)]
     # The tree's first buffer sits among its pins, which can lie far from the root: that
     # wire gets repeaters, as the delay chain will drive it
     set first [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"]
@@ -110,6 +110,14 @@ proc build_branch {name pattern source lead registers report} {
       }
     }
   }
+
+  # The delay chain's small cells stand at the root and would drive the wire to the tree
+  # themselves: on the first global routes of the third top, the lanes' scan_clk branch had
+  # a BUFx2 on 42 fF with 278 ps of slew, 200 ps late. A strong buffer behind the chain
+  # drives that wire instead.
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -net [get_nets -of_objects [get_pins ${name}_root/Y]] \
+    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name clock_repeater -net_name clock_repeater
+  detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set tree [tree_figures [tree_sinks ${name}_root/Y]]

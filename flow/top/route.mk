@@ -32,6 +32,10 @@ export CLOCK_BRANCHES = sram_clock,*.u_ram/clk,u_core_clock_mux.u_mux/Y,70,func_
   cfg_scan_clock,u_cfg_clock_mux.u_mux/B1,scan_clk,0,shift
 export BRANCH_TREE = u_core_clock_mux.u_mux/Y
 export BRANCH_BUFFER = BUFx4_ASAP7_75t_L
+# The lanes' scan_clk branch spans all eight lanes. Built to the main tree's 50 ps, it
+# clocked lanes 0 and 7 some 20 ps late, and their DFI inputs missed shift hold by 24 ps,
+# where no cell fits between the pin and the lane.
+export BRANCH_MAX_SKEW = 10
 export BRANCH_MODES = shift
 # scan_clk is held low in func_hi, so the tree stage leaves its port net unbuffered; cfg_clk
 # meets its test mux straight from the port, which sign-off's port check fails
