@@ -29,10 +29,12 @@ foreach {option name} {-slew_margin REPAIR_SLEW_MARGIN -cap_margin REPAIR_CAP_MA
     lappend margins $option $::env($name)
   }
 }
-repair_design {*}$margins
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-# A level with scene repair mends hold in the session of every mode that follows
+# A level with scene repair mends slew, load, setup and hold in the session of every mode
+# that follows. Here, func_hi's slew repair and setup repair resized and took out hold
+# buffers that only shift needs, which took shift hold from -15 ps to -110 ps.
 if {[env_list SCENE_REPAIR_MODES] eq ""} {
+  repair_design {*}$margins
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 }
 detailed_placement
