@@ -30,8 +30,7 @@ foreach {option name} {-slew_margin REPAIR_SLEW_MARGIN -cap_margin REPAIR_CAP_MA
   }
 }
 # A level with scene repair mends slew, load, setup and hold in the session of every mode
-# that follows. Here, func_hi's slew repair and setup repair resized and took out hold
-# buffers that only shift needs, which took shift hold from -15 ps to -110 ps.
+# that follows, so that no repair here resizes or removes cells that another mode needs
 if {[env_list SCENE_REPAIR_MODES] eq ""} {
   repair_design {*}$margins
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
