@@ -48,24 +48,29 @@ routed-picture: $(RESULTS)/final.png
 
 # A level with ECO modes finishes the ECO's database, the others the routed one
 export FINISH_SOURCE = $(if $(strip $(ECO_MODES)),eco,route)
-$(FINAL) &: $(ROUTE_RESULTS)/$(FINISH_SOURCE).odb flow/common/finish.tcl $(COMMON) $(ROUTE_COMMANDS)
+$(FINAL) &: $(call stamp,$(RESULTS),finish,$(ROUTE_RESULTS)/$(FINISH_SOURCE).odb flow/common/finish.tcl $(COMMON) \
+  $(ROUTE_COMMANDS) $(LEVEL_SETTINGS) $(BLOCK_VIEWS))
 	$(PNR) flow/common/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 
-$(RESULTS)/final.gds: $(RESULTS)/final.def scripts/gds_merge.py $(BLOCK_GDS)
-	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/gds_merge.py --def $< --layer-map $(LAYER_MAP) \
+$(RESULTS)/final.gds: $(call stamp,$(RESULTS),gds,$(RESULTS)/final.def scripts/gds_merge.py $(BLOCK_GDS) $(LEVEL_SETTINGS) \
+  $(ADDITIONAL_LEFS))
+	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS)/final.def --layer-map $(LAYER_MAP) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(ADDITIONAL_LEFS) --gds $(CELL_GDS) \
 	  $(addprefix --block ,$(BLOCK_GDS)) \
 	  --allow-empty '$(EMPTY_CELLS)' --output $@ 2>&1 | tee $(LOGS)/gds.log
 
 # Views of a hardened level for the one above, from the finished layout. Each corner's
-# Liberty is written in a session of its own.
-$(RESULTS)/$(DESIGN_NAME).lef: $(RESULTS)/final.odb flow/common/abstract.tcl $(COMMON)
+# Liberty is written in a session of its own, and all of them again when one's inputs change.
+$(RESULTS)/$(DESIGN_NAME).lef: $(call stamp,$(RESULTS),abstract,$(RESULTS)/final.odb flow/common/abstract.tcl $(COMMON) \
+  $(LEVEL_SETTINGS) $(BLOCK_VIEWS))
 	$(PNR) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
 
-$(RESULTS)/$(DESIGN_NAME)_%.lib: $(RESULTS)/final.odb $(RESULTS)/final_%.spef $(VIEW_SDC) flow/common/timing_view.tcl $(COMMON)
+$(RESULTS)/$(DESIGN_NAME)_%.lib: $(call stamp,$(RESULTS),timing_views,$(RESULTS)/final.odb \
+  $(foreach corner,$(FINISH_CORNERS),$(RESULTS)/final_$(corner).spef) $(VIEW_SDC) flow/common/timing_view.tcl $(COMMON) \
+  $(LEVEL_SETTINGS) $(BLOCK_VIEWS))
 	export VIEW_CORNER=$*; $(PNR) flow/common/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
 
-$(RESULTS)/final.png: $(RESULTS)/final.gds scripts/gds_picture.py
-	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/gds_picture.py --gds $< --width $(PICTURE_WIDTH) --output $@
+$(RESULTS)/final.png: $(call stamp,$(RESULTS),routed_picture,$(RESULTS)/final.gds scripts/gds_picture.py)
+	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/gds_picture.py --gds $(RESULTS)/final.gds --width $(PICTURE_WIDTH) --output $@
 
 endif

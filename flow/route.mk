@@ -41,7 +41,7 @@ export ROUTE_REPORTS = $(ROUTE_RESULTS)/reports
 ROUTE_PNR = cd $(PROJECT_ROOT) && mkdir -p $(ROUTE_LOGS) $(ROUTE_REPORTS) && $(PNR_CMD)
 export ROUTE_COMMANDS = tools/route_commands.tcl
 ROUTE_COMMON = $(COMMON) $(ROUTE_COMMANDS) $(addprefix flow/common/,corners.tcl clock_report.tcl routing_layers.tcl) $(MODE_SDC_FILES) \
-  $(wildcard $(dir $(DESIGN_CONFIG))route.mk)
+  $(wildcard $(dir $(DESIGN_CONFIG))route.mk) $(LEVEL_SETTINGS) $(BLOCK_VIEWS)
 
 .PHONY: cts global-route route eco
 
@@ -57,8 +57,9 @@ $(ROUTE_RESULTS)/placed.odb: $(RESULTS)/placed.odb
 # The tree is built and repaired in the main mode, and so are the global routes. The modes
 # in HOLD_MODES then repair hold, each in a session of its own, on the same database, and
 # the modes in SCENE_REPAIR_MODES repair setup and hold together in one session.
-$(ROUTE_RESULTS)/cts.odb: $(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl flow/common/branch.tcl flow/common/delay_chain.tcl \
-  flow/common/mode_branches.tcl flow/common/hold.tcl flow/common/repair.tcl $(ROUTE_COMMON)
+$(ROUTE_RESULTS)/cts.odb: $(call stamp,$(ROUTE_RESULTS),cts,$(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl \
+  flow/common/branch.tcl flow/common/delay_chain.tcl flow/common/mode_branches.tcl flow/common/hold.tcl \
+  flow/common/repair.tcl $(ROUTE_COMMON))
 	$(ROUTE_PNR) flow/common/cts.tcl 2>&1 | tee $(ROUTE_LOGS)/cts.log
 	for mode in $(BRANCH_MODES); do \
 	  export MODE=$$mode; $(ROUTE_PNR) flow/common/mode_branches.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_branches_$$mode.log || exit 1; \
@@ -68,20 +69,22 @@ $(ROUTE_RESULTS)/cts.odb: $(ROUTE_RESULTS)/placed.odb flow/common/cts.tcl flow/c
 	done
 	$(if $(strip $(SCENE_REPAIR_MODES)),export STAGE=cts; $(ROUTE_PNR) flow/common/repair.tcl 2>&1 | tee $(ROUTE_LOGS)/cts_scenes.log)
 
-$(ROUTE_RESULTS)/global_route.odb: $(ROUTE_RESULTS)/cts.odb flow/common/global_route.tcl flow/common/hold.tcl flow/common/repair.tcl $(ROUTE_COMMON)
+$(ROUTE_RESULTS)/global_route.odb: $(call stamp,$(ROUTE_RESULTS),global_route,$(ROUTE_RESULTS)/cts.odb \
+  flow/common/global_route.tcl flow/common/hold.tcl flow/common/repair.tcl $(ROUTE_COMMON))
 	$(ROUTE_PNR) flow/common/global_route.tcl 2>&1 | tee $(ROUTE_LOGS)/global_route.log
 	for mode in $(HOLD_MODES); do \
 	  export STAGE=global_route MODE=$$mode; $(ROUTE_PNR) flow/common/hold.tcl 2>&1 | tee $(ROUTE_LOGS)/global_route_hold_$$mode.log || exit 1; \
 	done
 	$(if $(strip $(SCENE_REPAIR_MODES)),export STAGE=global_route; $(ROUTE_PNR) flow/common/repair.tcl 2>&1 | tee $(ROUTE_LOGS)/global_route_scenes.log)
 
-$(ROUTE_RESULTS)/route.odb: $(ROUTE_RESULTS)/global_route.odb flow/common/route.tcl $(ROUTE_COMMON)
+$(ROUTE_RESULTS)/route.odb: $(call stamp,$(ROUTE_RESULTS),route,$(ROUTE_RESULTS)/global_route.odb flow/common/route.tcl \
+  $(ROUTE_COMMON))
 	$(ROUTE_PNR) flow/common/route.tcl 2>&1 | tee $(ROUTE_LOGS)/route.log
 
 # ECO on the routed database, one session for each mode in ECO_MODES, the main mode first.
 # Each session's report ends with its slack after the ECO; one that lacks it failed.
 ECO_MODES ?=
-$(ROUTE_RESULTS)/eco.odb: $(ROUTE_RESULTS)/route.odb flow/common/eco.tcl $(ROUTE_COMMON)
+$(ROUTE_RESULTS)/eco.odb: $(call stamp,$(ROUTE_RESULTS),eco,$(ROUTE_RESULTS)/route.odb flow/common/eco.tcl $(ROUTE_COMMON))
 	rm -f $@ $(foreach mode,$(ECO_MODES),$(ROUTE_REPORTS)/eco_$(mode).txt)
 	source=route; for mode in $(ECO_MODES); do \
 	  export MODE=$$mode ECO_SOURCE=$$source; $(ROUTE_PNR) flow/common/eco.tcl 2>&1 | tee $(ROUTE_LOGS)/eco_$$mode.log; \
