@@ -92,12 +92,18 @@ $(ROUTE_RESULTS)/eco.odb: $(call stamp,$(ROUTE_RESULTS),eco,$(ROUTE_RESULTS)/rou
 	  source=eco; \
 	done
 
-# Clock trees and slack of every mode on a stage's database. These targets name no file,
-# so they always run.
-%-report: $(ROUTE_RESULTS)/%.odb flow/common/stage_report.tcl $(ROUTE_COMMON)
+# Clock trees and slack of every mode on a stage's database, printed on every call
+REPORT_STAGES = cts global_route route eco
+$(foreach stage,$(REPORT_STAGES),$(eval $(call stamp_rule,$(ROUTE_RESULTS)/stamps/$(stage)_report.sha256, \
+  $(ROUTE_RESULTS)/$(stage).odb flow/common/stage_report.tcl $(ROUTE_COMMON))))
+
+$(REPORT_STAGES:%=$(ROUTE_REPORTS)/%_modes.txt): $(ROUTE_REPORTS)/%_modes.txt: $(ROUTE_RESULTS)/stamps/%_report.sha256
 	for mode in $(MODES); do \
 	  export STAGE=$* MODE=$$mode; $(ROUTE_PNR) flow/common/stage_report.tcl 2>&1 | tee $(ROUTE_LOGS)/$*_report_$$mode.log || exit 1; \
 	done
-	cat $(foreach mode,$(MODES),$(ROUTE_REPORTS)/$*_$(mode).txt)
+	cat $(foreach mode,$(MODES),$(ROUTE_REPORTS)/$*_$(mode).txt) > $@
+
+%-report: $(ROUTE_REPORTS)/%_modes.txt
+	cat $<
 
 endif
