@@ -10,18 +10,18 @@ FINISH_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/stages.mk -f 
 .PHONY: finish-lane finish-top picture-routed-lane picture-routed-top
 
 finish-lane:
-	$(FINISH_MAKE) $(LANE) finish views
+	+$(FINISH_MAKE) $(LANE) finish views
 
 # The top's GDS takes the finished lane's layout, and its timing the lane's views
 finish-top: finish-lane
-	$(FINISH_MAKE) $(TOP) finish
+	+$(FINISH_MAKE) $(TOP) finish
 
 # Pictures of the routed metals, from the GDS
 picture-routed-lane:
-	$(FINISH_MAKE) $(LANE) PICTURE_WIDTH=900 routed-picture
+	+$(FINISH_MAKE) $(LANE) PICTURE_WIDTH=900 routed-picture
 
 picture-routed-top:
-	$(FINISH_MAKE) $(TOP) PICTURE_WIDTH=2400 routed-picture
+	+$(FINISH_MAKE) $(TOP) PICTURE_WIDTH=2400 routed-picture
 
 else
 

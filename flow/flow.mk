@@ -1,5 +1,6 @@
 # Layout targets, included by the top-level Makefile. Each level runs its stages
-# in a sub-make of its own, since both levels' settings use the same names.
+# in a sub-make of its own, since both levels' settings use the same names. The
+# sub-make lines start with +, so that make -n and make -q follow them into the stages.
 
 PROJECT_ROOT ?= $(CURDIR)
 NUM_CORES ?= 4
@@ -14,47 +15,47 @@ TOP = DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk
 .PHONY: synth-top floorplan-top place-top timing-top check-top picture-top
 
 synth-lane:
-	$(LEVEL_MAKE) $(LANE) synth
+	+$(LEVEL_MAKE) $(LANE) synth
 
 floorplan-lane:
-	$(LEVEL_MAKE) $(LANE) floorplan
+	+$(LEVEL_MAKE) $(LANE) floorplan
 
 place-lane:
-	$(LEVEL_MAKE) $(LANE) place timing check picture
+	+$(LEVEL_MAKE) $(LANE) place timing check picture
 
 timing-lane:
-	$(LEVEL_MAKE) $(LANE) timing
+	+$(LEVEL_MAKE) $(LANE) timing
 
 # The top sees the lane only through the views of its finished layout (flow/finish.mk)
 abstract-lane:
-	$(FINISH_MAKE) $(LANE) views
+	+$(FINISH_MAKE) $(LANE) views
 
 check-lane:
-	$(LEVEL_MAKE) $(LANE) check
+	+$(LEVEL_MAKE) $(LANE) check
 
 check-selftest-lane:
-	$(LEVEL_MAKE) $(LANE) check-selftest
+	+$(LEVEL_MAKE) $(LANE) check-selftest
 
 picture-lane:
-	$(LEVEL_MAKE) $(LANE) picture
+	+$(LEVEL_MAKE) $(LANE) picture
 
 equiv-lane:
-	$(LEVEL_MAKE) $(LANE) equivalence
+	+$(LEVEL_MAKE) $(LANE) equivalence
 
 synth-top:
-	$(LEVEL_MAKE) $(TOP) synth
+	+$(LEVEL_MAKE) $(TOP) synth
 
 floorplan-top: abstract-lane
-	$(LEVEL_MAKE) $(TOP) floorplan
+	+$(LEVEL_MAKE) $(TOP) floorplan
 
 place-top: abstract-lane
-	$(LEVEL_MAKE) $(TOP) place timing check picture
+	+$(LEVEL_MAKE) $(TOP) place timing check picture
 
 timing-top: abstract-lane
-	$(LEVEL_MAKE) $(TOP) timing
+	+$(LEVEL_MAKE) $(TOP) timing
 
 check-top: abstract-lane
-	$(LEVEL_MAKE) $(TOP) check
+	+$(LEVEL_MAKE) $(TOP) check
 
 picture-top: abstract-lane
-	$(LEVEL_MAKE) $(TOP) picture
+	+$(LEVEL_MAKE) $(TOP) picture

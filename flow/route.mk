@@ -10,25 +10,25 @@ ROUTE_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/stages.mk -f $
 .PHONY: cts-lane global-route-lane route-lane cts-top global-route-top route-top eco-top
 
 cts-lane:
-	$(ROUTE_MAKE) $(LANE) cts cts-report
+	+$(ROUTE_MAKE) $(LANE) cts cts-report
 
 global-route-lane:
-	$(ROUTE_MAKE) $(LANE) global-route global_route-report
+	+$(ROUTE_MAKE) $(LANE) global-route global_route-report
 
 route-lane:
-	$(ROUTE_MAKE) $(LANE) route route-report
+	+$(ROUTE_MAKE) $(LANE) route route-report
 
 cts-top:
-	$(ROUTE_MAKE) $(TOP) cts cts-report
+	+$(ROUTE_MAKE) $(TOP) cts cts-report
 
 global-route-top:
-	$(ROUTE_MAKE) $(TOP) global-route global_route-report
+	+$(ROUTE_MAKE) $(TOP) global-route global_route-report
 
 route-top:
-	$(ROUTE_MAKE) $(TOP) route route-report
+	+$(ROUTE_MAKE) $(TOP) route route-report
 
 eco-top:
-	$(ROUTE_MAKE) $(TOP) eco
+	+$(ROUTE_MAKE) $(TOP) eco
 
 else
 
