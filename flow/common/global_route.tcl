@@ -29,10 +29,9 @@ foreach {option name} {-slew_margin REPAIR_SLEW_MARGIN -cap_margin REPAIR_CAP_MA
     lappend margins $option $::env($name)
   }
 }
-# A level with scene repair mends slew, load, setup and hold in the session of every mode
-# that follows, so that no repair here resizes or removes cells that another mode needs
+repair_design {*}$margins
+# A level with scene repair mends setup and hold in the session of every mode that follows
 if {[env_list SCENE_REPAIR_MODES] eq ""} {
-  repair_design {*}$margins
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 }

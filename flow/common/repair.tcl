@@ -27,18 +27,6 @@ puts $report [scene_lines "before" $scenes]
 # The clock muxes and the delay chains keep their cells
 set_dont_touch [get_cells -quiet [concat $::env(CLOCK_CELLS) clock_delay*]]
 
-# Slew and load on the global routes, with a margin for the detailed routes, which run
-# longer (REPAIR_SLEW_MARGIN and REPAIR_CAP_MARGIN in percent, the tool's own by default)
-if {$stage eq "global_route"} {
-  set margins {}
-  foreach {option name} {-slew_margin REPAIR_SLEW_MARGIN -cap_margin REPAIR_CAP_MARGIN} {
-    if {[env_or $name ""] ne ""} {
-      lappend margins $option $::env($name)
-    }
-  }
-  repair_design {*}$margins
-}
-
 # Setup first, so that hold repair starts from the paths that it must not make late
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
