@@ -14,7 +14,7 @@ finish-lane:
 
 # The top's GDS takes the finished lane's layout, and its timing the lane's views
 finish-top: finish-lane
-	$(FINISH_MAKE) $(TOP) finish
+	$(FINISH_MAKE) $(TOP) finish views
 
 # Pictures of the routed metals, from the GDS
 picture-routed-lane:
@@ -58,12 +58,17 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def scripts/gds_merge.py $(BLOCK_GDS)
 	  --allow-empty '$(EMPTY_CELLS)' --output $@ 2>&1 | tee $(LOGS)/gds.log
 
 # Views of a hardened level for the one above, from the finished layout. Each corner's
-# Liberty is written in a session of its own.
+# Liberty is written in a session of its own, and reads the blocks inside by their views of
+# the same corner.
+export VIEW_SDC ?= $(SDC_DIR)/view.sdc
+BLOCK_VIEW = $(foreach block,$(HARD_BLOCKS),$(PROJECT_ROOT)/build/$(block)/$(block)_$(1).lib)
+
 $(RESULTS)/$(DESIGN_NAME).lef: $(RESULTS)/final.odb flow/common/abstract.tcl $(COMMON)
 	$(PNR) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
 
-$(RESULTS)/$(DESIGN_NAME)_%.lib: $(RESULTS)/final.odb $(RESULTS)/final_%.spef $(VIEW_SDC) flow/common/timing_view.tcl $(COMMON)
-	export VIEW_CORNER=$*; $(PNR) flow/common/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
+$(RESULTS)/$(DESIGN_NAME)_%.lib: $(RESULTS)/final.odb $(RESULTS)/final_%.spef $(VIEW_SDC) flow/common/timing_view.tcl $(COMMON) \
+  $(call BLOCK_VIEW,%)
+	export VIEW_CORNER=$* VIEW_BLOCK_LIBS='$(call BLOCK_VIEW,$*)'; $(PNR) flow/common/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
 
 $(RESULTS)/final.png: $(RESULTS)/final.gds scripts/gds_picture.py
 	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/gds_picture.py --gds $< --width $(PICTURE_WIDTH) --output $@
