@@ -26,3 +26,4 @@ include flow/checks.mk
 include flow/route.mk
 include flow/finish.mk
 include flow/measure.mk
+include flow/handoff.mk
