@@ -64,6 +64,7 @@ if {[dict size $macro_pins] > 0} {
   if {[llength $macro_outputs] > 0} {
     set outputs [port_names [get_fanout -from $macro_outputs -endpoints_only]]
   }
+  file mkdir $::env(RESULTS)/reports
   set report [open $::env(RESULTS)/reports/view_macro_paths_$corner.txt w]
   puts $report "macros: [join [lsort $macro_masters] { }]"
   puts $report "macro data pins: [dict size $macro_pins]"
