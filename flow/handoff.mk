@@ -39,9 +39,10 @@ HANDOFF_MACRO_PATHS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/mlp_t
 # which fails.
 define handoff_copy
 $(HANDOFF)/$(call handoff_field,$(1),1): $(call handoff_field,$(1),2)
-	mkdir -p $$(@D)
-	cp $$< $$@.part
-	mv $$@.part $$@
+	@echo "handoff: $$< to $$@"
+	@mkdir -p $$(@D)
+	@cp $$< $$@.part
+	@mv $$@.part $$@
 
 $(call handoff_field,$(1),2):
 	@echo "handoff: $$@ is missing, and $(if $(filter -,$(call handoff_field,$(1),3)),is committed,make $(call handoff_field,$(1),3) builds it)"
@@ -56,6 +57,6 @@ $(HANDOFF_MACRO_PATHS):
 
 # The manifest is written on every call, since the commit can change without any file
 handoff: $(HANDOFF_FILES) $(HANDOFF_MACRO_PATHS)
-	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/handoff_manifest.py --folder $(HANDOFF) --build $(HANDOFF_BUILD) \
+	@cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/handoff_manifest.py --folder $(HANDOFF) --build $(HANDOFF_BUILD) \
 	  $(foreach entry,$(HANDOFF_ENTRIES),--entry $(subst :, ,$(entry))) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--macro-paths lib/mlp_top_$(corner).lib $(HANDOFF_BUILD)/mlp_top/reports/view_macro_paths_$(corner).txt)

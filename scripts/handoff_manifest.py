@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 SRAM_NOTE = (
-    "The SRAMs (fakeram7_64x256 and fakeram7_64x28) have a typical timing view only. Each "
+    "The SRAMs ({macros}) have a typical timing view only. Each "
     "corner's view of mlp_top reads that view, with 10% derate on the SRAMs' arcs and checks, so "
     "a figure that an SRAM path decides is an estimate. The view session counts the ports whose "
     "arcs pass through an SRAM data pin:"
@@ -134,14 +134,20 @@ def write_manifest(folder, build, commit, rows, macro_paths, notes):
     lines += ["", "Files", "-----", ""]
     lines += table(("File", "Bytes", "SHA-256", "Made by", "Source"), rows)
 
-    lines += ["", "Estimates", "---------", "", SRAM_NOTE, ""]
-    for name, (macros, inputs, outputs, ports) in sorted(macro_paths.items()):
+    macros = sorted({name for entry in macro_paths.values() for name in entry[0].split()})
+    lines += ["", "Estimates", "---------", "", SRAM_NOTE.format(macros=", ".join(macros)), ""]
+    # Views with the same count share one line
+    groups = {}
+    for name, (macros, inputs, outputs, ports) in macro_paths.items():
+        groups.setdefault((inputs, outputs, tuple(ports)), []).append(name)
+    for (inputs, outputs, ports), names in groups.items():
+        files = ", ".join(f"``{name}``" for name in names)
         if inputs + outputs == 0:
-            lines.append(f"* ``{name}``: none. Its arcs rest on the SRAMs' typical view only through the "
+            lines.append(f"* {files}: no port. These views rest on the SRAMs' typical view only through the "
                          f"capacitance of the SRAMs' clock pins on the core_clk tree, which enters the tree's "
-                         f"insertion delay in every core_clk arc. Its figures are not estimates otherwise.")
+                         f"insertion delay in every core_clk arc.")
         else:
-            lines.append(f"* ``{name}``: {inputs} inputs and {outputs} outputs, whose arcs are estimates: "
+            lines.append(f"* {files}: {inputs} inputs and {outputs} outputs, whose arcs are estimates: "
                          + ", ".join(f"``{port}``" for port in ports) + ".")
     lines.append("")
     lines.append("The views, netlists and parasitics of mlp_lane hold no SRAM.")
