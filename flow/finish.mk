@@ -14,7 +14,7 @@ finish-lane:
 
 # The top's GDS takes the finished lane's layout, and its timing the lane's views
 finish-top: finish-lane
-	+$(FINISH_MAKE) $(TOP) finish
+	+$(FINISH_MAKE) $(TOP) finish views
 
 # Pictures of the routed metals, from the GDS
 picture-routed-lane:
@@ -61,14 +61,18 @@ $(RESULTS)/final.gds: $(call stamp,$(RESULTS),gds,$(RESULTS)/final.def scripts/g
 
 # Views of a hardened level for the one above, from the finished layout. Each corner's
 # Liberty is written in a session of its own, and all of them again when one's inputs change.
+# Each reads the hardened blocks inside by their views of the same corner.
+export VIEW_SDC ?= $(SDC_DIR)/view.sdc
+BLOCK_VIEW = $(foreach block,$(HARD_BLOCKS),$(PROJECT_ROOT)/build/$(block)/$(block)_$(1).lib)
+
 $(RESULTS)/$(DESIGN_NAME).lef: $(call stamp,$(RESULTS),abstract,$(RESULTS)/final.odb flow/common/abstract.tcl $(COMMON) \
   $(LEVEL_SETTINGS) $(BLOCK_VIEWS))
 	$(PNR) flow/common/abstract.tcl 2>&1 | tee $(LOGS)/abstract.log
 
 $(RESULTS)/$(DESIGN_NAME)_%.lib: $(call stamp,$(RESULTS),timing_views,$(RESULTS)/final.odb \
-  $(foreach corner,$(FINISH_CORNERS),$(RESULTS)/final_$(corner).spef) $(VIEW_SDC) flow/common/timing_view.tcl $(COMMON) \
-  $(LEVEL_SETTINGS) $(BLOCK_VIEWS))
-	export VIEW_CORNER=$*; $(PNR) flow/common/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
+  $(foreach corner,$(FINISH_CORNERS),$(RESULTS)/final_$(corner).spef $(call BLOCK_VIEW,$(corner))) $(VIEW_SDC) \
+  flow/common/timing_view.tcl $(COMMON) $(LEVEL_SETTINGS) $(BLOCK_VIEWS))
+	export VIEW_CORNER=$* VIEW_BLOCK_LIBS='$(call BLOCK_VIEW,$*)'; $(PNR) flow/common/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
 
 $(RESULTS)/final.png: $(call stamp,$(RESULTS),routed_picture,$(RESULTS)/final.gds scripts/gds_picture.py)
 	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/gds_picture.py --gds $(RESULTS)/final.gds --width $(PICTURE_WIDTH) --output $@
