@@ -43,7 +43,9 @@ VIEWS = $(RESULTS)/$(DESIGN_NAME).lef $(foreach corner,$(FINISH_CORNERS),$(RESUL
 .PHONY: finish views routed-picture
 
 finish: $(FINAL) $(RESULTS)/final.gds
-views: $(VIEWS)
+# Compressed copies of the views, as the repository keeps them under views/
+VIEW_COPIES = $(patsubst $(RESULTS)/%,$(RESULTS)/views/%.gz,$(VIEWS))
+views: $(VIEWS) $(VIEW_COPIES)
 routed-picture: $(RESULTS)/final.png
 
 # A level with ECO modes finishes the ECO's database, the others the routed one
@@ -73,6 +75,11 @@ $(RESULTS)/$(DESIGN_NAME)_%.lib: $(call stamp,$(RESULTS),timing_views,$(RESULTS)
   $(foreach corner,$(FINISH_CORNERS),$(RESULTS)/final_$(corner).spef $(call BLOCK_VIEW,$(corner))) $(VIEW_SDC) \
   flow/common/timing_view.tcl $(COMMON) $(LEVEL_SETTINGS) $(BLOCK_VIEWS))
 	export VIEW_CORNER=$* VIEW_BLOCK_LIBS='$(call BLOCK_VIEW,$*)'; $(PNR) flow/common/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
+
+# No name or date in the header, so that the same view gives the same file
+$(RESULTS)/views/%.gz: $(RESULTS)/%
+	mkdir -p $(@D)
+	gzip -n -c $< > $@
 
 $(RESULTS)/final.png: $(call stamp,$(RESULTS),routed_picture,$(RESULTS)/final.gds scripts/gds_picture.py)
 	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/gds_picture.py --gds $(RESULTS)/final.gds --width $(PICTURE_WIDTH) --output $@

@@ -60,3 +60,16 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_MACRO_PATHS)
 	@cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/handoff_manifest.py --folder $(HANDOFF) --build $(HANDOFF_BUILD) \
 	  $(foreach entry,$(HANDOFF_ENTRIES),--entry $(subst :, ,$(entry))) \
 	  $(foreach corner,$(HANDOFF_CORNERS),--macro-paths lib/mlp_top_$(corner).lib $(HANDOFF_BUILD)/mlp_top/reports/view_macro_paths_$(corner).txt)
+
+# The views that the repository keeps under views/, from the finished build of both levels
+COMMITTED_VIEWS = $(foreach level,mlp_lane mlp_top,$(PROJECT_ROOT)/build/$(level)/views/$(level).lef.gz \
+  $(foreach corner,$(HANDOFF_CORNERS),$(PROJECT_ROOT)/build/$(level)/views/$(level)_$(corner).lib.gz))
+
+.PHONY: views-commit
+views-commit: $(COMMITTED_VIEWS)
+	mkdir -p $(PROJECT_ROOT)/views
+	cp $(COMMITTED_VIEWS) $(PROJECT_ROOT)/views/
+
+$(COMMITTED_VIEWS):
+	@echo "views-commit: $@ is missing, and make finish-lane finish-top builds it"
+	@exit 1

@@ -118,3 +118,8 @@ reason = "levels that stay until the other side has answered"
 scheme = "synchroniser"
 from = ["u_registers.quiet_window"]
 reason = "QUIET_WINDOW is a setting that software writes while the lane is quiet; its bits are synchronized apart and only a count start reads them"
+
+# The views that the repository keeps, compressed, equal the ones this layout gives
+[[rebuilt]]
+committed = "views/mlp_lane*.gz"
+built = "build/mlp_lane/views/mlp_lane*.gz"

@@ -111,3 +111,8 @@ scheme = "other"
 from = ["scan_in"]
 to = ["u_lane*.scan_in"]
 reason = "the lanes' scan inputs pass straight from the top's scan_in ports and shift only in the shift mode, where scan_clk times them; in function scan_en holds every chain idle"
+
+# The views that the repository keeps, compressed, equal the ones this layout gives
+[[rebuilt]]
+committed = "views/mlp_top*.gz"
+built = "build/mlp_top/views/mlp_top*.gz"
