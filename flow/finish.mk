@@ -76,10 +76,11 @@ $(RESULTS)/$(DESIGN_NAME)_%.lib: $(call stamp,$(RESULTS),timing_views,$(RESULTS)
   flow/common/timing_view.tcl $(COMMON) $(LEVEL_SETTINGS) $(BLOCK_VIEWS))
 	export VIEW_CORNER=$* VIEW_BLOCK_LIBS='$(call BLOCK_VIEW,$*)'; $(PNR) flow/common/timing_view.tcl 2>&1 | tee $(LOGS)/timing_view_$*.log
 
-# No name or date in the header, so that the same view gives the same file
+# No name or date in the header, so that the same view gives the same file, and no line
+# naming the tool that wrote it
 $(RESULTS)/views/%.gz: $(RESULTS)/%
 	mkdir -p $(@D)
-	gzip -n -c $< > $@
+	sed -e '1{/generated-by: /d}' $< | gzip -n -c > $@
 
 $(RESULTS)/final.png: $(call stamp,$(RESULTS),routed_picture,$(RESULTS)/final.gds scripts/gds_picture.py)
 	cd $(PROJECT_ROOT) && $(PYTHON_EXE) scripts/gds_picture.py --gds $(RESULTS)/final.gds --width $(PICTURE_WIDTH) --output $@
