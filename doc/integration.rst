@@ -10,8 +10,9 @@ interface, and the design in the PURUS-MLP specification.
 
 ``mlp_lane`` is signed off. ``mlp_top`` is not signed off yet, and section
 Open items lists what it still misses. Figures below name the build they come
-from: the lane's layout is the build of commit 0efa552, the top's the build of
-commit ed278d6, and the RTL has not changed since commit 166607f.
+from: both levels' layouts are the build of commit 62662ab, whose lane is byte
+for byte the lane of commit 0efa552, and the RTL has not changed since commit
+166607f.
 
 Instantiation
 =============
@@ -91,7 +92,7 @@ top's south pins lies straight below the lane pin that it joins, on the same
 layer, 2.16 um away. The DFI and rate pins are joined by a bare stub with no
 buffer of the top's, so the PHY drives, or is loaded by, the lane's own port
 buffer. ``make measure-ports`` finds that buffer alone behind each of the
-2,352 top ports that reach a lane pin straight (build of ed278d6, 0
+2,352 top ports that reach a lane pin straight (build of 62662ab, 0
 failures).
 
 On the north edge each channel has one row over lanes 2C and 2C+1: lane 2C's
@@ -117,13 +118,14 @@ lane's own, the limit is shared between the levels:
 =========  ========  ==========================  ========================
 Level      Share     Measured                    Run
 =========  ========  ==========================  ========================
-mlp_lane   0.8%      0.45%                       lane sign-off, 0efa552
-mlp_top    1.2%      2.81% (VDD), 2.55% (VSS)    top sign-off, ed278d6
+mlp_lane   0.8%      0.45%                       lane sign-off, 62662ab
+mlp_top    1.2%      1.58% (VDD), 1.21% (VSS)    top sign-off, 62662ab
 =========  ========  ==========================  ========================
 
 The top's drop rests on estimated SRAM power (4 mW for each 64x256 and 1 mW
-for each 64x28), so it is an estimate. Its worst point is at the meta SRAMs by
-the north edge, and it is an open item.
+for each 64x28), so it is an estimate. Its worst point on VDD is at the meta
+SRAMs by the north edge, and on VSS over lane 3; both are open items. The meta
+SRAM row has M8 straps of both nets over it and M6 and M7 straps of its own.
 
 Clocks
 ======
@@ -154,8 +156,8 @@ edges coincide with every second rising edge of ``core_clk``. The constraints
 create both clocks on their pins without latency, so the pair is timed as one
 synchronous domain, and the SoC must deliver the two pins with aligned rising
 edges. Inside the block the ``cfg_clk`` tree is padded to meet
-``core_clk`` at the interface registers between the two. It lands 40.1 ps
-early at SS and 35.0 ps early at FF (``make measure-clocks``, ed278d6), which
+``core_clk`` at the interface registers between the two. It lands 14.4 ps
+early at SS and 23.5 ps early at FF (``make measure-clocks``, 62662ab), which
 the related-clock timing of the function modes covers. Any skew that the SoC
 adds between the two pins adds to this, and must be covered by timing the pair
 at chip level.
@@ -202,15 +204,16 @@ Insertion inside the block
 Clock                            Target                  Measured at SS                Run
 ===============================  ======================  ============================  ==========================
 lane_clk, pin to lane flops      420 ps, skew <= 80 ps   429.9 ps (func_hi),           ``make measure-clocks``,
-                                                         428.0 ps (func_lo),           ed278d6
+                                                         428.0 ps (func_lo),           62662ab
                                                          skew 7.2 ps
-core_clk, top and lane flops     590 ps, skew <= 100 ps  600.5 ps mean, 575.5 to       ``make measure-clocks``,
-                                                         643.8 ps (skew 68.3 ps)       ed278d6
-scan_clk in shift, every flop    none                    695.7 to 843.0 ps             ``make measure-clocks``,
-                                                                                       ed278d6
+core_clk, top and lane flops     590 ps, skew <= 100 ps  619.4 ps mean, 601.4 to       ``make measure-clocks``,
+                                                         666.1 ps (skew 64.7 ps)       62662ab
+scan_clk in shift, every flop    none                    697.6 to 850.3 ps             ``make measure-clocks``,
+                                                                                       62662ab
 ===============================  ======================  ============================  ==========================
 
-The core_clk insertion at the typical and fast corners is not recorded yet.
+At the fast corner core_clk reaches every flop at 371.8 ps on average (skew
+64.8 ps); the typical corner is not recorded.
 The Liberty views carry each corner's insertion in their clock arcs.
 
 Resets
@@ -322,10 +325,10 @@ top        48      160 to 207                      208 to 265 (limit 300)
 =========  ======  ==============================  ===============================
 
 A full load takes 285 shift cycles, the longest chain (``make
-measure-layout``, ed278d6). The chains are stitched in the layout, each within
+measure-layout``, 62662ab). The chains are stitched in the layout, each within
 its level, so the RTL ties ``scan_out`` low and the final netlists give the
 chain order. ``make scan-shift-top`` shifts through all 208 chains of the
-placed netlists and passes (ed278d6). Shift hold at the top is still open, and
+placed netlists and passes (62662ab). Shift hold at the top is still open, and
 a slower ``scan_clk`` does not help it.
 
 In test mode with one clock on every domain, the first read of a lane register
@@ -463,7 +466,7 @@ The tools behind each step and their versions are listed in ``tools/``.
 Open items
 ==========
 
-These stand as of the top's whole sign-off run on the build of commit ed278d6
+These stand as of the top's whole sign-off run on the build of commit 62662ab
 and the own measurements of the same build. The lane has none. Each row is
 updated when a later build is recorded, and the pending list of the sign-off
 configuration holds the same misses.
@@ -473,31 +476,32 @@ configuration holds the same misses.
    :widths: 22 30 48
 
    * - Item
-     - Figure (build of ed278d6)
+     - Figure (build of 62662ab)
      - Cause and next step
+   * - Function setup at the top
+     - -143.9 ps at SS in func_hi and func_lo, 70 endpoints; flat timing
+       -137.2 ps
+     - The worst paths run from lane 0's outputs to bank 0's SRAMs. The tree
+       builder hung lanes 0 and 1 on one leaf of the lanes' core_clk branch,
+       and after routing lane 0 saw core_clk at 664 ps against 605 to 618 ps
+       for the others. The flow now gives each lane pin far from its leaf
+       repeaters of its own; that flow is not yet in a finished layout.
    * - Shift hold at the top
-     - -53.1 ps at SS (39 endpoints), -43.5 ps at TT (218), -68.1 ps at FF
-       (764); scan outputs -46.7 ps at FF (41); flat -93.0 ps at FF
-     - The top repairs no shift hold. Its repair sees no other mode and put
-       chains of hold buffers on func_hi's paths (-940 ps in one layout). The
-       worst paths are ``scan_in`` to the first flop of a top chain, the
-       register bridge (``cfg_clk`` registers see ``scan_clk`` 35 to 40 ps
-       before ``core_clk``'s) and the DFI inputs. Next is a repair with
-       several modes timed together.
-   * - Constraint checks not judged
-     - clocks, sdc, constrained and exceptions
-     - Their shared audit traces each of the 6,785 ports in turn and had not
-       ended after its 60-minute time-out. A longer time-out is set for the
-       next run, and ``make measure-clocks`` gave the clock figures.
+     - -14.3 ps at SS, -26.5 ps at TT, -33.5 ps at FF, all on the lanes'
+       DFI inputs; flat -33.0 ps at FF
+     - No cell fits between a DFI port and its lane, which abuts the south
+       edge, and the lanes' scan_clk branch parts from the registers' tree at
+       the scan_clk port, so the derates of both clock paths count against
+       hold. Function hold is met at every corner.
    * - Slew
-     - 44 pins over 320 ps at SS (30 at TT, 27 at FF), worst 409 ps
-     - Long routed wires between repair buffers. The ECO's rounds that mended
-       them each lost setup and were undone.
+     - 37 pins over 320 ps at SS (27 at TT and FF), worst 618 ps
+     - Long routed wires between repair buffers, which the ECO's rounds did
+       not mend.
    * - IR drop at the top
-     - 2.81% (VDD) and 2.55% (VSS) against 1.2%, estimate
-     - Each meta SRAM by the north edge draws about 2.3 mA through one M6
-       strap and 5.4 um of an M7 strap to the nearest M8 strap. The upper grid
-       needs straps over these SRAMs.
+     - 1.58% (VDD) at a meta SRAM and 1.21% (VSS) over lane 3, against 1.2%,
+       estimate
+     - Straps over the meta SRAM row took VDD from 2.81%. The VSS peak lies
+       where only the top's M7 straps every 10.8 um join the lane's pins.
    * - DFI ports without a top buffer
      - 2,336 ports flagged by sign-off; 2,352 pass ``make measure-ports``
      - The lanes abut the PHY, so these ports join a lane pin straight, and
@@ -507,23 +511,14 @@ configuration holds the same misses.
      - 420, 304 and 237 ps assumed at SS, TT and FF
      - The requirements give only 420 ps. The typical and fast figures are a
        question for the PHY's owner (section DFI clock).
-   * - SRAM clock lead (DR-7) and ``cfg_clk`` balance
-     - 29.3 ps against 60 to 80 ps; ``cfg_clk`` 40.1 ps early at SS
-     - The branch was set at 70 ps on placement estimates. SRAM hold passes in
-       sign-off all the same, and the related-clock timing covers ``cfg_clk``
-       in the function modes.
-   * - Flat timing of one line port
-     - ``line0_data[0]`` -22.2 ps at SS, met in sign-off
-     - Flat, the mean clock arrival for port budgets counts the lanes'
-       registers too (600.5 ps against the top's own 621.6 ps).
+   * - SRAM clock lead (DR-7)
+     - 4.4 ps behind the registers at SS, against 60 to 80 ps ahead
+     - The branch was set at 70 ps on placement estimates and lost its lead
+       in routing. SRAM hold passes in sign-off all the same.
    * - Size and buffers of the top
-     - 45,600 own cells at synthesis against 16,000 planned; 67,360 buffers
-       in the layout
-     - Inverters after the kit's single-output flops and enable multiplexers.
-       Most buffers are hold buffers on input-port paths (about 60 ps a bit at
-       FF) and on SRAM write paths.
-   * - Lane run for the top's level check
-     - levels failed
-     - The lane's passing run lay in another folder than the one the top's run
-       reads. With it there, levels passes on the same build, and ``make
-       signoff`` writes it there.
+     - 45,600 own cells at synthesis against 16,000 planned; 66,424 buffers
+       in the layout; 285,039 placed cells in the whole design against
+       208,000
+     - Inverters after the kit's single-output flops and enable
+       multiplexers; the buffers are mostly slew repair on the global routes,
+       setup repair and hold repair (18,040 of the kit's delay cells).

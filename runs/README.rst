@@ -25,6 +25,12 @@ c450206     top       global place     -393        -308,396      --      0.10   
 1be2a96     top       ECO              -101.0      -2,915        +10.9   --        0    45,632   --         second-top-layout
 ed278d6     top       detailed route   +26.3       0             +9.7    --        0    45,632   --         second-top-layout
 ed278d6     top       sign-off         +22.3       0             -68.1   --        0    45,632   --         second-top-layout
+62662ab     lane      sign-off         +20         0             +8      0         0    18,328   3,720      third-top-layout
+62662ab     top       tree             +27.2       0             -10.1   --        --   45,600   --         third-top-layout
+62662ab     top       global route     -55.6       -1,444        -47.8   --        --   45,600   --         third-top-layout
+62662ab     top       ECO              -138.3      -3,050        -23.6   --        0    45,600   --         third-top-layout
+62662ab     top       sign-off         -143.9      -2,361        -33.5   --        0    45,600   13,505     third-top-layout
+341d77c     top       detailed route   -91.5       -388          --      --        30   45,600   --         third-top-layout
 ==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
 
 From commit 0efa552 on, cells are the synthesized count and overflow the
@@ -32,6 +38,10 @@ tracks over capacity after global route; the sign-off rows give the worst
 setup and hold over every mode and corner, and the top's worst hold is shift's.
 In the second-top-layout rows the flow's figures are func_hi's (setup at SS,
 hold at FF), and overflow was not recorded.
+In the third-top-layout rows the flow's setup is the worst of func_hi and
+func_lo at SS and its hold the worst of every mode at FF, from the session of
+every mode; the last row is a trial of the next flow, stopped after detailed
+routing.
 The top's WNS in the top-placement rows is the DFI pass-through, which waits for the
 lane's views after its clock tree (top-placement); its register-to-register
 slack is -284 ps and then +17.9 ps. Overflow is the placer's final density
