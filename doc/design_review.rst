@@ -107,7 +107,8 @@ whose misses are listed in the README and the pending list.
        simulation through every chain
      - every lane scan pin is timed at the top; shift hold at the routed top
        is not met yet (-68.1 ps at FF in the second top, not repaired there;
-       open, see the pending list)
+       -33.5 ps at FF in the third, on the lanes' DFI inputs alone; open, see
+       the pending list)
    * - DR-7
      - Hold into the SRAMs at FF. A register's 40 ps clock-to-output against
        50 ps of hold and 8 ps of uncertainty fails on all 4,512 SRAM inputs at
@@ -119,11 +120,13 @@ whose misses are listed in the README and the pending list.
        input nets in the runs table
      - the branch leads by 85.4 ps after routing in the first routed top and
        by 29.3 ps in the second (70 ps at the clock tree stage, set on placement
-       estimates), outside the range (open); hold at every corner in func_hi
-       and func_lo passes in both tops' sign-off runs, SRAM inputs included;
-       22,055 buffers stand in front of the 4,512 SRAM inputs of the second
-       top (``scripts/sram_input_buffers.py`` on its routed netlist, build of
-       ed278d6), about five an input
+       estimates), and lags by 4.4 ps in the third (42 ps ahead at the clock
+       tree stage), outside the range (open); hold at every corner in func_hi
+       and func_lo passes in all three tops' sign-off runs, SRAM inputs
+       included; 22,055 buffers stand in front of the 4,512 SRAM inputs of the
+       second top and 22,536 of the third (``scripts/sram_input_buffers.py``
+       on the routed netlists, builds of ed278d6 and 62662ab), about five an
+       input
    * - DR-8
      - A lane reset between the two bursts of a line. The first burst held in
        the bank kept real data, and only the second was poisoned.
