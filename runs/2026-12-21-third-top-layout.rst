@@ -85,6 +85,7 @@ of them slew and load repair (load_slew)   --              22,024
 of them setup repair (rebuffer)            --              17,889
 of them hold repair                        --              18,124
 of them delay cells (HB)                   0               18,040
+in front of the 4,512 SRAM inputs          22,055          22,536
 placed cells at the top, lanes excluded    112,810         111,879
 placed cells, top and eight lanes          --              285,039
 =========================================  ==============  ==============
