@@ -34,10 +34,7 @@ proc repeat_wire {pin_name} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set load [get_pins $pin_name]
-  # The middle of the pin, which on a hardened block lies far from the block's origin
-  set box [[$block findITerm [get_full_name $load]] getBBox]
-  set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] load_x load_y
   set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction==output"] 0]
   if {$driver ne ""} {
     lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] driver_x driver_y
@@ -58,18 +55,6 @@ proc repeat_wire {pin_name} {
   }
   puts "Repeaters: $count on ${length} um to $pin_name"
   return $count
-}
-
-# Skew bound of a branch's tree: the named branches in BRANCH_MAX_SKEW (name,ps) get their
-# own, the others the main tree's
-proc branch_skew {name} {
-  foreach entry [env_list BRANCH_MAX_SKEW] {
-    lassign [split $entry ,] branch skew
-    if {$branch eq $name} {
-      return $skew
-    }
-  }
-  return $::env(CTS_MAX_SKEW)
 }
 
 proc build_branch {name pattern source lead registers report} {
@@ -114,7 +99,7 @@ proc build_branch {name pattern source lead registers report} {
   # Its own tree where it has several pins, then the chain
   estimate_parasitics -placement
   if {[llength [branch_pins $pattern]] > 1} {
-    build_net_tree $name $::env(CTS_BUFFERS) [branch_skew $name]
+    build_net_tree $name $::env(CTS_BUFFERS) [env_or BRANCH_MAX_SKEW $::env(CTS_MAX_SKEW)]
     # The tree's first buffer sits among its pins, which can lie far from the root: that
     # wire gets repeaters, as the delay chain will drive it
     set first [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"]
@@ -133,19 +118,6 @@ proc build_branch {name pattern source lead registers report} {
   insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) end] -net [get_nets -of_objects [get_pins ${name}_root/Y]] \
     -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name clock_repeater -net_name clock_repeater
   detailed_placement
-
-  # The builder may hang two lanes' pins on one leaf. In the third top it gave lanes 0 and
-  # 1 one leaf with 47 fF of wire, and after routing lane 0 saw core_clk 100 ps late with
-  # 164 ps of slew at its pin. Each block pin far from its leaf gets repeaters of its own.
-  set repeaters 0
-  foreach pin_name [branch_pins $pattern] {
-    if {[[[[$block findITerm $pin_name] getInst] getMaster] isBlock]} {
-      incr repeaters [repeat_wire $pin_name]
-    }
-  }
-  if {$repeaters > 0} {
-    detailed_placement
-  }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set tree [tree_figures [tree_sinks ${name}_root/Y]]

@@ -34,10 +34,8 @@ export BRANCH_TREE = u_core_clock_mux.u_mux/Y
 export BRANCH_BUFFER = BUFx4_ASAP7_75t_L
 # The lanes' scan_clk branch spans all eight lanes. Built to the main tree's 50 ps, it
 # clocked lanes 0 and 7 some 20 ps late, and their DFI inputs missed shift hold by 24 ps,
-# where no cell fits between the pin and the lane. The lanes' core_clk branch keeps the
-# main tree's bound: at 10 ps its tree put lanes 0 and 1 on one leaf, and after routing
-# lane 0 saw core_clk 100 ps late, with 164 ps of slew at its pin.
-export BRANCH_MAX_SKEW = lane_scan_clock,10
+# where no cell fits between the pin and the lane.
+export BRANCH_MAX_SKEW = 10
 export BRANCH_MODES = shift
 # scan_clk is held low in func_hi, so the tree stage leaves its port net unbuffered; cfg_clk
 # meets its test mux straight from the port, which sign-off's port check fails
