@@ -22,7 +22,7 @@ Changes
 * Grid over the meta SRAMs (e75e38f). The northmost M8 pair now runs over the
   row of meta SRAMs, and each meta SRAM gets M6 straps every 2.16 um and M7
   straps every 4.32 um of its own.
-* Clock branches (22b6523, 341d77c). A strong buffer now stands behind each
+* Clock branches (22b6523). A strong buffer now stands behind each
   branch's delay chain. On the first global routes, the chain's last BUFx2 of
   the lanes' scan_clk branch drove 42 fF with 278 ps of slew, the lanes saw
   scan_clk some 200 ps late, and their DFI inputs missed shift hold by 111 ps.
@@ -68,9 +68,8 @@ The tree builder had hung lanes 0 and 1 on one leaf of the lanes' core_clk
 branch with 47 fF of wire, and after routing lane 0 saw core_clk at 664 ps
 against 605 to 618 ps for the others, with 164 ps of slew at its pin. The
 SRAMs' branch also lost its lead on the registers (4.4 ps behind, against the
-planned 60 to 80 ps ahead; 42 ps ahead at the tree stage). Since commit
-341d77c each block pin far from its branch leaf gets repeaters of its own;
-that flow is not yet in a signed-off layout (see the fourth layout trial below).
+planned 60 to 80 ps ahead; 42 ps ahead at the tree stage). A trial of a fix
+follows below.
 
 Buffers and cells
 -----------------
@@ -218,16 +217,17 @@ SRAM clock lead                29.3 ps ahead         4.4 ps behind
 Next flow
 ---------
 
-Commit 341d77c gives each lane pin that lies far from its branch leaf
-repeaters of its own and builds only the lanes' scan_clk branch to 10 ps. Its
+Commit 341d77c gave each lane pin that lies far from its branch leaf
+repeaters of its own and built only the lanes' scan_clk branch to 10 ps. Its
 trial from the same placement reached the tree stage with every function
 scene met and shift hold at -13.1 ps at FF, but the pin repeaters added 20 to
 24 ps of skew to both lane branches (a lane beyond 60 um got one, its
 neighbour none), and its global routes read -308.8 ps before repair. Its
 detailed routes read -236.5 ps and -91.5 ps after repair, with 30 router
 violations left after 34 minutes, so it was stopped there and not finished or
-signed off. A repeater rule that treats every pin of a branch alike comes
-next.
+signed off, and the change was taken back, so that the flow again builds
+the third layout. A repeater rule that treats every pin of a branch alike
+comes next.
 
 Not run or not checked
 ----------------------

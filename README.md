@@ -30,8 +30,7 @@ and mutants. It is open on slack, electrical and ir, each miss in
 `signoff/pending` with its figure and cause: function setup (-143.9 ps, a lane
 clock made late by routing), shift hold on the DFI inputs (-33.5 ps at FF),
 slew on 37 pins, the DFI ports' missing top buffers (a 'tool:' row) and IR
-drop (1.58% against the top's 1.2% share). The flow after that build (commit
-341d77c) is not yet in a finished layout.
+drop (1.58% against the top's 1.2% share).
 
 The RTL has not changed since RTL freeze (commit 166607f).
 
@@ -71,9 +70,10 @@ which rests on estimated SRAM power.
 - Function setup misses by 143.9 ps on lane 0's outputs to bank 0's SRAMs.
   The tree builder hung lanes 0 and 1 on one leaf of the lanes' core_clk
   branch, and after routing lane 0 saw core_clk at 664 ps against 605 to
-  618 ps for the others. The flow now gives each lane pin far from its leaf
-  repeaters of its own (341d77c). Its trial layout routed with 30 router
-  violations and -91.5 ps, and was not signed off.
+  618 ps for the others. A trial that gave each lane pin far from its leaf a
+  repeater of its own routed at -91.5 ps with 30 router violations, because
+  the repeaters went to some lanes and not to others; it was taken back, and a
+  rule that treats every pin of a branch alike comes next.
 - Shift hold misses on the lanes' DFI inputs: no cell fits between the port and
   the lane, and the lanes' scan_clk branch parts from the registers' tree at the
   scan_clk port, so the derates of both sides count against hold.
