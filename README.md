@@ -111,7 +111,7 @@ OpenROAD-flow-scripts.
 | `make views-commit` | copies the compressed views of both levels to `views/` |
 | `make equiv-lane`, `make scan-shift-top`, `make reset-x-placed` | equivalence of the placed lane, scan shift through every chain, known outputs after reset |
 | `make model` | both Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `bash .ci/run` | the whole CI (21 minutes at commit 62662ab, "ci: 10 passed, 0 failed") |
+| `bash .ci/run` | the whole CI ("ci: 10 passed, 0 failed" in 21 minutes at commits 62662ab and 48b2869, on a clean clone with an empty HOME) |
 
 Each stage reruns when its inputs' content changes. `build/` is a link to a
 folder under /var/cache, made by hand and never committed.
