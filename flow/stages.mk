@@ -31,8 +31,9 @@ PYTHON_EXE ?= python3
 # scripts/stamp.sh rewrites only when that content changed, so that a new date alone
 # (a checkout, a fresh clone on a kept build folder, an upstream stage that wrote the
 # same bytes again) reruns nothing. The stamp's rule runs on every call once its inputs
-# are up to date, under make -n too. Every stage lists all the files it reads, since
-# an upstream stage that gives the same output no longer reruns it.
+# are up to date; under make -n it only reports a change and writes nothing. Every stage
+# lists all the files it reads, since an upstream stage that gives the same output no
+# longer reruns it.
 FORCE:
 
 define stamp_rule

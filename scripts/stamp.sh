@@ -22,6 +22,13 @@ if [ -f "$stamp" ] && [ "$hashes" = "$(cat "$stamp")" ]; then
   exit 0
 fi
 
+# Under make -n the stamp is never written: a written stamp would mark a stage done
+# that was not run
+if [ $dry_run -eq 1 ]; then
+  echo "$(basename "$stamp" .sha256): inputs changed, the stage would run again"
+  exit 0
+fi
+
 mkdir -p "$(dirname "$stamp")"
 printf '%s\n' "$hashes" > "$stamp.new"
 stage=$(basename "$stamp" .sha256)
