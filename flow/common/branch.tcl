@@ -57,6 +57,127 @@ proc repeat_wire {pin_name} {
   return $count
 }
 
+# A balanced tree for a branch whose pins stand in groups at an even pitch, such as the
+# lanes' clock pins and the SRAM columns. On the third top, the tree builder gave the
+# lanes' core_clk branch seven levels for eight pins and hung lanes 0 and 1 on one leaf
+# with 47 fF of wire, so that after routing lane 0 saw core_clk 50 ps after the other
+# lanes, and gave the SRAMs' branch eleven levels, which left no room for its lead.
+# Here pins within BALANCED_GROUP_WIDTH um of each other in x share a leaf buffer at their
+# middle; leaves, in x order, are joined in pairs by a buffer at the middle of the two,
+# and those again, up to one top buffer that the branch's net drives. With groups at an
+# even pitch, every pin sees the same cells and the same wire lengths.
+proc build_balanced_tree {name report} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+  set width [expr {[env_or BALANCED_GROUP_WIDTH 4] * $unit}]
+  set net [$block findNet $name]
+  set ::balanced_places [dict create]
+
+  # Groups of pins by x
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      error "branch $name: no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend pins [list $x $y $iterm]
+  }
+  set groups {}
+  foreach pin [lsort -integer -index 0 $pins] {
+    if {[llength $groups] > 0 && [lindex $pin 0] - [lindex $groups end end 0] <= $width} {
+      lset groups end [concat [lindex $groups end] [list $pin]]
+    } else {
+      lappend groups [list $pin]
+    }
+  }
+  set count [llength $groups]
+  if {$count & ($count - 1)} {
+    error "branch $name: $count groups of pins, not a power of two, so the tree cannot be balanced"
+  }
+
+  # Leaves
+  set level {}
+  set index 0
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $group {
+      set x [expr {$x + [lindex $pin 0]}]
+      set y [expr {$y + [lindex $pin 1]}]
+    }
+    set x [expr {round($x / [llength $group])}]
+    set y [expr {round($y / [llength $group])}]
+    set leaf [balanced_buffer $block $master ${name}_leaf_$index $x $y]
+    set leaf_net [odb::dbNet_create $block ${name}_leaf_$index]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm Y] connect $leaf_net
+    foreach pin $group {
+      set iterm [lindex $pin 2]
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $leaf_net
+      $inst setDoNotTouch $kept
+    }
+    lappend level [list $x $y $leaf]
+    incr index
+  }
+
+  # Pairs, up to one top buffer
+  set depth 0
+  while {[llength $level] > 1} {
+    incr depth
+    set next {}
+    for {set i 0} {$i < [llength $level]} {incr i 2} {
+      lassign [lindex $level $i] x0 y0 child0
+      lassign [lindex $level [expr {$i + 1}]] x1 y1 child1
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      set node_name ${name}_node_${depth}_[expr {$i / 2}]
+      set node [balanced_buffer $block $master $node_name $x $y]
+      set node_net [odb::dbNet_create $block $node_name]
+      $node_net setSigType CLOCK
+      [$node findITerm Y] connect $node_net
+      [$child0 findITerm A] connect $node_net
+      [$child1 findITerm A] connect $node_net
+      lappend next [list $x $y $node]
+    }
+    set level $next
+  }
+  [[lindex $level 0 2] findITerm A] connect $net
+  detailed_placement
+
+  # How far legalisation moved the buffers from their planned places
+  set moved 0.0
+  set farthest ""
+  dict for {inst_name place} $::balanced_places {
+    set inst [$block findInst $inst_name]
+    lassign [$inst getLocation] x y
+    set distance [expr {double(abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / $unit}]
+    if {$distance > $moved} {
+      set moved $distance
+      set farthest $inst_name
+    }
+  }
+  puts $report [format "branch %s: balanced tree of %d groups, %d levels of %s, moved by legalisation up to %.2f um (%s)" \
+    $name $count [expr {$depth + 1}] [$master getName] $moved $farthest]
+}
+
+# A buffer of a balanced tree, placed with its middle at x y (database units)
+set ::balanced_places [dict create]
+proc balanced_buffer {block master name x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set ::balanced_places $name [list $x $y]
+  return $inst
+}
+
 proc build_branch {name pattern source lead registers report} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
@@ -99,7 +220,11 @@ proc build_branch {name pattern source lead registers report} {
   # Its own tree where it has several pins, then the chain
   estimate_parasitics -placement
   if {[llength [branch_pins $pattern]] > 1} {
-    build_net_tree $name $::env(CTS_BUFFERS) [env_or BRANCH_MAX_SKEW $::env(CTS_MAX_SKEW)]
+    if {$name in [env_list BALANCED_BRANCHES]} {
+      build_balanced_tree $name $report
+    } else {
+      build_net_tree $name $::env(CTS_BUFFERS) [env_or BRANCH_MAX_SKEW $::env(CTS_MAX_SKEW)]
+    }
     # The tree's first buffer sits among its pins, which can lie far from the root: that
     # wire gets repeaters, as the delay chain will drive it
     set first [get_pins -quiet -of_objects [get_nets $name] -filter "direction==input"]

@@ -36,6 +36,13 @@ export BRANCH_BUFFER = BUFx4_ASAP7_75t_L
 # clocked lanes 0 and 7 some 20 ps late, and their DFI inputs missed shift hold by 24 ps,
 # where no cell fits between the pin and the lane.
 export BRANCH_MAX_SKEW = 10
+# The branches over the eight lanes and the eight SRAM columns get a balanced tree of
+# strong buffers, a leaf at each lane pin or column and a buffer midway between each pair,
+# in place of the tree builder's: on the third top its trees had seven and eleven levels,
+# lane 0 saw core_clk 50 ps after the other lanes once routed, and the SRAMs' branch,
+# already later than its target at the tree stage, ended 4 ps behind the registers.
+export BALANCED_BRANCHES = lane_core_clock lane_scan_clock sram_clock
+export BALANCED_GROUP_WIDTH = 4
 export BRANCH_MODES = shift
 # scan_clk is held low in func_hi, so the tree stage leaves its port net unbuffered; cfg_clk
 # meets its test mux straight from the port, which sign-off's port check fails
