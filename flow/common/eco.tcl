@@ -25,10 +25,12 @@ set reports $::env(ROUTE_REPORTS)
 set start [clock seconds]
 
 proc eco_slack {label} {
+  set limits [format "%s: %d pins over the slew limit, %d over the load limit" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   if {$::mode eq "all"} {
-    return [scene_lines $label $::scenes]
+    return "[scene_lines $label $::scenes]\n$limits"
   }
-  return [slack_line $label]
+  return "[slack_line $label]\n$limits"
 }
 
 set report [open $reports/eco_$mode.txt w]
