@@ -25,15 +25,15 @@ measure-selftest: measure-flat-selftest measure-clocks-selftest measure-layout-s
   measure-ports-selftest
 
 # Every level from a clean checkout to GDS, sign-off of each level, then the own
-# measurements. The lane's sign-off runs beside the top's flow, and the top's sign-off
-# reads the lane's run from its usual folder (levels). A failed step stops the build,
-# while a failed sign-off still lets the measurements run, and the target fails at the
-# end. The wall time of each part goes to build/signoff_times.txt.
+# measurements. Each stage of the flow runs again only when its inputs' content changed,
+# so a new checkout on a kept build folder reuses what is unchanged, and an empty build
+# folder builds everything. The lane's sign-off runs beside the top's flow, and the
+# top's sign-off reads the lane's run from its usual folder (levels). A failed step stops
+# the build, while a failed sign-off still lets the measurements run, and the target
+# fails at the end. The wall time of each part goes to build/signoff_times.txt.
 SIGNOFF_TIMES = $(PROJECT_ROOT)/build/signoff_times.txt
 signoff:
-	rm -rf $(PROJECT_ROOT)/build/mlp_lane $(PROJECT_ROOT)/build/mlp_lane_route \
-	  $(PROJECT_ROOT)/build/mlp_top $(PROJECT_ROOT)/build/mlp_top_route $(PROJECT_ROOT)/build/measure \
-	  $(PROJECT_ROOT)/build/signoff/mlp_lane $(PROJECT_ROOT)/build/signoff/mlp_top
+	rm -rf $(PROJECT_ROOT)/build/measure $(PROJECT_ROOT)/build/signoff/mlp_lane $(PROJECT_ROOT)/build/signoff/mlp_top
 	mkdir -p $(PROJECT_ROOT)/build
 	echo "commit $$(git -C $(PROJECT_ROOT) describe --always --dirty)" > $(SIGNOFF_TIMES)
 	start=$$(date +%s); $(MAKE) finish-lane; echo "lane flow $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES)
