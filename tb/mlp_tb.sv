@@ -2343,31 +2343,62 @@ module mlp_tb;
     check_counters(8'h08);
     requests_meeting_events();
 
-    // Every counter of every lane past 256, so that each carries into its second byte: bursts
-    // with no tag, 300 with a single-bit error and 300 with a double error
+    // Every counter of every lane past 256, with bursts that have no tag. Each counter is read
+    // while its second byte holds 1, since a fault in that byte's adder can give back the right
+    // value at 512 and again at every second carry after it.
+    push_unexpected(300, INJECT_SINGLE);
+    check_second_byte(0, 1, 0, 1);
+    check_counters(8'hFF);
+
+    // CRC_ERRORS cleared first, so that 150 bursts with both CRC fields wrong bring it to 300
     for (int n = 0; n < LANES; n++) begin
-      for (int k = 0; k < 600; k++) begin
+      write_ok(lane_register(n, 0), 32'h0);
+      expect_crc[n] = 0;
+    end
+    push_unexpected(300, INJECT_DOUBLE);
+    push_unexpected(150, INJECT_CRC_BOTH);
+    check_second_byte(1, 0, 1, 0);
+    check_counters(8'hFF);
+  endtask
+
+  task automatic push_unexpected(int count, inject_t inject);
+    for (int n = 0; n < LANES; n++) begin
+      for (int k = 0; k < count; k++) begin
         read_burst burst;
         payload_t payload;
         int where_a;
         payload = rand_payload();
         where_a = rand_below(CODEWORD_BITS);
-        burst = new(payload, k < 300 ? INJECT_SINGLE : INJECT_DOUBLE, where_a,
-                    (where_a + 1 + rand_below(CODEWORD_BITS - 1)) % CODEWORD_BITS, rand_below(2));
+        burst = new(payload, inject, where_a, (where_a + 1 + rand_below(CODEWORD_BITS - 1)) % CODEWORD_BITS,
+                    rand_below(2));
         phy_extra[n].push_back(burst);
       end
     end
-    for (int tries = 0; tries < 2000 && phy_extra[0].size() + phy_extra[7].size() > 0; tries++) begin
+    for (int tries = 0; tries < 2000; tries++) begin
+      bit sent;
+      sent = 1;
+      for (int n = 0; n < LANES; n++) begin
+        if (phy_extra[n].size() > 0) begin
+          sent = 0;
+        end
+      end
+      if (sent) begin
+        break;
+      end
       core_wait(1);
     end
     core_wait(40);
+  endtask
+
+  // the counters named must hold 256 to 511 on every lane before they are read
+  task automatic check_second_byte(bit crc, bit corrected, bit uncorrectable, bit unexpected);
     for (int n = 0; n < LANES; n++) begin
-      if (expect_corrected[n] < 256 || expect_uncorrectable[n] < 256 || expect_unexpected[n] < 256) begin
-        fail($sformatf("lane %0d counters expected at %0d, %0d and %0d, not all past 256", n, expect_corrected[n],
-                       expect_uncorrectable[n], expect_unexpected[n]));
+      if ((crc && expect_crc[n] / 256 != 1) || (corrected && expect_corrected[n] / 256 != 1) ||
+          (uncorrectable && expect_uncorrectable[n] / 256 != 1) || (unexpected && expect_unexpected[n] / 256 != 1)) begin
+        fail($sformatf("lane %0d counters expected at %0d, %0d, %0d and %0d, not all between 256 and 511 where needed",
+                       n, expect_crc[n], expect_corrected[n], expect_uncorrectable[n], expect_unexpected[n]));
       end
     end
-    check_counters(8'hFF);
   endtask
 
   // Requests that meet an event in one cycle. A read returns the state before the event of its
