@@ -2570,32 +2570,17 @@ module mlp_tb;
     write_ok(lane_register(0, 4), 32'd256);
   endtask
 
-  task automatic run_ordering();
+  // DR-2: both lanes of each channel stream reads in phase with lineC_ready high. The channel
+  // must release one line per two lane clocks (0.6 lines a core cycle at lane_hi, 0.44 at
+  // lane_lo), and every tag port stays open.
+  task automatic inphase_window(string rate_name, string figure);
     int rate;
     int line_rate;
     int lines_before [CHANNELS];
     longint window_start;
     longint window_cycles;
-    // odd lanes answer much sooner, yet the even lane's line leaves first
-    for (int n = 0; n < LANES; n++) begin
-      read_latency_ns[n] = (n % 2 == 0) ? 60.0 : 8.0;
-    end
-    paired_tags = 1;
-    traffic(0, 1);
-    core_wait(900);
-    paired_tags = 0;
-    $display("  same-cycle tag pairs: %0d", paired_same_cycle);
-    if (paired_same_cycle < 40) begin
-      fail($sformatf("only %0d tag pairs were taken in one cycle", paired_same_cycle));
-    end
-    for (int n = 0; n < LANES; n++) begin
-      read_latency_ns[n] = 20.0;
-    end
-
-    // DR-2: both lanes of each channel stream reads in phase at lane_hi with lineC_ready high.
-    // The channel must release 0.6 lines a core cycle, and every tag port stays open.
-    traffic(1, 1);
-    core_wait(300);
+    real lane_clock;
+    lane_clock = lane_period(0);
 
     // Both lanes of a channel start their lines on one edge: every PHY finishes its line and
     // waits, and all start again together. Back to back, they then stay in step.
@@ -2625,37 +2610,70 @@ module mlp_tb;
     count_burst_starts = 0;
     window_cycles = core_cycles - window_start;
     rate = window_rate(1, 8'hFF);
-    $display("  in-phase read and write rate: %0d%%", rate);
+    $display("  in-phase read and write rate at %s: %0d%%", rate_name, rate);
     if (rate < 100) begin
-      fail($sformatf("in-phase lanes moved %0d%% of a half-burst per lane clock, expected 100%%", rate));
+      fail($sformatf("in-phase lanes at %s moved %0d%% of a half-burst per lane clock, expected 100%%",
+                     rate_name, rate));
     end
 
-    // 0.6 lines a core cycle is 100%, rounded to the nearest percent
+    // one line per two lane clocks is 100%, rounded to the nearest percent
     line_rate = 100;
     for (int c = 0; c < CHANNELS; c++) begin
       longint lines;
       int channel_rate;
       lines = lines_checked[c] - lines_before[c];
-      channel_rate = int'((lines * 1000 + 3 * window_cycles) / (6 * window_cycles));
-      $display("  line %0d: %0d lines in %0d core cycles (%0d%% of 0.6 a cycle), bursts in step %0d of %0d",
-               c, lines, window_cycles, channel_rate, bursts_in_step[2 * c + 1], bursts_started[2 * c + 1]);
+      channel_rate = int'(200.0 * real'(lines) * lane_clock / (real'(window_cycles) * CORE_PERIOD));
+      $display("  line %0d at %s: %0d lines in %0d core cycles (%0d%% of %0.3f a cycle), bursts in step %0d of %0d",
+               c, rate_name, lines, window_cycles, channel_rate, CORE_PERIOD / (2.0 * lane_clock),
+               bursts_in_step[2 * c + 1], bursts_started[2 * c + 1]);
       if (channel_rate < line_rate) begin
         line_rate = channel_rate;
       end
       if (bursts_in_step[2 * c + 1] * 10 < bursts_started[2 * c + 1] * 9) begin
-        fail($sformatf("lanes %0d and %0d started only %0d of %0d bursts on the same lane clock edge",
-                       2 * c, 2 * c + 1, bursts_in_step[2 * c + 1], bursts_started[2 * c + 1]));
+        fail($sformatf("lanes %0d and %0d at %s started only %0d of %0d bursts on the same lane clock edge",
+                       2 * c, 2 * c + 1, rate_name, bursts_in_step[2 * c + 1], bursts_started[2 * c + 1]));
       end
     end
-    $display("FIGURE inphase_line_rate_pct %0d", line_rate);
+    $display("FIGURE %s %0d", figure, line_rate);
     if (line_rate < 100) begin
-      fail($sformatf("in-phase lanes: a channel released %0d%% of 0.6 lines a core cycle, expected 100%%", line_rate));
+      fail($sformatf("in-phase lanes at %s: a channel released %0d%% of one line per two lane clocks, expected 100%%",
+                     rate_name, line_rate));
     end
     for (int n = 0; n < LANES; n++) begin
       if (tag_ready_low[n] != 0) begin
-        fail($sformatf("in-phase lanes: tag%0d_ready low in %0d cycles after warm-up", n, tag_ready_low[n]));
+        fail($sformatf("in-phase lanes at %s: tag%0d_ready low in %0d cycles after warm-up", rate_name, n,
+                       tag_ready_low[n]));
       end
     end
+  endtask
+
+  task automatic run_ordering();
+    bit seen;
+    // odd lanes answer much sooner, yet the even lane's line leaves first
+    for (int n = 0; n < LANES; n++) begin
+      read_latency_ns[n] = (n % 2 == 0) ? 60.0 : 8.0;
+    end
+    paired_tags = 1;
+    traffic(0, 1);
+    core_wait(900);
+    paired_tags = 0;
+    $display("  same-cycle tag pairs: %0d", paired_same_cycle);
+    if (paired_same_cycle < 40) begin
+      fail($sformatf("only %0d tag pairs were taken in one cycle", paired_same_cycle));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      read_latency_ns[n] = 20.0;
+    end
+
+    // in phase at lane_hi
+    traffic(1, 1);
+    core_wait(300);
+    inphase_window("lane_hi", "inphase_line_rate_pct");
+
+    // in phase at lane_lo, where both lanes of a channel share their lo clock's phase too
+    switch_rate(8'hFF, 8'hFF, seen);
+    core_wait(300);
+    inphase_window("lane_lo", "inphase_lo_line_rate_pct");
   endtask
 
   task automatic run_registers();
