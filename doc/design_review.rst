@@ -17,7 +17,12 @@ own test or the sign-off item that covers each case. Every testbench run
 passes on the RTL (12 of 12), and sign-off's bench check passes 33 of 33
 items at the top (``signoff run --only lock,design,bench,coverage,mutants``
 at 4d301d3, with coverage at 98.9% of lines and 99.3% of branches and 30 of
-30 mutants caught, 17 of 20 in control logic). The rate-switch pulse test passes with a shortest lane_clk
+30 mutants caught, 17 of 20 in control logic). Of the three control mutants
+that this draw left, all in the lanes' event counters, the one in the second
+byte of lane 4's ``CRC_ERRORS`` is now caught by ``+test=errors`` (commit
+085d151, tried on a copy of the RTL with the mutation made by hand), and the
+other two cannot be reached by a short run (Bench and mutants run record).
+The rate-switch pulse test passes with a shortest lane_clk
 phase of 0.417 ns each way, and it fails as intended when given a 200 ps
 phase. Both protocol models pass. The lane passes its whole sign-off run on
 its routed layout; the top's routed layout has its first whole sign-off run,
@@ -54,15 +59,19 @@ whose misses are listed in the README and the pending list.
        line in one cycle, so each bank is written on 0.3 of the cycles and 0.7
        are left for reads.
      - ``+test=workload`` with the lanes offset, ``line_rate_pct`` of 100,
-       and ``+test=ordering`` for lanes in phase at lane_hi: both lanes of
-       each channel start their lines on one lane clock edge and stream reads
-       back to back for 900 core cycles with ``lineC_ready`` high, and each
-       channel must release 0.6 lines a core cycle
-       (``inphase_line_rate_pct``) with every ``tagN_ready`` high throughout
-     - pass on the RTL, ``line_rate_pct`` 100 and ``inphase_line_rate_pct``
-       100 (540 lines in 900 cycles on every channel, every burst of both
-       lanes in step; ``make test`` at 4d301d3); lanes in phase at lane_lo
-       are not run
+       and ``+test=ordering`` for lanes in phase, first at lane_hi and then,
+       after every lane has switched, at lane_lo: both lanes of each channel
+       start their lines on one lane clock edge and stream reads back to back
+       for 900 core cycles with ``lineC_ready`` high, and each channel must
+       release one line per two lane clocks, which is 0.6 lines a core cycle
+       at lane_hi (``inphase_line_rate_pct``) and 0.444 at lane_lo
+       (``inphase_lo_line_rate_pct``), with every ``tagN_ready`` high
+       throughout
+     - pass on the RTL, ``line_rate_pct`` 100, ``inphase_line_rate_pct``
+       100 (540 lines in 900 cycles on every channel) and
+       ``inphase_lo_line_rate_pct`` 100 (400 lines in 900 cycles on every
+       channel), every burst of both lanes in step and no cycle with a
+       ``tagN_ready`` low in either window (``tb/run.sh`` at 8dc2927)
    * - DR-3
      - Idle lanes and three complete lines in one bank, behind a single line
        output register. A second read lands while ``lineC_ready`` is low and

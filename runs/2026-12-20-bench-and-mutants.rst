@@ -38,8 +38,65 @@ core cycle to the same cfg edge, which no port shows), the test clock mux's
 select (acts only in test mode), three bits of the 32-bit event counters (no
 short run reaches them) and the lane-reset clear of ``lane_rate_lo`` on lane 6
 (it needs a cycle-exact check at a lane reset taken at lane_lo, not yet
-written). The bench's phase of over 300 CRC errors per lane was not confirmed
-to catch the byte-1 mutant of the CRC counter.
+written).
 
 Runs: ``signoff run signoff/mlp_top.toml --only lock,design,bench,mutants`` at
 4c276b6 (first) and in CI at 154cb2e (now).
+
+Counter survivors on the frozen RTL
+-----------------------------------
+
+The draw on the frozen RTL (30 of 30, 17 of 20 in control, in the sign-off
+runs of 4d301d3 and of the third top layout) left three control mutants, all
+in ``lane_event_counter``:
+
+- 99, lane 4's ``CRC_ERRORS``: bit 2 of the second byte's adder input
+  inverted.
+- 101, lane 4's ``UNEXPECTED``: the value that the saturating branch writes
+  into an upper byte's ``byte_full`` inverted.
+- 95, lane 0's ``CRC_ERRORS``: bit 22 stuck at 0 at the third byte's adder
+  input.
+
+We made each by hand in a copy of the lane RTL under ``build/``, switched on
+by a plusarg in its one instance, and ran all twelve bench runs on it through
+``MLP_TOP_SOURCES``. With no mutant switched on, the copy passes every run.
+
+Mutant 99 turns the second byte's first carry into 5 instead of 1, but the
+next carry into 2, which is right again, and so on: the counter reads wrong
+only while its second byte is odd (256 to 511 events, 768 to 1023). The bench
+compares every counter exactly against the reference model, but it read them
+at the wrong moments. The errors run left ``CRC_ERRORS`` at 109 to 150 (lane
+4 at 109) and never past 256, and the limits run, which does take it past
+256, read it after 512. The errors run now reads every lane's four counters
+while their second byte holds 1. It clears ``CRC_ERRORS`` and sends 150
+bursts with both CRC fields wrong and no tag, so that the counter stands at
+exactly 300, and it fails if the stimulus leaves any of those counters
+outside 256 to 511 (seen to fail with 600 single-bit bursts in place of 300).
+The mutated copy now fails::
+
+    lane 4 CRC_ERRORS (200): read 0000052c, expected 0000012c under mask ffffffff
+
+Lane 4's ``UNEXPECTED`` does pass 256 in the errors run (602) and is compared
+exactly. Of the readings of mutant 101, an inverted ``saturate`` select or an
+inverted next value of ``byte_full`` fails the errors run at once (read
+ffff0056, expected 0000025a). The survivor is therefore the constant, which
+only acts once the counter has saturated at 2^32 - 1 events, and a counter
+clears only to zero, so no short run reaches it.
+
+Mutant 95 first shows when the third byte carries from 0x40, after 4,259,840
+events. A lane counts at most two CRC errors per burst of two lane clocks, so
+that is at least 3.5 ms of simulated time at lane_hi. The bench simulates 4 to
+10 us a second, which makes one such run six to fifteen minutes long against
+the 40 seconds that sign-off allows for all runs together.
+
+==============  =======================  ==========================================
+Mutant          bench of 2e95fbf         bench of 8dc2927
+==============  =======================  ==========================================
+99              passes all 12 runs       errors fails (0000052c, expected 0000012c)
+101             passes all 12 runs       passes all 12 runs (needs 2^32 events)
+95              passes all 12 runs       passes all 12 runs (needs 4,259,840 events)
+==============  =======================  ==========================================
+
+The bench still passes every run on the RTL (``tb/run.sh`` at 8dc2927, 12 of
+12 in 17 s). Sign-off's mutant check was not rerun on the new bench for this
+record.
