@@ -20,8 +20,9 @@ at 4d301d3, with coverage at 98.9% of lines and 99.3% of branches and 30 of
 30 mutants caught, 17 of 20 in control logic). Of the three control mutants
 that this draw left, all in the lanes' event counters, the one in the second
 byte of lane 4's ``CRC_ERRORS`` is now caught by ``+test=errors`` (commit
-085d151, tried on a copy of the RTL with the mutation made by hand), and the
-other two cannot be reached by a short run (Bench and mutants run record).
+085d151), and the other two cannot be reached by a short run (Bench and
+mutants run record). Sign-off's mutant check on the bench of 8dc2927 catches
+30 of 30, and 18 of 20 in control logic.
 The rate-switch pulse test passes with a shortest lane_clk
 phase of 0.417 ns each way, and it fails as intended when given a 200 ps
 phase. Both protocol models pass. The lane passes its whole sign-off run on

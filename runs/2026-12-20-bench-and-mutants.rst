@@ -85,8 +85,8 @@ clears only to zero, so no short run reaches it.
 
 Mutant 95 first shows when the third byte carries from 0x40, after 4,259,840
 events. A lane counts at most two CRC errors per burst of two lane clocks, so
-that is at least 3.5 ms of simulated time at lane_hi. The bench simulates 4 to
-10 us a second, which makes one such run six to fifteen minutes long against
+that is at least 3.5 ms of simulated time at lane_hi. The bench simulates about 4
+to 9 us a second, so one such run would take seven to fifteen minutes against
 the 40 seconds that sign-off allows for all runs together.
 
 ==============  =======================  ==========================================
@@ -98,5 +98,11 @@ Mutant          bench of 2e95fbf         bench of 8dc2927
 ==============  =======================  ==========================================
 
 The bench still passes every run on the RTL (``tb/run.sh`` at 8dc2927, 12 of
-12 in 17 s). Sign-off's mutant check was not rerun on the new bench for this
-record.
+12 in 17 s). Sign-off's own draw agrees (``signoff run signoff/mlp_top.toml
+--only lock,design,bench,mutants`` at 8dc2927, bench 33 of 33)::
+
+    PASS  mutants      2 of 2 items passed, 819 s
+    control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+It catches mutant 99 in ``test=errors,seed=7`` and names 95 and 101 as the
+two survivors. All 30 mutants of the draw over all modules are caught.
