@@ -20,6 +20,20 @@ if {$violations > 0} {
   error "fill left $violations routing violations, see $reports/final_drc.rpt"
 }
 
+# Verilog keeps one name space for nets and instances. The balanced clock branches of the
+# fourth top named each buffer's output net after the buffer, and sign-off's netlist
+# readers refused the layout's netlist (equivalence, gate simulation) or annotated no
+# wire on those nets (timing), so such a net takes a suffix here.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # Database and DEF before extraction, which drops the router's patches
 write_db $results/final.odb
 write_def $results/final.def
