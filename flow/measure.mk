@@ -24,13 +24,14 @@ measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-la
 measure-selftest: measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-latency-selftest \
   measure-ports-selftest
 
-# Every level from a clean checkout to GDS, sign-off of each level, then the own
-# measurements. Each stage of the flow runs again only when its inputs' content changed,
-# so a new checkout on a kept build folder reuses what is unchanged, and an empty build
-# folder builds everything. The lane's sign-off runs beside the top's flow, and the
-# top's sign-off reads the lane's run from its usual folder (levels). A failed step stops
-# the build, while a failed sign-off still lets the measurements run, and the target
-# fails at the end. The wall time of each part goes to build/signoff_times.txt.
+# Every level from a clean checkout to GDS, sign-off of each level, and the own
+# measurements beside the top's sign-off. Each stage of the flow runs again only when
+# its inputs' content changed, so a new checkout on a kept build folder reuses what is
+# unchanged, and an empty build folder builds everything. The lane's sign-off runs
+# beside the top's flow, and the top's sign-off reads the lane's run from its usual
+# folder (levels). A failed step stops the build, while a failed sign-off still lets
+# the measurements finish, and the target fails at the end. The wall time of each part
+# goes to build/signoff_times.txt.
 SIGNOFF_TIMES = $(PROJECT_ROOT)/build/signoff_times.txt
 signoff:
 	rm -rf $(PROJECT_ROOT)/build/measure $(PROJECT_ROOT)/build/signoff/mlp_lane $(PROJECT_ROOT)/build/signoff/mlp_top
@@ -39,17 +40,20 @@ signoff:
 	start=$$(date +%s); $(MAKE) finish-lane; echo "lane flow $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES)
 	status=0; \
 	cd $(PROJECT_ROOT); \
-	( start=$$(date +%s); signoff run signoff/mlp_lane.toml --record -j 4 > build/signoff_lane.log 2>&1; lane=$$?; \
+	( start=$$(date +%s); signoff run signoff/mlp_lane.toml --record -j 8 > build/signoff_lane.log 2>&1; lane=$$?; \
 	  echo "lane sign-off $$(( $$(date +%s) - start )) s, exit $$lane" >> $(SIGNOFF_TIMES); exit $$lane ) & \
 	lane_job=$$!; \
 	start=$$(date +%s); $(MAKE) place-top cts-top global-route-top route-top finish-top || { wait $$lane_job; exit 1; }; \
 	echo "top flow $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); \
 	wait $$lane_job || status=1; \
 	tail -1 build/signoff_lane.log; \
+	( start=$$(date +%s); $(MAKE) measure > build/measure.log 2>&1; measure=$$?; \
+	  echo "measurements $$(( $$(date +%s) - start )) s, exit $$measure" >> $(SIGNOFF_TIMES); exit $$measure ) & \
+	measure_job=$$!; \
 	start=$$(date +%s); signoff run signoff/mlp_top.toml --record -j 8 || status=1; \
 	echo "top sign-off $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); \
-	start=$$(date +%s); $(MAKE) measure || status=1; \
-	echo "measurements $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); \
+	wait $$measure_job || status=1; \
+	tail -40 build/measure.log; \
 	cat $(SIGNOFF_TIMES); \
 	exit $$status
 
