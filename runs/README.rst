@@ -31,6 +31,12 @@ ed278d6     top       sign-off         +22.3       0             -68.1   --     
 62662ab     top       ECO              -138.3      -3,050        -23.6   --        0    45,600   --         third-top-layout
 62662ab     top       sign-off         -143.9      -2,361        -33.5   --        0    45,600   13,505     third-top-layout
 341d77c     top       detailed route   -91.5       -388          --      --        30   45,600   --         third-top-layout
+8f93be7     top       tree             +25.1       0             -16.2   --        --   45,600   --         fourth-top-layout
+8f93be7     top       global route     -249.4      -1,829        -25.9   --        --   45,600   --         fourth-top-layout
+8f93be7     top       detailed route   -20.0       -105          --      --        0    45,600   --         fourth-top-layout
+8f93be7     top       ECO              +16.3       0             -60.0   --        0    45,600   --         fourth-top-layout
+5f4023a     lane      sign-off         +20.3       0             +7.9    0         0    18,328   3,720      fourth-top-layout
+5f4023a     top       sign-off         +5.1        0             -10.0   --        0    45,600   13,034     fourth-top-layout
 ==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
 
 From commit 0efa552 on, cells are the synthesized count and overflow the
@@ -41,7 +47,9 @@ hold at FF), and overflow was not recorded.
 In the third-top-layout rows the flow's setup is the worst of func_hi and
 func_lo at SS and its hold the worst of every mode at FF, from the session of
 every mode; the last row is a trial of the next flow, stopped after detailed
-routing.
+routing. The fourth-top-layout rows read the same way, except the detailed
+route row, which is func_hi's after the route stage's repair; its stages were
+run from the flow of 8f93be7, which the release commit keeps up to the finish stage.
 The top's WNS in the top-placement rows is the DFI pass-through, which waits for the
 lane's views after its clock tree (top-placement); its register-to-register
 slack is -284 ps and then +17.9 ps. Overflow is the placer's final density
