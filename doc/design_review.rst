@@ -136,7 +136,11 @@ whose misses are listed in the README and the pending list.
        included; 22,055 buffers stand in front of the 4,512 SRAM inputs of the
        second top and 22,536 of the third (``scripts/sram_input_buffers.py``
        on the routed netlists, builds of ed278d6 and 62662ab), about five an
-       input
+       input. The fourth top (release run, 5f4023a) builds the branch as a
+       balanced tree, 64 ps ahead at the clock tree stage and 78.4 ps ahead at SS (54.8 ps at FF)
+       after routing (``make measure-clocks``); 17,067 buffers stand in front
+       of the SRAM inputs, and function hold passes at every corner in its
+       sign-off run
    * - DR-8
      - A lane reset between the two bursts of a line. The first burst held in
        the bank kept real data, and only the second was poisoned.
