@@ -50,12 +50,13 @@ switch, scan and the use of the constraints at chip level.
 Sign-off status
 ===============
 
-**mlp_lane is signed off.** Its whole sign-off run in the release run gave SIGNOFF PASS on every check, in all three modes at every corner.
+**mlp_lane is signed off.** Its whole sign-off run in the release run gave
+SIGNOFF PASS on every check, in all three modes at every corner.
 
 **mlp_top is not signed off.** Its fourth layout is routed to GDS. Its whole
-sign-off run in the release run ended SIGNOFF OPEN with 26 checks passed, and every check that it
-failed stands in the sign-off configuration's pending list with its figure and
-cause, as below. The release hands over this layout as the best routed
+sign-off run in the release run ended SIGNOFF OPEN with 26 checks passed, and
+every check that it failed stands in the sign-off configuration's pending list
+with its figure and cause, as below. The release hands over this layout as the best routed
 database, not as a signed-off one.
 
 Results
