@@ -110,7 +110,7 @@ proc build_balanced_tree {name report} {
     set x [expr {round($x / [llength $group])}]
     set y [expr {round($y / [llength $group])}]
     set leaf [balanced_buffer $block $master ${name}_leaf_$index $x $y]
-    set leaf_net [odb::dbNet_create $block ${name}_leaf_$index]
+    set leaf_net [odb::dbNet_create $block ${name}_leaf_net_$index]
     $leaf_net setSigType CLOCK
     [$leaf findITerm Y] connect $leaf_net
     foreach pin $group {
@@ -138,7 +138,7 @@ proc build_balanced_tree {name report} {
       set y [expr {($y0 + $y1) / 2}]
       set node_name ${name}_node_${depth}_[expr {$i / 2}]
       set node [balanced_buffer $block $master $node_name $x $y]
-      set node_net [odb::dbNet_create $block $node_name]
+      set node_net [odb::dbNet_create $block ${name}_node_net_${depth}_[expr {$i / 2}]]
       $node_net setSigType CLOCK
       [$node findITerm Y] connect $node_net
       [$child0 findITerm A] connect $node_net
@@ -166,7 +166,10 @@ proc build_balanced_tree {name report} {
     $name $count [expr {$depth + 1}] [$master getName] $moved $farthest]
 }
 
-# A buffer of a balanced tree, placed with its middle at x y (database units)
+# A buffer of a balanced tree, placed with its middle at x y (database units). Its output
+# net takes another name: Verilog keeps one name space for nets and instances, and
+# sign-off, which reads the layout's netlist, annotated no wire on nets that shared a
+# buffer's name (fourth top layout).
 set ::balanced_places [dict create]
 proc balanced_buffer {block master name x y} {
   set inst [odb::dbInst_create $block $master $name]
