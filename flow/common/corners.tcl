@@ -1,6 +1,7 @@
 # Slow and fast corners in one session, for repair after the clock tree
 
 source flow/common/views.tcl
+source flow/common/port_nets.tcl
 
 proc read_corner_views {} {
   read_lef $::env(TECH_LEF)

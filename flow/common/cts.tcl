@@ -82,6 +82,7 @@ puts $report [slack_line "before repair"]
 # Setup at the slow corner, then hold at the fast one
 # The clock muxes and the delay chains keep their cells
 set_dont_touch [get_cells -quiet [concat $::env(CLOCK_CELLS) clock_delay*]]
+hold_port_nets
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # A level with scene repair mends hold in the session of every mode that follows
 if {[env_list SCENE_REPAIR_MODES] eq ""} {

@@ -26,6 +26,7 @@ puts $report [scene_lines "before" $scenes]
 
 # The clock muxes and the delay chains keep their cells
 set_dont_touch [get_cells -quiet [concat $::env(CLOCK_CELLS) clock_delay*]]
+hold_port_nets
 
 # Setup first, so that hold repair starts from the paths that it must not make late
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
