@@ -42,3 +42,14 @@ proc repair_on_routes {rules design setup_margin hold_margin slew_margin cap_mar
 proc estimate_from_rules {rules} {
   set_extraction_rules_file -flow $rules
 }
+
+# Nets that the routers keep near a length: each to its own greatest length in um, and
+# each group to the length of its longest net. Such nets go first and give way last.
+proc keep_net_lengths {max_lengths groups match_um} {
+  dict for {net length} $max_lengths {
+    set_net_routing -max_length $length [get_nets $net]
+  }
+  foreach group $groups {
+    set_net_routing -match_length $match_um [get_nets $group]
+  }
+}
