@@ -11,7 +11,10 @@ export CLOCK_CELLS = u_core_clock_mux.* u_cfg_clock_mux.*
 # after which shift hold repair broke func_hi by 660 ps. It gets repeaters every 60 um.
 export REPEATED_CLOCK_PINS = u_core_clock_mux.u_mux/B1
 export CLOCK_REPEATER_SPACING = 60
-export DELAY_CHAINS = u_core_clock_mux.u_mux/Y,u_core_clock_mux.u_mux/Y,590 u_cfg_clock_mux.u_mux/Y,u_cfg_clock_mux.u_mux/Y,590
+# The chains aim 30 ps short of 590 ps, since routing added about 30 ps to the tree's
+# estimate on the fourth top (core_clk 634.4 ps over the top and the lanes). cfg_clk aims
+# 15 ps later than core_clk, whose interface registers it reached 21.0 ps early at SS.
+export DELAY_CHAINS = u_core_clock_mux.u_mux/Y,u_core_clock_mux.u_mux/Y,560 u_cfg_clock_mux.u_mux/Y,u_cfg_clock_mux.u_mux/Y,575
 export DELAY_CHAIN_ALLOWANCE = 0
 export DELAY_CHAIN_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_CORNER = slow
@@ -81,6 +84,9 @@ export EXTRACTION_ESTIMATES = 1
 
 # Routing
 export MIN_CLOCK_ROUTING_LAYER = M4
+export NET_LENGTH_SHARE = 0.25
+export NET_LENGTH_EXTRA = 10
+export NET_LENGTH_MATCH = 5
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 export DETAILED_ROUTE_TIME_LIMIT = 1800
 
