@@ -729,6 +729,33 @@ SRAMs' power::
 
 The SRAM figures are estimates, so the top's drop is an estimate too.
 
+The top's straps are sized from the currents that sign-off works with, where
+each SRAM takes its Liberty power plus the estimate above (about 6.9 mW for a
+64x256 and 3.8 mW for a 64x28) and each lane its own run's 15.6 mW, so a lane
+draws 22 mA and a meta SRAM 5.5 mA. A lane's current enters through the top's
+M7 straps over it, which hand it to M8 straps and those to M9, where the SoC
+feeds the block. On a strap that collects current evenly along its length and
+is fed at both ends a distance L apart, the drop is i R L^2 / 8, with i the
+current and R the resistance per um. At 0.401 ohm per square, M7 (0.544 um)
+has 0.74 ohm/um and M8 (1.6 um) 0.25 ohm/um::
+
+    lane, 84 x 94 um, 22 mA
+    M7 every 10.8 um, M8 every 21.6 um:  30 uA/um x 0.74 x 21.6^2 / 8 = 1.3 mV
+                                         (8 M7 straps a net, 2.8 mA each over 94 um)
+    M7 every 5.4 um,  M8 every 10.8 um:  15 uA/um x 0.74 x 10.8^2 / 8 = 0.16 mV
+    M8 over the lane, M9 every 21.6 um:  61 uA/um x 0.25 x 21.6^2 / 8 = 0.9 mV
+    M8 over the lane, M9 every 10.8 um:  31 uA/um x 0.25 x 10.8^2 / 8 = 0.11 mV
+
+Halving a pitch halves both the current of each strap and its span, so each
+term falls eightfold. The grid therefore has M7 straps every 5.4 um over the
+lanes, and M8 and M9 straps every 10.8 um over the whole block; M8 and M9 carry
+no signals. The row of meta SRAMs has a pair of M8 straps over it, M7 straps
+every 4.32 um, M6 straps every 2.16 um and M5 straps every 1.08 um of its own,
+since each of its 6 um tall SRAMs feeds its 5.5 mA up through eight thin M4
+rails a net. These few terms leave out the spreading of a block's current over
+the grid, which sign-off's analysis holds, so its drop is the figure that
+counts.
+
 Sizes
 =====
 
