@@ -25,22 +25,21 @@ export CLOCK_WIRE_LAYER = M5
 # Clock branches: name, pins, source, lead on the register mean in ps, and modes.
 # The SRAMs' clock pins see core_clk 70 ps before the registers (DR-7), from the root of
 # the tree. The lanes' core_clk pins lead by the lane's own core_clk insertion (155.3 ps)
-# and their scan_clk pins, in shift, by 310 ps. At 202 ps the DFI inputs, whose budget
+# and their scan_clk pins, in shift, by 247 ps. At 202 ps the DFI inputs, whose budget
 # counts from the top's registers and which reach the lane's pins with no cell between,
-# missed shift hold by 10.0 ps at FF by levels; at 247 ps, with the core chain shortened,
-# the fifth layout's routed database missed it by 37.1 ps at FF, since the lead does not
-# carry from SS to FF: in shift the registers' path (the scan_clk repeaters, the test mux
-# and the delay chain, all cells) takes 0.57 times its SS delay at FF, and the lanes'
-# branch (strong buffers on long wires) 0.77 times. The lanes' pins saw scan_clk at
-# 373.4 ps and the reference register at 416.2 ps at FF, where the pin needs 91 ps of
-# lead (8 ps of uncertainty, the lane's 73.2 ps of hold and 10 ps to spare), so the pin
-# moves 63 ps earlier at SS (48 ps at FF). The DFI outputs had about 100 ps of hold to spare.
+# missed shift hold by 10.0 ps at FF by levels; at 247 ps the fifth layout's routed
+# database missed it by 37.1 ps at FF in sign-off's timing. A sixth layout at 310 ps met
+# the DFI inputs (+58.6 ps at FF in the flow's timing) but missed the DFI outputs by
+# 87.2 ps at FF and 115.7 ps at SS: the lanes' shift window at FF (the lane's 177 ps
+# clock-to-output less its 73 ps of input hold and both uncertainties) is narrower than
+# the 5% derates on the two clock paths, which part at the scan_clk port, so no lead
+# meets both; the run record of the fifth and sixth layouts has the analysis.
 # The lanes' outputs into the top's registers take hold buffers instead. The cfg_clk test mux
 # takes scan_clk late enough for its registers to meet core_clk's in shift, since
 # core_clk's test mux sits by the core_clk pin at the north edge, far from scan_clk.
 export CLOCK_BRANCHES = sram_clock,*.u_ram/clk,u_core_clock_mux.u_mux/Y,70,func_hi \
   lane_core_clock,u_lane*/core_clk,core_clk,155,func_hi \
-  lane_scan_clock,u_lane*/scan_clk,scan_clk,310,shift \
+  lane_scan_clock,u_lane*/scan_clk,scan_clk,247,shift \
   cfg_scan_clock,u_cfg_clock_mux.u_mux/B1,scan_clk,0,shift
 export BRANCH_TREE = u_core_clock_mux.u_mux/Y
 export BRANCH_BUFFER = BUFx4_ASAP7_75t_L
