@@ -37,6 +37,13 @@ ed278d6     top       sign-off         +22.3       0             -68.1   --     
 8f93be7     top       ECO              +16.3       0             -60.0   --        0    45,600   --         fourth-top-layout
 5f4023a     lane      sign-off         +20.3       0             +7.9    0         0    18,328   3,720      fourth-top-layout
 5f4023a     top       sign-off         +5.1        0             -10.0   --        0    45,600   13,034     fourth-top-layout
+4fb5439     top       global route     -62.3       --            -44.0   2,254     --   45,600   --         fifth-and-sixth-top-layouts
+4fb5439     top       detailed route   +26.8       --            --      --        0    45,600   --         fifth-and-sixth-top-layouts
+4fb5439     top       ECO              +26.0       0             -32.8   --        0    45,600   --         fifth-and-sixth-top-layouts
+4fb5439     top       slack only       +27.5       --            -37.1   --        --   45,600   --         fifth-and-sixth-top-layouts
+2a2ae22     top       global route     +21.7       0             -44.8   2,837     --   45,600   --         fifth-and-sixth-top-layouts
+2a2ae22     top       detailed route   -58.2       -132.7        -87.5   --        0    45,600   --         fifth-and-sixth-top-layouts
+2a2ae22     top       ECO              -51.9       -118.5        -115.7  --        0    45,600   --         fifth-and-sixth-top-layouts
 ==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
 
 From commit 0efa552 on, cells are the synthesized count and overflow the
@@ -54,3 +61,11 @@ The top's WNS in the top-placement rows is the DFI pass-through, which waits for
 lane's views after its clock tree (top-placement); its register-to-register
 slack is -284 ps and then +17.9 ps. Overflow is the placer's final density
 overflow.
+
+The fifth-and-sixth-top-layouts rows read as the fourth's, except that hold is
+the worst of every mode at both corners: the sixth's global route and ECO
+rows give shift at SS (at FF -19.0 and -87.2 ps), and its detailed route row
+shift at FF, the only corner that stage reports for hold. Their global route figures are after the
+repair of every mode, and their overflow the tracks over capacity that the
+global router reported before that repair. The slack-only row is sign-off's
+slack check alone on the fifth layout's routed DEF, before its ECO.
