@@ -35,6 +35,18 @@ figure and cause.
 
 The RTL has not changed since RTL freeze (commit 166607f).
 
+**After the release run.** Commits 0b0f508 to 35f25c2 change the top's flow:
+branch nets named apart from their buffers, the top's port nets held from the
+clock tree on, routed lengths kept on the nets that a lane drives and on the
+balanced branches, M8 and M9 straps every 10.8 um with M7 straps over the
+lanes, and the lanes' scan_clk lead (run record
+`runs/2026-12-22-fifth-and-sixth-top-layouts.rst`). Two layouts were built
+with them and neither went through a whole sign-off run, so the table below
+still gives the release run's figures, except the row marked for the new grid.
+Sign-off's power and ir checks alone on the sixth layout (build of 2a2ae22,
+whose grid HEAD keeps) read 1.12% on VDD and 0.79% on VSS, within the 1.2%
+share; its slack and electrical checks were not run on that layout.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Lane setup, hold, every mode and corner | 0 ps | +20.3 ps (func_hi, SS), +7.9 ps (FF) | lane sign-off, 5f4023a |
@@ -45,6 +57,7 @@ The RTL has not changed since RTL freeze (commit 166607f).
 | Top hold, shift | 0 ps | met at SS, -0.7 ps at TT, -10.0 ps at FF | top sign-off, 5f4023a |
 | Top slew | 320 ps | 26 pins over at SS, worst 461 ps | top sign-off, 5f4023a |
 | Top IR drop | 1.2% | 1.58% VDD, 1.21% VSS (estimate) | top sign-off, 5f4023a |
+| Top IR drop, grid of 9dde223 | 1.2% | 1.12% VDD, 0.79% VSS (estimate) | sign-off power and ir only, sixth layout, 2a2ae22 |
 | lane_clk insertion, skew (SS) | 420 ps, 80 ps | 430.0 ps, 7.2 ps | `make measure-clocks`, 5f4023a |
 | core_clk insertion, skew (SS, top and lanes) | 590 ps, 100 ps | 634.4 ps (missed), 55.0 ps | `make measure-clocks`, 5f4023a |
 | SRAM clock lead on the registers | 60 to 80 ps | 78.4 ps ahead at SS (54.8 ps at FF) | `make measure-clocks`, 5f4023a |
@@ -70,8 +83,12 @@ which rests on estimated SRAM power.
 
 - Shift hold misses by 10.0 ps at FF (290 endpoints) and 0.7 ps at TT on the
   lanes' DFI inputs, and is met at SS. No cell fits between a DFI port and its
-  lane, and the DFI inputs want the lanes' scan_clk late while the DFI outputs
-  want it early.
+  lane, and the DFI inputs want the lanes' scan_clk early while the DFI outputs
+  want it late. Leads of 247 and 310 ps on later layouts gave -37.1 ps at FF on
+  the inputs (sign-off's slack check, fifth layout) and -87.2 ps at FF on the
+  outputs (the flow's timing, sixth layout): in the sixth the two classes'
+  slacks sum to -28.6 ps at FF, so no lead meets both. The next step is a
+  branch for the lanes that shares the registers' scan_clk wire.
 - 26 pins over the slew limit at SS (worst 461 ps), on long routed wires
   between repair buffers. A round of slew repair alone on the routed top made
   things worse and was undone.
@@ -81,16 +98,16 @@ which rests on estimated SRAM power.
   longer; and flat timing of both netlists misses function hold by 12.3 ps at
   FF on the AXI4-Lite write data into the register block, which sign-off by
   levels meets.
-- IR drop: 1.58% on VDD at a meta SRAM by the north edge and 1.21% on VSS over lane 3, against the top's 1.2% share, as in the third layout (the grid is unchanged).
+- IR drop in the release layout: 1.58% on VDD at a meta SRAM by the north edge and 1.21% on VSS over lane 3, against the top's 1.2% share. The grid of 9dde223 meets it on the sixth layout (above), and `signoff/pending` no longer lists it; a whole run on that grid is still to come.
 - The DFI ports reach the lanes' pins with no buffer of the top's; sign-off
   counts the lane's pin as logic (a 'tool:' row), and `make measure-ports`
   stands in. Under the same item, `line2_ready` meets a gate with no buffer in
   this layout, a real miss: the setup repair on the global routes hung that
-  gate straight on the port's net, beside the port's buffer.
-- The balanced branches name each buffer's output net after the buffer, which
-  Verilog does not allow, and the finish stage renames those nets. Naming them
-  apart in the branch code itself comes next, since it rebuilds the top from
-  the clock tree on.
+  gate straight on the port's net, beside the port's buffer. Since 7bdc458 the
+  port nets are held from the clock tree on, so repair can no longer do that.
+- The balanced branches named each buffer's output net after the buffer in the
+  release layout, and the finish stage renamed those nets; since 0b0f508 the
+  branch code names them apart (not yet through a whole sign-off run).
 - The whole design has 278,195 placed cells against the requirements' 208,000,
   most of the excess in 59,576 buffers at the top.
 - Two control mutants survive the bench, both in the lanes' 32-bit event
@@ -118,7 +135,7 @@ OpenROAD-flow-scripts.
 | `make views-commit` | copies the compressed views of both levels to `views/` |
 | `make equiv-lane`, `make scan-shift-top`, `make reset-x-placed` | equivalence of the placed lane, scan shift through every chain, known outputs after reset |
 | `make model` | both Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `bash .ci/run` | the whole CI ("ci: 10 passed, 0 failed" in 19.5 minutes at commit 8565624, on a clean clone with an empty HOME) |
+| `bash .ci/run` | the whole CI ("ci: 10 passed, 0 failed" in 12.7 minutes at commit 2a2ae22, on a clean clone with an empty HOME) |
 
 Each stage reruns when its inputs' content changes. `build/` is a link to a
 folder under /var/cache, made by hand and never committed.
