@@ -33,9 +33,14 @@ endef
 # Scan shift
 
 SCAN_SHIFT = cd $(PROJECT_ROOT) && python3 scripts/scan_shift.py --cells $(CELL_MODELS)
-LANE_SCAN = --top mlp_lane --netlist $(LANE_RESULTS)/placed.v --chains $(LANE_RESULTS)/reports/scan_chains.txt
+# The DFI read inputs get random bits every cycle: shift must capture none of them, which
+# the shift constraints of the top take for granted (no hold check on them)
+LANE_SCAN = --top mlp_lane --netlist $(LANE_RESULTS)/placed.v --chains $(LANE_RESULTS)/reports/scan_chains.txt \
+  --toggle 'dfi_rddata(_valid)?'
 TOP_SCAN = --top mlp_top --netlist $(TOP_RESULTS)/placed.v --chains $(TOP_RESULTS)/reports/scan_chains.txt \
-  --lane-netlist $(LANE_RESULTS)/placed.v --lane-chains $(LANE_RESULTS)/reports/scan_chains.txt --models $(SRAM_MODELS)
+  --lane-netlist $(LANE_RESULTS)/placed.v --lane-chains $(LANE_RESULTS)/reports/scan_chains.txt --models $(SRAM_MODELS) \
+  --toggle 'dfi[0-9]+_rddata(_valid)?'
+TOP_SCAN_TEST_MODE = $(subst dfi[0-9]+_rddata(_valid)?,dfi[0-9]+_rddata(_valid)?|test_mode,$(TOP_SCAN))
 LANE_SCAN_FILES = $(LANE_RESULTS)/placed.v $(LANE_RESULTS)/reports/scan_chains.txt
 TOP_SCAN_FILES = $(LANE_SCAN_FILES) $(TOP_RESULTS)/placed.v $(TOP_RESULTS)/reports/scan_chains.txt
 
@@ -48,8 +53,9 @@ scan-shift-top: $(TOP_SCAN_FILES)
 	$(SCAN_SHIFT) $(TOP_SCAN) --out $(CHECKS)/scan_shift_top
 	$(call simulate,$(CHECKS)/scan_shift_top,scan_shift_tb,SCAN SHIFT)
 
-# Bad inputs: a lane chain expected one flop longer than built, and netlist copies in
-# which two chains swap their last flops' scan inputs
+# Bad inputs: a lane chain expected one flop longer than built, netlist copies in which
+# two chains swap their last flops' scan inputs, and a top whose test_mode toggles with the
+# DFI inputs, which shift does not ignore
 scan-shift-selftest: $(TOP_SCAN_FILES)
 	$(SCAN_SHIFT) $(LANE_SCAN) --out $(CHECKS)/selftest/scan_length \
 	  --length 0=$$(awk '$$2 == 0 {print $$6 + 1}' $(LANE_RESULTS)/reports/scan_chains.txt)
@@ -58,6 +64,8 @@ scan-shift-selftest: $(TOP_SCAN_FILES)
 	$(call must_fail,$(CHECKS)/selftest/scan_swap_lane,scan_shift_tb,SCAN SHIFT)
 	$(SCAN_SHIFT) $(TOP_SCAN) --out $(CHECKS)/selftest/scan_swap_top --swap 160 207
 	$(call must_fail,$(CHECKS)/selftest/scan_swap_top,scan_shift_tb,SCAN SHIFT)
+	$(SCAN_SHIFT) $(TOP_SCAN_TEST_MODE) --out $(CHECKS)/selftest/scan_toggle_top
+	$(call must_fail,$(CHECKS)/selftest/scan_toggle_top,scan_shift_tb,SCAN SHIFT)
 
 # Reset
 

@@ -101,7 +101,10 @@ module scan_shift_tb;
 @CHAIN_TABLE@
   end
 
-  // Shift mode: every clock root on scan_clk, every other input held low
+  // Inputs that shift must ignore, given new random bits before every edge
+@TOGGLE_DECLARATIONS@
+
+  // Shift mode: every clock root on scan_clk, every other input held low or toggled
   @TOP@ dut (
 @CONNECTIONS@
   );
@@ -141,6 +144,7 @@ module scan_shift_tb;
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         scan_in[port[chain]] = sent[cycle][chain];
       end
+@TOGGLE_UPDATES@
       #4;
       for (chain = 0; chain < CHAINS; chain = chain + 1) begin
         seen[cycle][chain] = scan_out[port[chain]];
@@ -204,7 +208,7 @@ module scan_shift_tb;
       end
     end
     if (failed == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles, longest chain %0d", CHAINS, CYCLES, LONGEST);
+      $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles, longest chain %0d, %0d input bits toggled", CHAINS, CYCLES, LONGEST, @TOGGLED_BITS@);
     end else begin
       $error("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
     end
@@ -214,28 +218,45 @@ endmodule
 """
 
 
-def bench(top, ports, chains, scan_width):
+def bench(top, ports, chains, scan_width, toggle=None):
     table = []
     for index, (number, length, _) in enumerate(chains):
         table.append(f"    port[{index}] = {number};")
         table.append(f"    length[{index}] = {length};")
 
     connections = []
+    declarations = []
+    updates = []
+    toggled_bits = 0
     for direction, width, port in ports:
         if port in ("scan_in", "scan_out", "scan_clk"):
             value = port
         elif direction != "input":
             value = ""
+        elif toggle is not None and toggle.fullmatch(port):
+            bits = max(width, 1)
+            value = f"toggle_{port}"
+            declarations.append(f"  reg [{bits - 1}:0] toggle_{port} = '0;")
+            updates.append(f"      for (bit_index = 0; bit_index < {bits}; bit_index = bit_index + 1) begin\n"
+                           f"        toggle_{port}[bit_index] = $urandom;\n"
+                           f"      end")
+            toggled_bits += bits
         elif port in ("test_mode", "scan_en"):
             value = "1'b1"
         else:
             value = f"{max(width, 1)}'d0"
         connections.append(f"    .{port}({value})")
+    if toggle is not None and toggled_bits == 0:
+        sys.exit(f"scan shift: no input matches --toggle {toggle.pattern}")
+    if declarations:
+        declarations.append("  integer bit_index;")
 
     text = BENCH
     for key, value in (("CHAINS", len(chains)), ("LONGEST", max(chain[1] for chain in chains)),
                        ("WIDTH", scan_width), ("TOP", top), ("CHAIN_TABLE", "\n".join(table)),
-                       ("CONNECTIONS", ",\n".join(connections))):
+                       ("CONNECTIONS", ",\n".join(connections)),
+                       ("TOGGLE_DECLARATIONS", "\n".join(declarations)),
+                       ("TOGGLE_UPDATES", "\n".join(updates)), ("TOGGLED_BITS", toggled_bits)):
         text = text.replace(f"@{key}@", str(value))
     return text
 
@@ -255,6 +276,8 @@ def main():
                         help="expect another length on one port")
     parser.add_argument("--swap", nargs=2, type=int, default=(), metavar="CHAIN",
                         help="exchange the scan inputs of two chains' last flops in the copy")
+    parser.add_argument("--toggle", metavar="REGEX",
+                        help="inputs that get new random bits every cycle, which shift must ignore")
     parser.add_argument("--out", required=True, help="build folder")
     arguments = parser.parse_args()
 
@@ -285,7 +308,8 @@ def main():
         number, length = (int(value) for value in entry.split("="))
         chains = [(port, length if port == number else old, last) for port, old, last in chains]
 
-    (build / "scan_shift_tb.v").write_text(bench(arguments.top, ports, chains, scan_width))
+    (build / "scan_shift_tb.v").write_text(bench(arguments.top, ports, chains, scan_width,
+                                                  re.compile(arguments.toggle) if arguments.toggle else None))
     files = [str(Path(cells).resolve()) for cells in arguments.cells]
     files += [str(Path(model).resolve()) for model in arguments.models]
     files += [str(source.resolve()) for source in sources]
