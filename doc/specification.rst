@@ -401,10 +401,15 @@ Pins                 Branch starts at            Lead on the top's register mean
 ===================  ==========================  ======================================
 SRAM ``clk``         core_clk's test mux         70 ps (section SRAM clock offset)
 lane ``core_clk``    the ``core_clk`` pin        the lane's core_clk insertion, 155 ps
-lane ``scan_clk``    the ``scan_clk`` pin        the lane's shift insertion, 202 ps
+lane ``scan_clk``    the ``scan_clk`` pin        247 ps, for the lanes' shift paths to the top
 ===================  ==========================  ======================================
 
-The lanes' leads are their routed means at SS. The lane's own clock pins
+The lanes' core_clk lead is the lane's routed mean at SS. The scan_clk lead
+serves the paths that shift times between the lanes and the top: the DFI
+outputs and the lanes' ports to and from the top's registers, all of which met
+shift hold at 247 ps in sign-off's timing of the fifth top layout, while the
+DFI read inputs, which no shift path reaches (section Port budgets, drivers and
+loads), wanted a larger lead. The lane's own clock pins
 (``core_clk``, ``scan_clk``) would otherwise sit on the bare port nets, ahead of
 the top's chains, and a lane's flops would run 170 ps or more ahead of the top's.
 
@@ -472,6 +477,20 @@ The tightest case is a DFI output at lane_hi, which has 291 ps inside::
 
 The DFI registers form a band under their pins, so the wire is a few um. A DFI
 input keeps about 230 ps after the input edge, uncertainty and setup.
+
+In shift, every data port is held to 50% of scan_clk against the registers'
+mean, with a hold check, except the DFI read inputs (``dfiN_rddata``,
+``dfiN_rddata_valid``). The PHY holds its clocks low while the chains shift, so
+its DFI flops do not change them, and inside the lane each of them reaches only
+the functional D pin of a scan flop, which ``scan_en`` deselects. Shift captures
+none of them, and they are bounded like a static input, to one scan_clk period
+without hold. The timer would still check their hold, for two reasons that are
+not the circuit's: the kit's scan flop carries a D check with no condition
+beside the ones under ``!SE``, and the lane's timing views, written with
+``test_mode`` and ``scan_en`` free, merge the modes. The scan shift simulation
+of both levels (``make scan-shift-lane``, ``make scan-shift-top``) gives the DFI
+read inputs new random bits before every shift edge and must still see every
+chain shift its words; its self-test toggles ``test_mode`` as well and fails.
 
 Rate switch
 ===========

@@ -62,7 +62,9 @@ modes = ["func_hi", "func_lo"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 45.0]
 
-# Shift: every data port at 50% of scan_clk
+# Shift: every data port at 50% of scan_clk. The DFI read inputs stand still in shift and
+# reach only deselected scan flop inputs, so the shift constraints bound them without
+# hold, as function does for the scan ports; their delays here then go unused.
 [[timing.port]]
 name = ["dfi*", "lane*_rate_lo", "wr*", "tag*", "line*", "axil_*", "irq", "scan_in*", "scan_out*"]
 modes = ["shift"]

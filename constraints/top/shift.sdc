@@ -50,7 +50,7 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $scan_outputs
 set data_inputs {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*] axil_bready axil_arvalid axil_araddr[*] axil_rready}
 set data_outputs {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid axil_rdata[*] axil_rresp[*] irq}
 foreach lane $lanes {
-  lappend data_inputs "dfi${lane}_rddata[*]" dfi${lane}_rddata_valid wr${lane}_valid "wr${lane}_data[*]" "wr${lane}_meta[*]" tag${lane}_valid "tag${lane}_id[*]"
+  lappend data_inputs wr${lane}_valid "wr${lane}_data[*]" "wr${lane}_meta[*]" tag${lane}_valid "tag${lane}_id[*]"
   lappend data_outputs "dfi${lane}_wrdata[*]" dfi${lane}_wrdata_en lane${lane}_rate_lo wr${lane}_ready tag${lane}_ready
 }
 foreach channel $channels {
@@ -61,6 +61,21 @@ set_input_delay {*}[at_mean_arrival scan_clk] -max $scan_outside [get_ports $dat
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports $data_inputs]
 set_output_delay {*}[at_mean_arrival scan_clk] -max $scan_outside [get_ports $data_outputs]
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports $data_outputs]
+
+# DFI read data in shift
+# The DFI inputs come from the PHY's DFI flops, which the PHY's held clocks leave still
+# (the case analysis above), and inside each lane they reach only the functional D pins
+# of scan flops, which scan_en deselects. Shift therefore captures no DFI input. The
+# timer still sees a hold check on them, since the kit's scan flops carry an unconditioned
+# D check beside the ones under !SE, and the lanes' views merge the modes. Each DFI input
+# is bounded like a static input to one scan_clk period, without hold. The scan shift
+# simulation asserts that the chains shift the same words while the DFI inputs toggle.
+set dfi_inputs {}
+foreach lane $lanes {
+  lappend dfi_inputs "dfi${lane}_rddata[*]" dfi${lane}_rddata_valid
+}
+set_max_delay -ignore_clock_latency -from [get_ports $dfi_inputs] 10000
+set_false_path -hold -from [get_ports $dfi_inputs]
 
 # Asynchronous inputs
 # Resets and the PHY's rate acknowledge still reach only two-flop synchronizers, now clocked

@@ -25,15 +25,11 @@ export CLOCK_WIRE_LAYER = M5
 # Clock branches: name, pins, source, lead on the register mean in ps, and modes.
 # The SRAMs' clock pins see core_clk 70 ps before the registers (DR-7), from the root of
 # the tree. The lanes' core_clk pins lead by the lane's own core_clk insertion (155.3 ps)
-# and their scan_clk pins, in shift, by 247 ps. At 202 ps the DFI inputs, whose budget
-# counts from the top's registers and which reach the lane's pins with no cell between,
-# missed shift hold by 10.0 ps at FF by levels; at 247 ps the fifth layout's routed
-# database missed it by 37.1 ps at FF in sign-off's timing. A sixth layout at 310 ps met
-# the DFI inputs (+58.6 ps at FF in the flow's timing) but missed the DFI outputs by
-# 87.2 ps at FF and 115.7 ps at SS: the lanes' shift window at FF (the lane's 177 ps
-# clock-to-output less its 73 ps of input hold and both uncertainties) is narrower than
-# the 5% derates on the two clock paths, which part at the scan_clk port, so no lead
-# meets both; the run record of the fifth and sixth layouts has the analysis.
+# and their scan_clk pins, in shift, by 247 ps. That lead serves the DFI outputs and the
+# lanes' ports to and from the top's registers, which all met shift hold at 247 ps in
+# sign-off's timing of the fifth layout. The DFI read inputs, which shift does not capture
+# and its constraints bound without hold, had wanted a larger lead than the DFI outputs
+# could give (the run record of the fifth and sixth layouts).
 # The lanes' outputs into the top's registers take hold buffers instead. The cfg_clk test mux
 # takes scan_clk late enough for its registers to meet core_clk's in shift, since
 # core_clk's test mux sits by the core_clk pin at the north edge, far from scan_clk.
