@@ -401,15 +401,17 @@ Pins                 Branch starts at            Lead on the top's register mean
 ===================  ==========================  ======================================
 SRAM ``clk``         core_clk's test mux         70 ps (section SRAM clock offset)
 lane ``core_clk``    the ``core_clk`` pin        the lane's core_clk insertion, 155 ps
-lane ``scan_clk``    the ``scan_clk`` pin        247 ps, for the lanes' shift paths to the top
+lane ``scan_clk``    the ``scan_clk`` pin        200 ps, for the lanes' shift paths to the top
 ===================  ==========================  ======================================
 
 The lanes' core_clk lead is the lane's routed mean at SS. The scan_clk lead
-serves the paths that shift times between the lanes and the top: the DFI
-outputs and the lanes' ports to and from the top's registers, all of which met
-shift hold at 247 ps in sign-off's timing of the fifth top layout, while the
-DFI read inputs, which no shift path reaches (section Port budgets, drivers and
-loads), wanted a larger lead. The lane's own clock pins
+serves the paths that shift times between the lanes and the top. The DFI
+outputs and the lanes' outputs into the top's registers want it small, the
+top's registers into the lanes want it large; the DFI read inputs, which shift
+does not capture (section Port budgets, drivers and loads), no longer count.
+At 247 ps, the three classes had -9.0 ps, +4.5 ps and +97.7 ps of shift hold
+at FF (sign-off's slack check for the first, a timing session on its extracted
+parasitics for the others), and 200 ps centres them. The lane's own clock pins
 (``core_clk``, ``scan_clk``) would otherwise sit on the bare port nets, ahead of
 the top's chains, and a lane's flops would run 170 ps or more ahead of the top's.
 

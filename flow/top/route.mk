@@ -25,17 +25,20 @@ export CLOCK_WIRE_LAYER = M5
 # Clock branches: name, pins, source, lead on the register mean in ps, and modes.
 # The SRAMs' clock pins see core_clk 70 ps before the registers (DR-7), from the root of
 # the tree. The lanes' core_clk pins lead by the lane's own core_clk insertion (155.3 ps)
-# and their scan_clk pins, in shift, by 247 ps. That lead serves the DFI outputs and the
-# lanes' ports to and from the top's registers, which all met shift hold at 247 ps in
-# sign-off's timing of the fifth layout. The DFI read inputs, which shift does not capture
-# and its constraints bound without hold, had wanted a larger lead than the DFI outputs
-# could give (the run record of the fifth and sixth layouts).
+# and their scan_clk pins, in shift, by 200 ps. The lead sets the lanes' shift paths to and
+# from the top: the DFI outputs and the lanes' outputs into the top's registers want it
+# small, the top's registers into the lanes want it large. At 247 ps, on the layout of
+# 214d513, sign-off's slack check read -9.0 ps at FF on the DFI outputs, and a timing
+# session on its extracted parasitics +4.5 ps on the lanes' outputs into the top's
+# registers and +97.7 ps on the top's registers into the lanes; 47 ps less
+# at SS, about 28 ps at FF in the chain's cells, centres the three. The DFI read inputs,
+# which shift does not capture and its constraints bound without hold, no longer count.
 # The lanes' outputs into the top's registers take hold buffers instead. The cfg_clk test mux
 # takes scan_clk late enough for its registers to meet core_clk's in shift, since
 # core_clk's test mux sits by the core_clk pin at the north edge, far from scan_clk.
 export CLOCK_BRANCHES = sram_clock,*.u_ram/clk,u_core_clock_mux.u_mux/Y,70,func_hi \
   lane_core_clock,u_lane*/core_clk,core_clk,155,func_hi \
-  lane_scan_clock,u_lane*/scan_clk,scan_clk,247,shift \
+  lane_scan_clock,u_lane*/scan_clk,scan_clk,200,shift \
   cfg_scan_clock,u_cfg_clock_mux.u_mux/B1,scan_clk,0,shift
 export BRANCH_TREE = u_core_clock_mux.u_mux/Y
 export BRANCH_BUFFER = BUFx4_ASAP7_75t_L
