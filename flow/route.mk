@@ -84,7 +84,8 @@ $(ROUTE_RESULTS)/route.odb: $(call stamp,$(ROUTE_RESULTS),route,$(ROUTE_RESULTS)
 # ECO on the routed database, one session for each mode in ECO_MODES, the main mode first.
 # Each session's report ends with its slack after the ECO; one that lacks it failed.
 ECO_MODES ?=
-$(ROUTE_RESULTS)/eco.odb: $(call stamp,$(ROUTE_RESULTS),eco,$(ROUTE_RESULTS)/route.odb flow/common/eco.tcl $(ROUTE_COMMON))
+$(ROUTE_RESULTS)/eco.odb: $(call stamp,$(ROUTE_RESULTS),eco,$(ROUTE_RESULTS)/route.odb flow/common/eco.tcl \
+  flow/common/slow_routes.tcl $(ROUTE_COMMON))
 	rm -f $@ $(foreach mode,$(ECO_MODES),$(ROUTE_REPORTS)/eco_$(mode).txt)
 	source=route; for mode in $(ECO_MODES); do \
 	  export MODE=$$mode ECO_SOURCE=$$source; $(ROUTE_PNR) flow/common/eco.tcl 2>&1 | tee $(ROUTE_LOGS)/eco_$$mode.log; \

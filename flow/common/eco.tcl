@@ -48,6 +48,14 @@ repair_on_routes $::env(PLATFORM_DIR)/rcx_patterns.rules $design \
   $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) [env_or ECO_SLEW_MARGIN 5] [env_or ECO_CAP_MARGIN 5] \
   $::env(DETAILED_ROUTE_TIME_LIMIT) [env_or ECO_ROUNDS 3]
 extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Detoured routes that the repair rounds leave over the slew limit are routed again near
+# their span
+source flow/common/slow_routes.tcl
+set shortened [shorten_slow_routes $reports/eco_${mode}_lengths_drc.rpt $::env(DETAILED_ROUTE_TIME_LIMIT)]
+puts $report "routed again near their span, for slew: $shortened nets"
+if {$shortened > 0} {
+  extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 puts $report [eco_slack "after eco"]
 set violations [count_violations $reports/eco_${mode}_drc_check.rpt]
 puts $report "detailed route: $violations violations, run time [expr {[clock seconds] - $start}] s"
