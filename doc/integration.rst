@@ -8,11 +8,12 @@ controller's core logic and the four LPDDR6 PHYs, with its south edge against
 the PHY slices. The ports and registers are specified in the PURUS-MLP
 interface, and the design in the PURUS-MLP specification.
 
-``mlp_lane`` is signed off. ``mlp_top`` is not signed off yet, and section
-Open items lists what it still misses. Figures below name the build they come
-from: both levels' layouts are the release run's build (commit 5f4023a), whose lane is byte
-for byte the lane of commit 0efa552, and the RTL has not changed since commit
-166607f.
+``mlp_lane`` is signed off. ``mlp_top`` is not signed off yet: its release run
+passes every sign-off check but electrical, and section Open items lists what
+it still misses. Figures below name the build they come from: both levels'
+layouts are the release run's build (commit cec5024, the top's layout of
+commit 1a12369), whose lane is byte for byte the lane of commit 0efa552, and
+the RTL has not changed since commit 166607f.
 
 Instantiation
 =============
@@ -92,7 +93,7 @@ top's south pins lies straight below the lane pin that it joins, on the same
 layer, 2.16 um away. The DFI and rate pins are joined by a bare stub with no
 buffer of the top's, so the PHY drives, or is loaded by, the lane's own port
 buffer. ``make measure-ports`` finds that buffer alone behind each of the
-2,352 top ports that reach a lane pin straight (build of 5f4023a, 0
+2,352 top ports that reach a lane pin straight (build of cec5024, 0
 failures).
 
 On the north edge each channel has one row over lanes 2C and 2C+1: lane 2C's
@@ -118,8 +119,8 @@ lane's own, the limit is shared between the levels:
 =========  ========  ==========================  ========================
 Level      Share     Measured                    Run
 =========  ========  ==========================  ========================
-mlp_lane   0.8%      0.45%                       lane sign-off, 5f4023a
-mlp_top    1.2%      1.58% (VDD), 1.21% (VSS)    top sign-off, 5f4023a
+mlp_lane   0.8%      0.45%                       lane sign-off, cec5024
+mlp_top    1.2%      1.12% (VDD), 0.79% (VSS)    top sign-off, cec5024
 =========  ========  ==========================  ========================
 
 The top's drop rests on estimated SRAM power (4 mW for each 64x256 and 1 mW
@@ -156,8 +157,8 @@ edges coincide with every second rising edge of ``core_clk``. The constraints
 create both clocks on their pins without latency, so the pair is timed as one
 synchronous domain, and the SoC must deliver the two pins with aligned rising
 edges. Inside the block the ``cfg_clk`` tree is padded to meet
-``core_clk`` at the interface registers between the two. It lands 21.0 ps
-early at SS and 28.0 ps early at FF (``make measure-clocks``, 5f4023a), which
+``core_clk`` at the interface registers between the two. It lands 1.1 ps
+early at SS and 17.1 ps early at FF (``make measure-clocks``, cec5024), which
 the related-clock timing of the function modes covers. Any skew that the SoC
 adds between the two pins adds to this, and must be covered by timing the pair
 at chip level.
@@ -204,16 +205,16 @@ Insertion inside the block
 Clock                            Target                  Measured at SS                Run
 ===============================  ======================  ============================  ==========================
 lane_clk, pin to lane flops      420 ps, skew <= 80 ps   430.0 ps (func_hi),           ``make measure-clocks``,
-                                                         428.0 ps (func_lo),           5f4023a
-                                                         skew 7.2 ps
-core_clk, top and lane flops     590 ps, skew <= 100 ps  634.4 ps mean, 612.4 to       ``make measure-clocks``,
-                                                         667.4 ps (skew 55.0 ps)       5f4023a
-scan_clk in shift, every flop    none                    650.0 to 855.0 ps             ``make measure-clocks``,
-                                                                                       5f4023a
+                                                         428.0 ps (func_lo),           cec5024
+                                                         skew 7.3 ps
+core_clk, top and lane flops     590 ps, skew <= 100 ps  592.3 ps mean, 577.9 to       ``make measure-clocks``,
+                                                         616.3 ps (skew 38.5 ps)       cec5024
+scan_clk in shift, every flop    none                    632.3 to 818.3 ps             ``make measure-clocks``,
+                                                                                       cec5024
 ===============================  ======================  ============================  ==========================
 
-At the fast corner core_clk reaches every flop at 381.9 ps on average (skew
-61.6 ps); the typical corner is not recorded.
+At the fast corner core_clk reaches every flop at 355.9 ps on average (skew
+37.3 ps); the typical corner is not recorded.
 The Liberty views carry each corner's insertion in their clock arcs.
 
 Resets
@@ -325,7 +326,7 @@ top        48      160 to 207                      208 to 265 (limit 300)
 =========  ======  ==============================  ===============================
 
 A full load takes 285 shift cycles, the longest chain (``make
-measure-layout``, 5f4023a). The chains are stitched in the layout, each within
+measure-layout``, cec5024). The chains are stitched in the layout, each within
 its level, so the RTL ties ``scan_out`` low and the final netlists give the
 chain order. ``make scan-shift-top`` shifts through all 208 chains of the
 placed netlists and passes (62662ab, whose placed netlists the release
@@ -467,7 +468,7 @@ The tools behind each step and their versions are listed in ``tools/``.
 Open items
 ==========
 
-These stand as of the release run, ``make signoff`` on commit 5f4023a: the
+These stand as of the release run, ``make signoff`` on commit cec5024: the
 top's whole sign-off run and the own measurements of the same build. The lane
 has none. Each row is updated when a later build is recorded, and the pending
 list of the sign-off configuration holds the same misses.
@@ -477,51 +478,44 @@ list of the sign-off configuration holds the same misses.
    :widths: 22 30 48
 
    * - Item
-     - Figure (release run, 5f4023a)
+     - Figure (release run, cec5024)
      - Cause and next step
-   * - Shift hold at the top
-     - -10.0 ps at FF (290 endpoints) and -0.7 ps at TT on the lanes' DFI
-       inputs, met at SS; flat -32.5 ps at FF
-     - No cell fits between a DFI port and its lane, which abuts the south
-       edge, and the lanes' scan_clk branch parts from the registers' tree at
-       the scan_clk port, so the derates of both clock paths count against
-       hold. The DFI inputs want the lanes late and the outputs want them
-       early. Function setup and hold are met at every corner.
-   * - Function hold in flat timing
-     - -12.3 ps at FF (``make measure-flat``)
-     - AXI4-Lite write data into the register block, timed flat with both
-       levels' netlists and SPEF; sign-off, which reads the lanes by their
-       views, meets function hold at every corner.
-   * - Slew
-     - 26 pins over 320 ps at SS (13 at TT, 8 at FF), worst 461 ps
-     - Long routed wires between repair buffers, which the ECO's rounds leave.
-       A round of slew repair alone on the routed top added 2,171 buffers,
-       lost setup and was undone.
-   * - IR drop at the top
-     - 1.58% on VDD, 1.21% on VSS, against 1.2% (estimate)
-     - VDD at a meta SRAM by the north edge, VSS over lane 3, where only the top's M7 straps every 10.8 um join the lane's pins. The grid is the third layout's.
+   * - Slew at the top
+     - 2 pins over 320 ps at SS (worst 333 ps), 1 at TT (321 ps), none at FF
+     - Two nets between repair buffers in the west half, which the ECO routed
+       again near their span; their drivers leave the far edge just over the
+       limit. Next: a stronger driver or a repeater on each in the ECO.
    * - DFI ports without a top buffer
-     - 2,337 ports flagged by sign-off; 2,352 pass ``make measure-ports``
+     - 2,336 ports flagged by sign-off; 2,352 pass ``make measure-ports``
      - The lanes abut the PHY, so these ports join a lane pin straight, and
        sign-off counts a hardened block's pin as logic. The own check stands
-       in and finds the lane's buffer alone behind each. One more port,
-       ``line2_ready``, meets a gate with no buffer in this layout, a real
-       miss: the setup repair on the global routes hung that gate straight
-       on the port's net, beside the port's buffer.
+       in and finds the lane's buffer alone behind each.
+   * - Shift mode, DFI read inputs
+     - bounded to one scan_clk period, without hold
+     - Shift captures none of them (PURUS-MLP specification, section Port
+       budgets, drivers and loads). The SoC's test mode must hold the PHY's
+       clocks low while the chains shift, as the constraints assume.
+   * - SRAM clock lead (DR-7)
+     - 57.5 ps ahead of the registers at SS against 60 to 80 ps, 38.4 ps at
+       FF (``make measure-clocks``)
+     - 2.5 ps short at SS in the layout tool's timer; sign-off meets every
+       hold check at the SRAM inputs.
+   * - Flat timing
+     - function hold -4.7 ps and shift hold -15.9 ps at FF
+       (``make measure-flat``)
+     - Paths of the top alone (channel 0's line buffer to ``line0_*``; write
+       and tag inputs into the port registers), which sign-off by levels
+       meets. The flat session counts the lanes' registers into the mean that
+       the port budgets start from and uses the layout tool's timer; the
+       difference is not traced.
    * - PHY's DFI clock insertion
      - 420, 304 and 237 ps assumed at SS, TT and FF
      - The requirements give only 420 ps. The typical and fast figures are a
        question for the PHY's owner (section DFI clock).
-   * - core_clk insertion
-     - 634.4 ps at SS on average against 590 ps; lane 0 at 665.2 ps, lane 7 at
-       618.2 ps
-     - The west half of the lanes' balanced branch routed longer, and its top
-       net carries 71 fF with 87 ps of slew. Its trunks want upper layers and
-       a stronger drive. The SRAMs' lead (DR-7) is met, 78.4 ps at SS.
    * - Size and buffers of the top
-     - 45,600 own cells at synthesis against 16,000 planned; 59,576 buffers
-       in the layout; 278,195 placed cells in the whole design against
+     - 45,600 own cells at synthesis against 16,000 planned; 52,455 buffers
+       in the layout; 271,069 placed cells in the whole design against
        208,000
      - Inverters after the kit's single-output flops and enable
        multiplexers; the buffers are mostly slew repair on the global routes,
-       setup repair and hold repair (7,571 of the kit's delay cells).
+       setup repair and hold repair.

@@ -44,6 +44,21 @@ ed278d6     top       sign-off         +22.3       0             -68.1   --     
 2a2ae22     top       global route     +21.7       0             -44.8   2,837     --   45,600   --         fifth-and-sixth-top-layouts
 2a2ae22     top       detailed route   -58.2       -132.7        -87.5   --        0    45,600   --         fifth-and-sixth-top-layouts
 2a2ae22     top       ECO              -51.9       -118.5        -115.7  --        0    45,600   --         fifth-and-sixth-top-layouts
+214d513     top       global route     -170.6      -7,460        +10.4   2,095     --   45,600   --         seventh-top-layout
+214d513     top       detailed route   -9.4        -9            --      --        0    45,600   --         seventh-top-layout
+214d513     top       ECO              +13.0       0             +10.0   --        0    45,600   --         seventh-top-layout
+214d513     top       sign-off, part   +12.0       0             -9.0    --        --   45,600   --         seventh-top-layout
+f1df7e4     top       ECO              +21.0       0             +10.3   --        0    45,600   --         seventh-top-layout
+b170d47     top       tree             +25.3       0             +10.0   --        --   45,600   --         seventh-top-layout
+b170d47     top       global route     -14.0       -14           +10.6   3,246     --   45,600   --         seventh-top-layout
+b170d47     top       ECO              +25.7       0             +10.9   --        0    45,600   --         seventh-top-layout
+b170d47     top       slack only       +34.2       --            +9.0    --        --   45,600   --         seventh-top-layout
+1a12369     top       ECO              +27.0       0             +10.9   --        0    45,600   --         seventh-top-layout
+1a12369     top       slack only       +34.3       --            +8.8    --        --   45,600   --         seventh-top-layout
+85c1d5a     lane      sign-off         +20.3       0             +7.9    0         0    18,328   3,720      seventh-top-layout
+85c1d5a     top       sign-off         +34.2       0             +9.0    --        0    45,600   12,116     seventh-top-layout
+cec5024     lane      sign-off         +20.3       0             +7.9    0         0    18,328   3,720      seventh-top-layout
+cec5024     top       sign-off         +34.3       0             +8.8    --        0    45,600   12,116     seventh-top-layout
 ==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
 
 From commit 0efa552 on, cells are the synthesized count and overflow the
@@ -69,3 +84,12 @@ shift at FF, the only corner that stage reports for hold. Their global route fig
 repair of every mode, and their overflow the tracks over capacity that the
 global router reported before that repair. The slack-only row is sign-off's
 slack check alone on the fifth layout's routed DEF, before its ECO.
+
+The seventh-top-layout rows give function hold at FF for the flow's stages,
+since the flow's timer reads shift hold between the lanes and the top 40 to
+65 ps worse than sign-off's on the same parasitics (see the record); the
+sign-off rows give the worst hold of every mode and corner. The 214d513
+sign-off row comes from a whole run stopped after its slack and electrical
+checks, the b170d47 slack-only row from sign-off's slack and electrical checks
+alone. Overflow is the tracks over the adjusted capacity that the global
+router reported before repair, all on edges with free tracks.

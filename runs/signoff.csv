@@ -22,16 +22,16 @@ mlp_top,bench_dfi_rate_pct,100
 mlp_top,bench_inphase_line_rate_pct,100
 mlp_top,bench_inphase_lo_line_rate_pct,100
 mlp_top,bench_line_rate_pct,100
-mlp_top,cell_area_um2,13033.7
+mlp_top,cell_area_um2,12116
 mlp_top,core_area_um2,140017
 mlp_top,die_area_um2,142678
-mlp_top,excepted_endpoints,1804
-mlp_top,exceptions,44
-mlp_top,hold_slack_ns,-0.010032
+mlp_top,excepted_endpoints,4124
+mlp_top,exceptions,46
+mlp_top,hold_slack_ns,0.008802
 mlp_top,max_delays_ns,13.8333
 mlp_top,period_ns,1
-mlp_top,power_mw,315.517
-mlp_top,setup_slack_ns,0.005095
+mlp_top,power_mw,311.949
+mlp_top,setup_slack_ns,0.03425
 mlp_top,synth_cells,45600
 mlp_top,timed_endpoints,111154
-mlp_top,wire_length_um,1.98608e+06
+mlp_top,wire_length_um,1.78477e+06

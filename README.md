@@ -13,67 +13,65 @@ one layout.
 ![The routed top: eight lanes along the south edge, the SRAM bank columns (empty abstracts) and port rows above them](doc/images/mlp_top_routed.png)
 
 The picture shows the routing metals of the top's GDS with the lanes' layout
-inside, from the release run's build (commit 5f4023a, `scripts/gds_picture.py`).
-The kit has no layout for its fakeram SRAMs, so their places stay empty.
+inside, from the release run's build (layout of commit 1a12369, released at
+cec5024; `scripts/gds_picture.py`). The kit has no layout for its fakeram SRAMs,
+so their places stay empty.
 
 ## State
 
-Release run: `make signoff` from a clean checkout of commit 5f4023a on a kept
-build folder (run record `runs/2026-12-22-fourth-top-layout.rst`). The commits
+Release run: `make signoff` from a clean checkout of commit cec5024 on a kept
+build folder (run record: Seventh top layout). The commits
 after it change documents and run records only.
 
-**`mlp_lane` is signed off**: SIGNOFF PASS, 27 checks, all three modes at
+**`mlp_lane` is signed off**: SIGNOFF PASS, 28 checks, all three modes at
 every corner, in the release run; its layout is byte for byte the lane of
 commit 0efa552.
 
-**`mlp_top` is not signed off.** Its fourth layout is routed to GDS with
-balanced clock branches for the lanes and the SRAMs, and its whole sign-off
-run ended SIGNOFF OPEN with 26 checks passed. Function setup and hold are met at every corner
-(setup +5.1 ps at SS, hold +4.6 ps at FF; setup missed by 143.9 ps in the third
-layout), and every miss that remains stands in `signoff/pending` with its
-figure and cause.
+**`mlp_top` is not signed off, and every check but one passes.** Its seventh
+layout ended SIGNOFF OPEN with 29 checks passed and one open,
+electrical, whose two misses stand in `signoff/pending`: slew on 2 pins at SS and 1 at TT (worst 333 ps), and
+the port buffer item, which is the command's ('tool:', tried again with
+signoff 1.6d on this layout). Setup, hold and shift hold are met at every corner of every mode
+(setup +34.3 ps at SS, hold +8.8 ps at FF), and so are DRC, LVS, IR drop,
+clocks, the constraint checks and the levels check.
 
 The RTL has not changed since RTL freeze (commit 166607f).
 
-**After the release run.** Commits 0b0f508 to 35f25c2 change the top's flow:
-branch nets named apart from their buffers, the top's port nets held from the
-clock tree on, routed lengths kept on the nets that a lane drives and on the
-balanced branches, M8 and M9 straps every 10.8 um with M7 straps over the
-lanes, and the lanes' scan_clk lead (run record
-`runs/2026-12-22-fifth-and-sixth-top-layouts.rst`). Two layouts were built
-with them and neither went through a whole sign-off run, so the table below
-still gives the release run's figures, except the row marked for the new grid.
-Sign-off's power and ir checks alone on the sixth layout (build of 2a2ae22,
-whose grid HEAD keeps) read 1.12% on VDD and 0.79% on VSS, within the 1.2%
-share; its slack and electrical checks were not run on that layout.
+What closed the top's shift hold: the DFI read inputs reach only scan flops'
+functional D pins, which `scan_en` deselects, and the PHY holds its clocks
+low in shift, so shift captures none of them. The shift constraints now bound
+them like static inputs, without hold; the scan shift simulation gives them
+random bits before every shift edge and every chain still shifts its words
+(PURUS-MLP specification, section Port budgets, drivers and loads). With them out of the way, the
+lanes' scan_clk lead of 200 ps meets the DFI outputs and the lanes' paths to
+and from the top's registers.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane setup, hold, every mode and corner | 0 ps | +20.3 ps (func_hi, SS), +7.9 ps (FF) | lane sign-off, 5f4023a |
-| Lane DRC, LVS, IR drop | 0, pass, 0.8% | 0, pass, 0.45% | lane sign-off, 5f4023a |
-| Top DRC, LVS | 0, pass | 0, pass | top sign-off, 5f4023a |
-| Top setup, func_hi and func_lo | 0 ps | +5.1 ps at SS | top sign-off, 5f4023a |
-| Top hold, func_hi and func_lo | 0 ps | +4.6 ps at FF | top sign-off, 5f4023a |
-| Top hold, shift | 0 ps | met at SS, -0.7 ps at TT, -10.0 ps at FF | top sign-off, 5f4023a |
-| Top slew | 320 ps | 26 pins over at SS, worst 461 ps | top sign-off, 5f4023a |
-| Top IR drop | 1.2% | 1.58% VDD, 1.21% VSS (estimate) | top sign-off, 5f4023a |
-| Top IR drop, grid of 9dde223 | 1.2% | 1.12% VDD, 0.79% VSS (estimate) | sign-off power and ir only, sixth layout, 2a2ae22 |
-| lane_clk insertion, skew (SS) | 420 ps, 80 ps | 430.0 ps, 7.2 ps | `make measure-clocks`, 5f4023a |
-| core_clk insertion, skew (SS, top and lanes) | 590 ps, 100 ps | 634.4 ps (missed), 55.0 ps | `make measure-clocks`, 5f4023a |
-| SRAM clock lead on the registers | 60 to 80 ps | 78.4 ps ahead at SS (54.8 ps at FF) | `make measure-clocks`, 5f4023a |
-| Lane channels | at most 12 um | 10.152 um | `make measure-layout`, 5f4023a |
-| SLVT share | at most 25% | 0% at both levels | `make measure-layout`, 5f4023a |
-| Scan chains | at most 300 flops | lane 20 of 274 to 285, top 48 of 208 to 265 | `make measure-layout`, 5f4023a |
-| Scan shift through every chain | pass | 208 chains, longest 285 | `make scan-shift-top`, 62662ab (same placed netlists) |
-| Cells (planned 24,000 a lane, 16,000 top) | 48,000, 32,000 | 18,328 and 45,600 synthesized | sign-off size, 5f4023a |
-| Placed cells, whole design | 208,000 | 278,195 | run record, 5f4023a |
-| Write rate, line rate, in-phase line rate (lane_hi, lane_lo) | 100% | 100%, 100%, 100% and 100% | sign-off bench, 5f4023a |
-| Write latency, FIFO to DFI pins | 5 lane cycles | 2 and 3 | `make measure-latency`, 5f4023a |
-| Read latency, last half-burst to FIFO | 5 lane cycles | 4 | `make measure-latency`, 5f4023a |
-| Shortest lane_clk pulse through a switch | 417 ps | 417 ps each way | `make measure-latency`, 5f4023a |
-| Coverage, lines and branches | 90%, 90% | top 98.9%, 99.3%; lane 97.8%, 98.5% | top and lane sign-off, 5f4023a |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | top sign-off, 5f4023a |
-| No control output unknown after reset | pass | pass, RTL and placed netlists | `make reset-x reset-x-placed`, 62662ab (same placed netlists) |
+| Lane setup, hold, every mode and corner | 0 ps | +20.3 ps (func_hi, SS), +7.9 ps (FF) | lane sign-off, cec5024 |
+| Lane DRC, LVS, IR drop | 0, pass, 0.8% | 0, pass, 0.45% | lane sign-off, cec5024 |
+| Top DRC, LVS | 0, pass | 0, pass | top sign-off, cec5024 |
+| Top setup, every mode | 0 ps | +34.3 ps at SS | top sign-off, cec5024 |
+| Top hold, func_hi and func_lo | 0 ps | +10.4 ps at FF | top sign-off, cec5024 |
+| Top hold, shift | 0 ps | +8.8 ps at FF | top sign-off, cec5024 |
+| Top slew | 320 ps | 2 pins at SS and 1 at TT, worst 333 ps | top sign-off, cec5024 |
+| Top IR drop | 1.2% | 1.12% VDD, 0.79% VSS (estimate) | top sign-off, cec5024 |
+| lane_clk insertion, skew (SS) | 420 ps, 80 ps | 430.0 ps, 7.3 ps | `make measure-clocks`, cec5024 |
+| core_clk insertion, skew (SS, top and lanes) | 590 ps, 100 ps | 592.3 ps, 38.5 ps | `make measure-clocks`, cec5024 |
+| SRAM clock lead on the registers | 60 to 80 ps | 57.5 ps ahead at SS (missed by 2.5 ps; 38.4 ps at FF) | `make measure-clocks`, cec5024 |
+| Lane channels | at most 12 um | 10.152 um | `make measure-layout`, cec5024 |
+| SLVT share | at most 25% | 0% at both levels | `make measure-layout`, cec5024 |
+| Scan chains | at most 300 flops | lane 20 of 274 to 285, top 48 of 208 to 265 | `make measure-layout`, cec5024 |
+| Scan shift through every chain, DFI read inputs toggled | pass | 208 chains, longest 285, 1,160 input bits toggled | `make scan-shift-top`, cec5024 |
+| Cells (planned 24,000 a lane, 16,000 top) | 48,000, 32,000 | 18,328 and 45,600 synthesized | sign-off size, cec5024 |
+| Placed cells, whole design | 208,000 | 271,069 | sign-off placement, cec5024 |
+| Write rate, line rate, in-phase line rate (lane_hi, lane_lo) | 100% | 100%, 100%, 100% and 100% | sign-off bench, cec5024 |
+| Write latency, FIFO to DFI pins | 5 lane cycles | 2 and 3 | `make measure-latency`, cec5024 |
+| Read latency, last half-burst to FIFO | 5 lane cycles | 4 | `make measure-latency`, cec5024 |
+| Shortest lane_clk pulse through a switch | 417 ps | 417 ps each way | `make measure-latency`, cec5024 |
+| Coverage, lines and branches | 90%, 90% | top 98.9%, 99.3%; lane 97.8%, 98.5% | top and lane sign-off, cec5024 |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 30, 18 | top sign-off, cec5024 |
+| No control output unknown after reset | pass | pass, RTL and placed netlists | `make reset-x reset-x-placed`, cec5024 |
 
 Timing figures of the top rest on the SRAMs' typical view with a 10% derate,
 and are estimates where an SRAM path decides them; so is the top's IR drop,
@@ -81,40 +79,35 @@ which rests on estimated SRAM power.
 
 ## Open items
 
-- Shift hold misses by 10.0 ps at FF (290 endpoints) and 0.7 ps at TT on the
-  lanes' DFI inputs, and is met at SS. No cell fits between a DFI port and its
-  lane, and the DFI inputs want the lanes' scan_clk early while the DFI outputs
-  want it late. Leads of 247 and 310 ps on later layouts gave -37.1 ps at FF on
-  the inputs (sign-off's slack check, fifth layout) and -87.2 ps at FF on the
-  outputs (the flow's timing, sixth layout): in the sixth the two classes'
-  slacks sum to -28.6 ps at FF, so no lead meets both. The next step is a
-  branch for the lanes that shares the registers' scan_clk wire.
-- 26 pins over the slew limit at SS (worst 461 ps), on long routed wires
-  between repair buffers. A round of slew repair alone on the routed top made
-  things worse and was undone.
-- Own measurements that fail (`make measure`): core_clk reaches the registers
-  at 634.4 ps on average against the 590 ps target, with lane 0 at 665.2 ps and
-  lane 7 at 618.2 ps, since the west half of the lanes' balanced branch routed
-  longer; and flat timing of both netlists misses function hold by 12.3 ps at
-  FF on the AXI4-Lite write data into the register block, which sign-off by
-  levels meets.
-- IR drop in the release layout: 1.58% on VDD at a meta SRAM by the north edge and 1.21% on VSS over lane 3, against the top's 1.2% share. The grid of 9dde223 meets it on the sixth layout (above), and `signoff/pending` no longer lists it; a whole run on that grid is still to come.
+- Slew: 2 pins over the 320 ps limit at SS (worst 333 ps) and 1 at TT (321 ps),
+  none at FF, on two nets between repair buffers in the west half. The ECO now
+  routes detoured nets again near their span (1a12369), which took the miss
+  from 19 pins and 451 ps; these two stay just over the limit. Next: a
+  stronger driver or a repeater on them in the ECO.
 - The DFI ports reach the lanes' pins with no buffer of the top's; sign-off
-  counts the lane's pin as logic (a 'tool:' row), and `make measure-ports`
-  stands in. Under the same item, `line2_ready` meets a gate with no buffer in
-  this layout, a real miss: the setup repair on the global routes hung that
-  gate straight on the port's net, beside the port's buffer. Since 7bdc458 the
-  port nets are held from the clock tree on, so repair can no longer do that.
-- The balanced branches named each buffer's output net after the buffer in the
-  release layout, and the finish stage renamed those nets; since 0b0f508 the
-  branch code names them apart (not yet through a whole sign-off run).
-- The whole design has 278,195 placed cells against the requirements' 208,000,
-  most of the excess in 59,576 buffers at the top.
+  counts the lane's pin as logic (a 'tool:' row, tried again with signoff 1.6d
+  on this layout: unchanged), and `make measure-ports` stands in (2,352 ports,
+  0 fail). `line2_ready`, a real miss of the fourth layout, now meets its
+  buffer alone.
+- Own measurements that fail (`make measure`, run beside the top's sign-off):
+  the SRAMs' clock pins lead the registers
+  by 57.5 ps at SS against the planned 60 to 80 ps (DR-7), measured with the
+  layout tool's timer; and flat timing of both netlists misses function hold
+  by 4.7 ps at FF (line buffer of channel 0 to the `line0_*` outputs) and shift
+  hold by 15.9 ps at FF (write and tag inputs into the port registers), both
+  paths of the top alone, which sign-off by levels meets. Why the flat session
+  differs there (it counts the lanes' registers into the mean that the port
+  budgets start from, and it uses the layout tool's timer) is not traced.
+- The layout tool's timer reads the top registers' scan_clk path about 13%
+  slower than sign-off's on the same parasitics, so the flow's shift hold
+  between the lanes and the top (-45 ps at FF after the ECO) does not match
+  sign-off's (met); the lead is set from sign-off's figures (run record).
+- The whole design has 271,069 placed cells against the requirements'
+  208,000, most of the excess in 52,455 buffers at the top.
 - Two control mutants survive the bench, both in the lanes' 32-bit event
   counters: the saturation flag of lane 4's UNEXPECTED counter acts only after
   2^32 - 1 events, and bit 22 of lane 0's CRC_ERRORS first shows after
-  4,259,840 events (at least 3.5 ms of simulated time, minutes a run). The
-  byte-1 mutant of lane 4's CRC_ERRORS is caught since commit 085d151.
+  4,259,840 events (at least 3.5 ms of simulated time, minutes a run).
 
 ## Using the repository
 
@@ -135,7 +128,7 @@ OpenROAD-flow-scripts.
 | `make views-commit` | copies the compressed views of both levels to `views/` |
 | `make equiv-lane`, `make scan-shift-top`, `make reset-x-placed` | equivalence of the placed lane, scan shift through every chain, known outputs after reset |
 | `make model` | both Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `bash .ci/run` | the whole CI ("ci: 10 passed, 0 failed" in 12.7 minutes at commit 2a2ae22, on a clean clone with an empty HOME) |
+| `bash .ci/run` | the whole CI ("ci: 10 passed, 0 failed" in 12.0 minutes at commit cec5024, on a clean clone with an empty HOME) |
 
 Each stage reruns when its inputs' content changes. `build/` is a link to a
 folder under /var/cache, made by hand and never committed.
