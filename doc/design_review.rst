@@ -140,7 +140,10 @@ whose misses are listed in the README and the pending list.
        balanced tree, 64 ps ahead at the clock tree stage and 78.4 ps ahead at SS (54.8 ps at FF)
        after routing (``make measure-clocks``); 17,067 buffers stand in front
        of the SRAM inputs, and function hold passes at every corner in its
-       sign-off run
+       sign-off run. The seventh top (release run, cec5024) has the branch
+       57.5 ps ahead at SS (38.4 ps at FF) after routing, 2.5 ps short of the
+       range (open); 13,605 buffers stand in front of the SRAM inputs, and
+       function hold passes at every corner in its sign-off run
    * - DR-8
      - A lane reset between the two bursts of a line. The first burst held in
        the bank kept real data, and only the second was poisoned.
