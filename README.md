@@ -64,7 +64,7 @@ and from the top's registers.
 | Scan chains | at most 300 flops | lane 20 of 274 to 285, top 48 of 208 to 265 | `make measure-layout`, cec5024 |
 | Scan shift through every chain, DFI read inputs toggled | pass | 208 chains, longest 285, 1,160 input bits toggled | `make scan-shift-top`, cec5024 |
 | Cells (planned 24,000 a lane, 16,000 top) | 48,000, 32,000 | 18,328 and 45,600 synthesized | sign-off size, cec5024 |
-| Placed cells, whole design | 208,000 | 271,069 | sign-off placement, cec5024 |
+| Placed cells, whole design | 208,000 | 271,069 (top 97,909, each lane 21,645) | sign-off placement of both levels, cec5024 |
 | Write rate, line rate, in-phase line rate (lane_hi, lane_lo) | 100% | 100%, 100%, 100% and 100% | sign-off bench, cec5024 |
 | Write latency, FIFO to DFI pins | 5 lane cycles | 2 and 3 | `make measure-latency`, cec5024 |
 | Read latency, last half-burst to FIFO | 5 lane cycles | 4 | `make measure-latency`, cec5024 |
