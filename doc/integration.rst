@@ -482,9 +482,9 @@ list of the sign-off configuration holds the same misses.
      - Cause and next step
    * - Slew at the top
      - 2 pins over 320 ps at SS (worst 333 ps), 1 at TT (321 ps), none at FF
-     - Two nets between repair buffers in the west half, which the ECO routed
-       again near their span; their drivers leave the far edge just over the
-       limit. Next: a stronger driver or a repeater on each in the ECO.
+     - Two detoured nets between repair buffers in the west half, which the
+       ECO did not route again, since the flow's timer read them just under
+       the limit. Next: let the ECO choose nets with a margin under it.
    * - DFI ports without a top buffer
      - 2,336 ports flagged by sign-off; 2,352 pass ``make measure-ports``
      - The lanes abut the PHY, so these ports join a lane pin straight, and

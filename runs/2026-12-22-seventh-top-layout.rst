@@ -155,9 +155,13 @@ figures exactly, then routed the 16 nets again (setup +27.0 ps, function hold
 Sign-off's slack and electrical checks alone on it (380 s): every slack item
 met, setup +34.3 ps and hold +8.8 ps; slew 2 pins over at SS
 (``rebuffer30241/A`` 333 ps, ``load_slew63196/A`` 329 ps) and 1 at TT
-(321 ps), none at FF. Both are among the nets routed again; sign-off's
-extraction reads their edges a little slower than the flow's, which counted
-none. The pending list and the top's views were set from this layout (cec5024).
+(321 ps), none at FF. Neither is among the 16 nets routed again: the flow's
+timer read both under the limit, and sign-off's a little over. A timing
+session of the open timer on sign-off's SS parasitics of the release run shows
+``load_slew63195`` (BUFx16f) driving 56.9 fF into ``load_slew63196/A``, a wire
+load that only a detour gives for pins about 40 um apart; so the ECO's choice
+of nets wants a margin under the limit (for example the nets whose far pin is
+over 90% of it), not a stronger driver. The pending list and the top's views were set from this layout (cec5024).
 
 Release runs
 ------------
@@ -212,8 +216,8 @@ Shift hold on the DFI ports, open since the first full pass, is closed: the
 inputs by constraints that say what shift does, with a simulation that
 asserts it, and the outputs by a lead set from sign-off's own figures. Slew
 is down from 26 pins in release 1.0 to 2 pins just over the limit, and the
-port buffer row remains the command's. Open: the two slew pins (a stronger
-driver or a repeater on them in the ECO), the SRAM clock lead 2.5 ps short of
+port buffer row remains the command's. Open: the two slew pins (route them
+again too, by choosing nets with a margin under the limit), the SRAM clock lead 2.5 ps short of
 60 ps in the own measurement, the flat timing misses on top-only paths, and
 the mismatch between the layout tool's timer and sign-off's on the registers'
 scan_clk path, which leaves the flow unable to judge shift hold between the

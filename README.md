@@ -21,7 +21,8 @@ so their places stay empty.
 
 Release run: `make signoff` from a clean checkout of commit cec5024 on a kept
 build folder (run record: Seventh top layout). The commits
-after it change documents and run records only.
+after it change documents and run records, and the wording of the slew row in
+`signoff/pending`, whose cause it corrects.
 
 **`mlp_lane` is signed off**: SIGNOFF PASS, 28 checks, all three modes at
 every corner, in the release run; its layout is byte for byte the lane of
@@ -82,8 +83,9 @@ which rests on estimated SRAM power.
 - Slew: 2 pins over the 320 ps limit at SS (worst 333 ps) and 1 at TT (321 ps),
   none at FF, on two nets between repair buffers in the west half. The ECO now
   routes detoured nets again near their span (1a12369), which took the miss
-  from 19 pins and 451 ps; these two stay just over the limit. Next: a
-  stronger driver or a repeater on them in the ECO.
+  from 19 pins and 451 ps. These two were not routed again, since the flow's
+  timer read them just under the limit; one is a BUFx16f driving 56.9 fF, a
+  detour's load. Next: let the ECO choose nets with a margin under the limit.
 - The DFI ports reach the lanes' pins with no buffer of the top's; sign-off
   counts the lane's pin as logic (a 'tool:' row, tried again with signoff 1.6d
   on this layout: unchanged), and `make measure-ports` stands in (2,352 ports,
