@@ -12,7 +12,13 @@ proc shorten_slow_routes {drc_file time_limit} {
   set extra [env_or NET_LENGTH_EXTRA 10]
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
+  # The flow's timer reads these edges a little faster than sign-off's: on the layout of
+  # 1a12369 two such nets passed here and missed in sign-off by 9 and 13 ps. The nets are
+  # therefore chosen against the kit's 320 ps limit less 10%, held for this step alone.
+  set limit 320
+  set_max_transition [expr {0.9 * $limit}] [current_design]
   with_output_to_variable text {report_check_types -max_slew -violators}
+  set_max_transition $limit [current_design]
   set nets {}
   set lengths [dict create]
   set unread 0
