@@ -209,6 +209,18 @@ latencies and the rate-switch pulse as before. The scan shift simulation and
 the reset check on the placed netlists pass (``make scan-shift-top
 reset-x-placed`` at cec5024), and CI passed at cec5024 (10 passed, 718 s).
 
+After the release run: a margin in the ECO's choice of nets (7dc89dc)
+--------------------------------------------------------------------
+
+Commit 7dc89dc chooses the nets to route again against the slew limit less
+10%. On the release layout's routes the ECO then routed 20 nets again (the 16
+before and 4 that the flow's timer read just under the limit), counted no pin
+over the limit, and kept setup at +27.0 ps and function hold at +10.9 ps with
+no routing violation. Sign-off's slack and electrical checks alone on that
+layout (369 s) found no pin over the slew limit at any corner, setup +34.2 ps
+and hold +9.0 ps; only the port buffer 'tool:' row stays. The top's views and
+the pending list (slew row removed) were committed from it (70cb315).
+
 Outcome
 -------
 

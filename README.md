@@ -38,6 +38,14 @@ clocks, the constraint checks and the levels check.
 
 The RTL has not changed since RTL freeze (commit 166607f).
 
+**After the release run.** Commit 7dc89dc lets the ECO choose the nets that it
+routes again with a 10% margin under the slew limit, and 70cb315 commits the
+top's views and the pending list from that layout. Sign-off's slack and
+electrical checks alone on it found no pin over the slew limit at any corner
+(setup +34.2 ps, hold +9.0 ps), so the pending list keeps only the port buffer
+'tool:' row; that layout has not been through a whole sign-off run, and the
+table below gives the release run's figures.
+
 What closed the top's shift hold: the DFI read inputs reach only scan flops'
 functional D pins, which `scan_en` deselects, and the PHY holds its clocks
 low in shift, so shift captures none of them. The shift constraints now bound
@@ -80,12 +88,13 @@ which rests on estimated SRAM power.
 
 ## Open items
 
-- Slew: 2 pins over the 320 ps limit at SS (worst 333 ps) and 1 at TT (321 ps),
-  none at FF, on two nets between repair buffers in the west half. The ECO now
-  routes detoured nets again near their span (1a12369), which took the miss
-  from 19 pins and 451 ps. These two were not routed again, since the flow's
-  timer read them just under the limit; one is a BUFx16f driving 56.9 fF, a
-  detour's load. Next: let the ECO choose nets with a margin under the limit.
+- Slew in the release run: 2 pins over the 320 ps limit at SS (worst 333 ps)
+  and 1 at TT (321 ps), none at FF, on two detoured nets between repair
+  buffers in the west half. The ECO routes detoured nets again near their span
+  (1a12369), which took the miss from 19 pins and 451 ps; these two were left,
+  since the flow's timer read them just under the limit. With a 10% margin
+  (7dc89dc) sign-off's electrical check alone found none; a whole run on that
+  layout is the next step.
 - The DFI ports reach the lanes' pins with no buffer of the top's; sign-off
   counts the lane's pin as logic (a 'tool:' row, tried again with signoff 1.6d
   on this layout: unchanged), and `make measure-ports` stands in (2,352 ports,
