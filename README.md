@@ -21,8 +21,9 @@ so their places stay empty.
 
 Release run: `make signoff` from a clean checkout of commit cec5024 on a kept
 build folder (run record: Seventh top layout). The commits
-after it change documents and run records, and the wording of the slew row in
-`signoff/pending`, whose cause it corrects.
+after it up to 5e49cdc change documents and run records, and the wording of the
+slew row in `signoff/pending`, whose cause it corrects; the later ones follow
+under "After the release run".
 
 **`mlp_lane` is signed off**: SIGNOFF PASS, 28 checks, all three modes at
 every corner, in the release run; its layout is byte for byte the lane of
