@@ -11,8 +11,8 @@ interface, and the design in the PURUS-MLP specification.
 ``mlp_lane`` is signed off. ``mlp_top`` is not signed off yet: its release run
 passes every sign-off check but electrical, and section Open items lists what
 it still misses. Figures below name the build they come from: both levels'
-layouts are the release run's build (commit cec5024, the top's layout of
-commit 1a12369), whose lane is byte for byte the lane of commit 0efa552, and
+layouts are the release run's build (commit 70cb315, the top's layout of
+commit 7dc89dc), whose lane is byte for byte the lane of commit 0efa552, and
 the RTL has not changed since commit 166607f.
 
 Instantiation
@@ -93,7 +93,7 @@ top's south pins lies straight below the lane pin that it joins, on the same
 layer, 2.16 um away. The DFI and rate pins are joined by a bare stub with no
 buffer of the top's, so the PHY drives, or is loaded by, the lane's own port
 buffer. ``make measure-ports`` finds that buffer alone behind each of the
-2,352 top ports that reach a lane pin straight (build of cec5024, 0
+2,352 top ports that reach a lane pin straight (build of 70cb315, 0
 failures).
 
 On the north edge each channel has one row over lanes 2C and 2C+1: lane 2C's
@@ -119,8 +119,8 @@ lane's own, the limit is shared between the levels:
 =========  ========  ==========================  ========================
 Level      Share     Measured                    Run
 =========  ========  ==========================  ========================
-mlp_lane   0.8%      0.45%                       lane sign-off, cec5024
-mlp_top    1.2%      1.12% (VDD), 0.79% (VSS)    top sign-off, cec5024
+mlp_lane   0.8%      0.45%                       lane sign-off, 70cb315
+mlp_top    1.2%      1.12% (VDD), 0.79% (VSS)    top sign-off, 70cb315
 =========  ========  ==========================  ========================
 
 The top's drop rests on estimated SRAM power (4 mW for each 64x256 and 1 mW
@@ -158,7 +158,7 @@ create both clocks on their pins without latency, so the pair is timed as one
 synchronous domain, and the SoC must deliver the two pins with aligned rising
 edges. Inside the block the ``cfg_clk`` tree is padded to meet
 ``core_clk`` at the interface registers between the two. It lands 1.1 ps
-early at SS and 17.1 ps early at FF (``make measure-clocks``, cec5024), which
+early at SS and 17.1 ps early at FF (``make measure-clocks``, 70cb315), which
 the related-clock timing of the function modes covers. Any skew that the SoC
 adds between the two pins adds to this, and must be covered by timing the pair
 at chip level.
@@ -205,15 +205,15 @@ Insertion inside the block
 Clock                            Target                  Measured at SS                Run
 ===============================  ======================  ============================  ==========================
 lane_clk, pin to lane flops      420 ps, skew <= 80 ps   430.0 ps (func_hi),           ``make measure-clocks``,
-                                                         428.0 ps (func_lo),           cec5024
+                                                         428.0 ps (func_lo),           70cb315
                                                          skew 7.3 ps
-core_clk, top and lane flops     590 ps, skew <= 100 ps  592.3 ps mean, 577.9 to       ``make measure-clocks``,
-                                                         616.3 ps (skew 38.5 ps)       cec5024
-scan_clk in shift, every flop    none                    632.3 to 818.3 ps             ``make measure-clocks``,
-                                                                                       cec5024
+core_clk, top and lane flops     590 ps, skew <= 100 ps  592.5 ps mean, 578.1 to       ``make measure-clocks``,
+                                                         616.4 ps (skew 38.3 ps)       70cb315
+scan_clk in shift, every flop    none                    631.6 to 818.4 ps             ``make measure-clocks``,
+                                                                                       70cb315
 ===============================  ======================  ============================  ==========================
 
-At the fast corner core_clk reaches every flop at 355.9 ps on average (skew
+At the fast corner core_clk reaches every flop at 356.0 ps on average (skew
 37.3 ps); the typical corner is not recorded.
 The Liberty views carry each corner's insertion in their clock arcs.
 
@@ -326,7 +326,7 @@ top        48      160 to 207                      208 to 265 (limit 300)
 =========  ======  ==============================  ===============================
 
 A full load takes 285 shift cycles, the longest chain (``make
-measure-layout``, cec5024). The chains are stitched in the layout, each within
+measure-layout``, 70cb315). The chains are stitched in the layout, each within
 its level, so the RTL ties ``scan_out`` low and the final netlists give the
 chain order. ``make scan-shift-top`` shifts through all 208 chains of the
 placed netlists and passes (62662ab, whose placed netlists the release
@@ -468,7 +468,7 @@ The tools behind each step and their versions are listed in ``tools/``.
 Open items
 ==========
 
-These stand as of the release run, ``make signoff`` on commit cec5024: the
+These stand as of the release run, ``make signoff`` on commit 70cb315: the
 top's whole sign-off run and the own measurements of the same build. The lane
 has none. Each row is updated when a later build is recorded, and the pending
 list of the sign-off configuration holds the same misses.
@@ -478,13 +478,8 @@ list of the sign-off configuration holds the same misses.
    :widths: 22 30 48
 
    * - Item
-     - Figure (release run, cec5024)
+     - Figure (release run, 70cb315)
      - Cause and next step
-   * - Slew at the top
-     - 2 pins over 320 ps at SS (worst 333 ps), 1 at TT (321 ps), none at FF
-     - Two detoured nets between repair buffers in the west half, which the
-       ECO did not route again, since the flow's timer read them just under
-       the limit. Next: let the ECO choose nets with a margin under it.
    * - DFI ports without a top buffer
      - 2,336 ports flagged by sign-off; 2,352 pass ``make measure-ports``
      - The lanes abut the PHY, so these ports join a lane pin straight, and
@@ -496,12 +491,12 @@ list of the sign-off configuration holds the same misses.
        budgets, drivers and loads). The SoC's test mode must hold the PHY's
        clocks low while the chains shift, as the constraints assume.
    * - SRAM clock lead (DR-7)
-     - 57.5 ps ahead of the registers at SS against 60 to 80 ps, 38.4 ps at
+     - 57.7 ps ahead of the registers at SS against 60 to 80 ps, 38.6 ps at
        FF (``make measure-clocks``)
-     - 2.5 ps short at SS in the layout tool's timer; sign-off meets every
+     - 2.3 ps short at SS in the layout tool's timer; sign-off meets every
        hold check at the SRAM inputs.
    * - Flat timing
-     - function hold -4.7 ps and shift hold -15.9 ps at FF
+     - function hold -4.8 ps and shift hold -16.0 ps at FF
        (``make measure-flat``)
      - Paths of the top alone (channel 0's line buffer to ``line0_*``; write
        and tag inputs into the port registers), which sign-off by levels

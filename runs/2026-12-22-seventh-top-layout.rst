@@ -221,6 +221,21 @@ layout (369 s) found no pin over the slew limit at any corner, setup +34.2 ps
 and hold +9.0 ps; only the port buffer 'tool:' row stays. The top's views and
 the pending list (slew row removed) were committed from it (70cb315).
 
+Release run at 70cb315
+----------------------
+
+``make signoff`` from a clean clone of 70cb315 on the kept build folder of
+7dc89dc's layout, with no stage of the flow run again: lane SIGNOFF PASS (28
+checks); top SIGNOFF OPEN with 29 checks passed and electrical open on
+its one pending row, the port buffer item ('tool:'). Setup +34.2 ps at SS,
+function hold +10.4 ps at FF, shift hold +9.0 ps at FF, no pin over the slew
+limit at any corner. Top sign-off 2,863 s, lane sign-off 753 s,
+measurements 317 s (exit 2). Own measurements as at cec5024 within 0.2 ps: core_clk 592.5 ps
+(skew 38.3 ps), the SRAMs' clock pins 57.7 ps ahead at SS (missed by 2.3 ps),
+flat timing -4.8 ps of function hold and -16.0 ps of shift hold at FF; CI
+passed at 70cb315 (10 passed, 719 s). This is the release run that the README
+names; the run at cec5024 above stays recorded.
+
 Outcome
 -------
 
@@ -228,8 +243,8 @@ Shift hold on the DFI ports, open since the first full pass, is closed: the
 inputs by constraints that say what shift does, with a simulation that
 asserts it, and the outputs by a lead set from sign-off's own figures. Slew
 is down from 26 pins in release 1.0 to 2 pins just over the limit, and the
-port buffer row remains the command's. Open: the two slew pins (route them
-again too, by choosing nets with a margin under the limit), the SRAM clock lead 2.5 ps short of
+port buffer row remains the command's. Slew closed after the run at cec5024,
+with the ECO's margin. Open: the SRAM clock lead 2.5 ps short of
 60 ps in the own measurement, the flat timing misses on top-only paths, and
 the mismatch between the layout tool's timer and sign-off's on the registers'
 scan_clk path, which leaves the flow unable to judge shift hold between the

@@ -61,6 +61,8 @@ cec5024     lane      sign-off         +20.3       0             +7.9    0      
 cec5024     top       sign-off         +34.3       0             +8.8    --        0    45,600   12,116     seventh-top-layout
 7dc89dc     top       ECO              +27.0       0             +10.9   --        0    45,600   --         seventh-top-layout
 7dc89dc     top       slack only       +34.2       --            +9.0    --        --   45,600   --         seventh-top-layout
+70cb315     lane      sign-off         +20.3       0             +7.9    0         0    18,328   3,720      seventh-top-layout
+70cb315     top       sign-off         +34.2       0             +9.0    --        0    45,600   12,116     seventh-top-layout
 ==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
 
 From commit 0efa552 on, cells are the synthesized count and overflow the

@@ -27,11 +27,11 @@ mlp_top,core_area_um2,140017
 mlp_top,die_area_um2,142678
 mlp_top,excepted_endpoints,4124
 mlp_top,exceptions,46
-mlp_top,hold_slack_ns,0.008802
+mlp_top,hold_slack_ns,0.00898
 mlp_top,max_delays_ns,13.8333
 mlp_top,period_ns,1
-mlp_top,power_mw,311.949
-mlp_top,setup_slack_ns,0.03425
+mlp_top,power_mw,311.936
+mlp_top,setup_slack_ns,0.034249
 mlp_top,synth_cells,45600
 mlp_top,timed_endpoints,111154
-mlp_top,wire_length_um,1.78477e+06
+mlp_top,wire_length_um,1.78398e+06
