@@ -493,8 +493,10 @@ module mlp_tb;
 
   // directed protocol cases
   bit ack_hold [LANES];
+  real ack_delay_ns [LANES];
   half_burst_t stream_halves [LANES][$];
   int stream_release [LANES];
+  int stream_after_release [LANES];
   real last_read_valid [LANES];
   bit watch_quiet = 0;
   bit closed_until_ack [LANES];
@@ -515,6 +517,8 @@ module mlp_tb;
   real race_core_edge = 0.0;
   real last_phy_rise [LANES];
   int rate_moves [LANES];
+  real rate_rose_at [LANES];
+  real rate_fell_at [LANES];
 
   // read bursts of an odd lane that start on the same edge as one of its even neighbour
   bit count_burst_starts = 0;
@@ -793,6 +797,7 @@ module mlp_tb;
     end else if (stream_halves[lane].size() > 0) begin
       dfi_rddata[lane] = stream_halves[lane].pop_front();
       dfi_rddata_valid[lane] = 1'b1;
+      stream_after_release[lane]++;
     end else if (phy_extra_current[lane] != null) begin
       dfi_rddata[lane] = phy_extra_current[lane].halves[phy_extra_half[lane]];
       dfi_rddata_valid[lane] = 1'b1;
@@ -879,7 +884,7 @@ module mlp_tb;
           continue;
         end
         target = lane_rate_lo[n];
-        #(20.0 + 3.0 * n);
+        #(ack_delay_ns[n]);
         wait (!ack_hold[n] || lane_rst_n[n] !== 1'b1);
         if (lane_rst_n[n] !== 1'b1) begin
           phy_lo[n] = 1'b0;
@@ -896,6 +901,11 @@ module mlp_tb;
     always @(lane_rate_lo[n]) begin
       if (race_active[n]) begin
         rate_moves[n]++;
+      end
+      if (lane_rate_lo[n] === 1'b1) begin
+        rate_rose_at[n] = $realtime;
+      end else if (lane_rate_lo[n] === 1'b0) begin
+        rate_fell_at[n] = $realtime;
       end
     end
 
@@ -1304,8 +1314,10 @@ module mlp_tb;
   logic seen_rvalid;
   logic [31:0] seen_rdata;
   logic [1:0] seen_rresp;
+  real cfg_rise_at = 0.0;
 
   always @(posedge cfg_clk) begin
+    cfg_rise_at = $realtime;
     seen_awready <= axil_awready;
     seen_wready <= axil_wready;
     seen_bvalid <= axil_bvalid;
@@ -1339,9 +1351,13 @@ module mlp_tb;
     cfg_reset_stages = {cfg_reset_stages[2:0], cfg_rst_n !== 1'b1};
   end
 
-  // cfg cycles from the last address or data handshake to the response, of the last access
+  // cfg cycles from the last address or data handshake to the response, of the last access,
+  // and the cfg_clk edges of its handshakes
   int write_cycles;
   int read_cycles;
+  real write_taken_at;
+  real write_response_at;
+  real read_taken_at;
 
   task automatic axil_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
     bit address_done;
@@ -1371,17 +1387,20 @@ module mlp_tb;
         response = seen_bresp;
         axil_bready = 1'b0;
         write_cycles = waited - taken_at;
+        write_response_at = cfg_rise_at;
         break;
       end
       if (axil_awvalid && seen_awready === 1'b1) begin
         address_done = 1;
         axil_awvalid = 1'b0;
         taken_at = waited;
+        write_taken_at = cfg_rise_at;
       end
       if (axil_wvalid && seen_wready === 1'b1) begin
         data_done = 1;
         axil_wvalid = 1'b0;
         taken_at = waited;
+        write_taken_at = cfg_rise_at;
       end
       if (waited > 400) begin
         fail($sformatf("AXI write to %03h got no response", address));
@@ -1417,6 +1436,7 @@ module mlp_tb;
         address_done = 1;
         axil_arvalid = 1'b0;
         taken_at = waited;
+        read_taken_at = cfg_rise_at;
       end
       if (seen_rvalid === 1'b1 && axil_rready) begin
         if (!address_done) begin
@@ -1485,15 +1505,20 @@ module mlp_tb;
   endtask
 
   task automatic switch_rate(logic [7:0] lanes, logic [7:0] targets, output bit seen_in_progress);
-    logic [31:0] status;
-    bit done;
-    seen_in_progress = 0;
     for (int n = 0; n < LANES; n++) begin
       if (lanes[n]) begin
         switch_requested[n] = 1;
       end
     end
     write_ok(12'h010, {16'h0, targets, lanes});
+    finish_switch(lanes, targets, seen_in_progress);
+  endtask
+
+  // Polls RATE_STATUS until the switches started are over
+  task automatic finish_switch(logic [7:0] lanes, logic [7:0] targets, output bit seen_in_progress);
+    logic [31:0] status;
+    bit done;
+    seen_in_progress = 0;
     done = 0;
     for (int tries = 0; tries < 300 && !done; tries++) begin
       read_ok(12'h00C, status);
@@ -1834,6 +1859,54 @@ module mlp_tb;
     switch_rate(8'hF0, 8'h00, seen);
     core_wait(300);
     read_expect(12'h00C, 32'h00FFFFFF, 32'h00000000, "RATE_STATUS back at lane_hi");
+  endtask
+
+  // A RATE_STATUS read issued in the cfg cycle after the RATE_SWITCH response is taken must
+  // show each switch that the write started, or show it already over at its target.
+  task automatic status_after_switch(logic [7:0] lanes, logic [7:0] targets);
+    logic [31:0] status;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    int response_cycles;
+    int read_cycles_after;
+    bit seen;
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n]) begin
+        switch_requested[n] = 1;
+      end
+    end
+    axil_write(12'h010, {16'h0, targets, lanes}, write_response);
+    axil_read(12'h00C, status, read_response, 1);
+    response_cycles = int'((write_response_at - write_taken_at) / 2.0);
+    read_cycles_after = int'((read_taken_at - write_taken_at) / 2.0);
+    if (write_response !== OKAY || read_response !== OKAY) begin
+      fail($sformatf("RATE_SWITCH write and RATE_STATUS read after it: responses %b and %b, expected OKAY",
+                     write_response, read_response));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      if (lanes[n] && !(status[8 + n] === 1'b1 ||
+                        (status[n] === targets[n] && status[16 + n] === targets[n] && status[24 + n] === 1'b1))) begin
+        fail($sformatf("lane %0d: RATE_STATUS %h read at H+%0d after RATE_SWITCH %h taken at H (response at H+%0d), bit %0d clear and the lane not yet at rate %b",
+                       n, status, read_cycles_after, {16'h0, targets, lanes}, response_cycles, 8 + n, targets[n]));
+      end
+    end
+    $display("  RATE_SWITCH %h: response at H+%0d, RATE_STATUS %h read at H+%0d", {16'h0, targets, lanes},
+             response_cycles, status, read_cycles_after);
+    finish_switch(lanes, targets, seen);
+  endtask
+
+  task automatic run_rate_status_poll();
+    // idle lanes, quiet window passed
+    core_wait(300);
+    for (int n = 0; n < LANES; n++) begin
+      status_after_switch(8'(1 << n), 8'(1 << n));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      status_after_switch(8'(1 << n), 8'h00);
+    end
+    status_after_switch(8'hFF, 8'hFF);
+    status_after_switch(8'hFF, 8'h00);
+    read_expect(12'h00C, '1, 32'hFF00_0000, "RATE_STATUS after the switches");
   endtask
 
   task automatic run_reset_core();
@@ -2247,6 +2320,257 @@ module mlp_tb;
     if (poisoned_checked < 2) begin
       fail("the lane resets left no poisoned line to check");
     end
+  endtask
+
+  // Lane reset inside a run of back-to-back read bursts
+
+  real cut_release_phase [LANES];
+  int cut_lanes_done;
+  bit cut_request [LANES];
+  int cut_step;
+
+  // The pin falls a set fraction of a lane cycle after a burst starts on DFI, and the PHY goes on
+  // with every read it owes, back to back through the reset and past its release.
+  task automatic cut_read_run(int lane, int step);
+    line_item line;
+    real burst_start;
+    bit found;
+    found = 0;
+    for (int tries = 0; tries < 2000 && !found; tries++) begin
+      @(negedge phy_clk[lane]);
+      #0.01;
+      found = phy_current[lane] != null && phy_pending[lane].size() >= 8 &&
+              $realtime - burst_start_time[lane] < 0.02;
+    end
+    if (!found) begin
+      fail($sformatf("lane %0d: no run of read bursts to cut", lane));
+      cut_lanes_done++;
+      return;
+    end
+    burst_start = burst_start_time[lane];
+    #(0.09 + step * HI_PERIOD / 8.0);
+    lane_rst_n[lane] = 1'b0;
+    foreach (line_expected[lane / 2][k]) begin
+      if (line_expected[lane / 2][k].lane == lane && line_expected[lane / 2][k].halves_sent == 4 &&
+          line_expected[lane / 2][k].completed_at > $realtime - 12.0) begin
+        line_expected[lane / 2][k].may_poison = 1;
+      end
+    end
+
+    // every read still owed, from the half after the one on the pins now
+    while (phy_pending[lane].size() > 0) begin
+      line = phy_pending[lane].pop_front();
+      line.poisoned = 1;
+      for (int h = line.halves_sent; h < 4; h++) begin
+        stream_halves[lane].push_back(line.bursts[h / 2].halves[h % 2]);
+      end
+    end
+    phy_current[lane] = null;
+    while (stream_halves[lane].size() < 64) begin
+      read_burst extra;
+      extra = make_burst(1);
+      stream_halves[lane].push_back(extra.halves[0]);
+      stream_halves[lane].push_back(extra.halves[1]);
+    end
+
+    stream_release[lane] = 0;
+    stream_after_release[lane] = 0;
+    #18.1;
+    lane_rst_n[lane] = 1'b1;
+    write_epoch[lane]++;
+    rate_expected[lane] = 1'b0;
+    cut_release_phase[lane] = ($realtime - burst_start) / HI_PERIOD;
+    cut_release_phase[lane] -= 2.0 * $floor(cut_release_phase[lane] / 2.0);
+    wait (stream_halves[lane].size() == 0);
+    stream_release[lane] = 0;
+    cut_lanes_done++;
+  endtask
+
+  // Clean reads at a DRAM latency of 60 lane cycles, and eight lane resets on every lane, each
+  // released an eighth of a lane cycle later against the bursts. A half left alone by the reset
+  // must not pair with the next burst's first half, so no CRC or ECC event may follow. The rest
+  // of the cut run is dropped uncounted, or paired as sent and counted as unexpected.
+  task automatic run_reset_lane_stream();
+    logic [31:0] counts [4];
+    logic [31:0] status;
+    int whole_bursts;
+    for (int n = 0; n < LANES; n++) begin
+      read_latency_ns[n] = 60.0 * HI_PERIOD;
+    end
+    tag_cap = 24;
+    write_ok(12'h008, 32'h7777_7777);
+    traffic(0, 1);
+    wait_tags_started();
+    irq_seen_high = 0;
+
+    for (int step = 0; step < 8; step++) begin
+      cut_lanes_done = 0;
+      cut_step = step;
+      for (int n = 0; n < LANES; n++) begin
+        cut_request[n] = 1;
+      end
+      wait (cut_lanes_done == LANES);
+      core_wait(60);
+
+      read_ok(12'h004, status);
+      for (int n = 0; n < LANES; n++) begin
+        for (int a = 0; a < 4; a++) begin
+          read_ok(lane_register(n, a), counts[a]);
+        end
+        whole_bursts = stream_after_release[n] / 2;
+        $display("  lane %0d reset %0d: released %0.3f lane cycles after half 0, %0d halves after release, CRC %0d, corrected %0d, uncorrectable %0d, unexpected %0d",
+                 n, step, cut_release_phase[n], stream_after_release[n], counts[0], counts[1], counts[2], counts[3]);
+        if (counts[0] != 0 || counts[1] != 0 || counts[2] != 0 || status[4 * n +: 3] != 3'b000) begin
+          fail($sformatf("lane %0d reset %0d, released %0.3f lane cycles after half 0 of a burst: CRC_ERRORS %0d, ECC_CORRECTED %0d, ECC_UNCORRECTABLE %0d, events %b, on clean data",
+                         n, step, cut_release_phase[n], counts[0], counts[1], counts[2], status[4 * n +: 3]));
+        end
+        if (counts[3] > whole_bursts) begin
+          fail($sformatf("lane %0d reset %0d: UNEXPECTED %0d, but only %0d whole bursts arrived after the release",
+                         n, step, counts[3], whole_bursts));
+        end
+        for (int a = 0; a < 4; a++) begin
+          if (counts[a] != 0) begin
+            write_ok(lane_register(n, a), 32'h0);
+          end
+        end
+      end
+      write_ok(12'h004, '1);
+      if (irq_seen_high) begin
+        fail($sformatf("irq rose with only CRC and ECC events enabled, around lane reset %0d", step));
+        irq_seen_high = 0;
+      end
+    end
+    write_ok(12'h008, 32'h0);
+    write_ok(12'h004, '1);
+  endtask
+
+  // one process a lane, since a fork in a loop does not keep the lane index in Verilator
+  for (genvar n = 0; n < LANES; n++) begin : g_cut
+    initial begin
+      cut_request[n] = 0;
+      forever begin
+        wait (cut_request[n]);
+        cut_read_run(n, cut_step);
+        cut_request[n] = 0;
+      end
+    end
+  end
+
+  // Lane reset near a rate flip
+
+  // Every lane switches, and each lane's reset pin falls a set time after the RATE_SWITCH
+  // handshake. The write and tag ports must be closed from the ninth core edge after the fall.
+  task automatic flip_reset_trial(logic [7:0] targets, real delay, inout int late, inout int trials);
+    real taken;
+    real fell_at;
+    int edges;
+    int wr_open [LANES];
+    int tag_open [LANES];
+    real flipped_at;
+    bit ready;
+    for (int n = 0; n < LANES; n++) begin
+      switch_requested[n] = 1;
+      wr_open[n] = 0;
+      tag_open[n] = 0;
+    end
+    write_ok(12'h010, {16'h0, targets, 8'hFF});
+    taken = write_taken_at;
+
+    // 1 ps late, so that the fall never meets a core_clk edge
+    #(taken + delay + 0.001 - $realtime);
+    for (int n = 0; n < LANES; n++) begin
+      lane_rst_n[n] = 1'b0;
+    end
+    fell_at = $realtime;
+
+    // a ready launched by edge k is read at the falling edge after it
+    edges = 0;
+    while (edges < 20) begin
+      @(posedge core_clk);
+      if ($realtime <= fell_at) begin
+        continue;
+      end
+      edges++;
+      @(negedge core_clk);
+      for (int n = 0; n < LANES; n++) begin
+        if (edges >= LANE_RESET_READY_EDGES && (wr_ready[n] !== 1'b0 || tag_ready[n] !== 1'b0) &&
+            wr_open[n] < LANE_RESET_READY_EDGES && tag_open[n] < LANE_RESET_READY_EDGES) begin
+          late++;
+          flipped_at = targets[n] ? rate_rose_at[n] : rate_fell_at[n];
+          fail($sformatf("lane %0d: wr%0d_ready %b and tag%0d_ready %b after core edge %0d from lane%0d_rst_n falling %0.1f ns after the RATE_SWITCH handshake (rate_lo to %b %0s), expected both low from edge %0d",
+                         n, n, wr_ready[n], n, tag_ready[n], edges, n, delay, targets[n],
+                         flipped_at > taken ? $sformatf("%0.3f ns after it", flipped_at - taken) : "not yet",
+                         LANE_RESET_READY_EDGES));
+        end
+        if (wr_ready[n] !== 1'b0) begin
+          wr_open[n] = edges;
+        end
+        if (tag_ready[n] !== 1'b0) begin
+          tag_open[n] = edges;
+        end
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      lane_rst_n[n] = 1'b1;
+      write_epoch[n]++;
+      rate_expected[n] = 1'b0;
+      trials++;
+      if (wr_open[n] >= LANE_RESET_READY_EDGES || tag_open[n] >= LANE_RESET_READY_EDGES) begin
+        $display("  lane %0d, pin low at %0.3f ns: wr%0d_ready last high after edge %0d, tag%0d_ready after edge %0d",
+                 n, fell_at, n, wr_open[n], n, tag_open[n]);
+      end
+    end
+
+    // the lane comes back on lane_hi, with its quiet window passed
+    for (int tries = 0; tries < 1000; tries++) begin
+      ready = 1;
+      for (int n = 0; n < LANES; n++) begin
+        if (wr_ready[n] !== 1'b1 || tag_ready[n] !== 1'b1) begin
+          ready = 0;
+        end
+      end
+      if (ready) begin
+        break;
+      end
+      core_wait(1);
+    end
+    if (!ready) begin
+      fail("the ports did not reopen after a lane reset near a rate flip");
+    end
+    read_expect(12'h00C, '1, 32'hFF00_0000, $sformatf("RATE_STATUS after lane resets %0.1f ns after a switch to %02h",
+                                                     delay, targets));
+    for (int n = 0; n < LANES; n++) begin
+      switch_requested[n] = 0;
+    end
+  endtask
+
+  task automatic run_reset_lane_flip();
+    int late;
+    int trials;
+    bit seen;
+    late = 0;
+    trials = 0;
+    for (int n = 0; n < LANES; n++) begin
+      ack_delay_ns[n] = 0.0;
+    end
+    core_wait(300);
+    for (int round = 0; round < 3; round++) begin
+      // move every lane clock against core_clk between rounds
+      for (int n = 0; n < LANES; n++) begin
+        hi_stretch[n] = 0.13 * round + 0.05 * n;
+        lo_stretch[n] = 0.17 * round + 0.07 * n;
+      end
+      core_wait(4);
+      for (int step = 0; step < 6; step++) begin
+        flip_reset_trial(8'hFF, 14.0 + 0.5 * step, late, trials);
+      end
+      for (int step = 0; step < 6; step++) begin
+        switch_rate(8'hFF, 8'hFF, seen);
+        flip_reset_trial(8'h00, 14.0 + 0.5 * step, late, trials);
+      end
+    end
+    $display("  lane resets near a rate flip: ports open at or past core edge %0d in %0d of %0d trials",
+             LANE_RESET_READY_EDGES, late, trials);
   endtask
 
   task automatic run_errors();
@@ -3586,7 +3910,11 @@ module mlp_tb;
       rate_expected[n] = 1'b0;
       switch_requested[n] = 0;
       ack_hold[n] = 0;
+      ack_delay_ns[n] = 20.0 + 3.0 * n;
       stream_release[n] = 0;
+      stream_after_release[n] = 0;
+      rate_rose_at[n] = 0.0;
+      rate_fell_at[n] = 0.0;
       closed_until_ack[n] = 0;
       release_on_link[n] = 0;
       stale_on_link[n] = 0;
@@ -3621,6 +3949,9 @@ module mlp_tb;
       "workload": run_workload();
       "lane_lo": run_lane_lo();
       "rate_switch": run_rate_switch();
+      "rate_status_poll": run_rate_status_poll();
+      "reset_lane_stream": run_reset_lane_stream();
+      "reset_lane_flip": run_reset_lane_flip();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
       "reset_lane": run_reset_lane();
