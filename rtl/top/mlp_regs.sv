@@ -1,7 +1,8 @@
 // AXI4-Lite register block in cfg_clk. It serves one access at a time, writes before
-// reads. Local registers answer in the next cycle. A lane register access goes out on
-// the core_clk register bus and waits for the lane's response, and it ends with SLVERR
-// when the core side is, or goes, into reset before the response arrives.
+// reads. Local registers answer in the next cycle, except RATE_SWITCH, which answers once
+// its switches can show in RATE_STATUS. A lane register access goes out on the core_clk
+// register bus and waits for the lane's response, and it ends with SLVERR when the core
+// side is, or goes, into reset before the response arrives.
 module mlp_regs
   import mlp_pkg::*;
 (
@@ -76,6 +77,10 @@ module mlp_regs
   logic        refuse;
   logic        local_write;
   logic        local_read;
+  logic        rate_write;
+  logic        rate_waiting;
+  logic [1:0]  rate_count;
+  logic        respond_write;
   logic        core_seen_up;
   logic        finish;
   logic        write_error;
@@ -122,7 +127,7 @@ module mlp_regs
   end
 
   // Access start and decode. Lane windows lie at 0x100 to 0x2FF, 0x40 bytes a lane.
-  assign idle = ~waiting & ~axil_bvalid & ~axil_rvalid;
+  assign idle = ~waiting & ~rate_waiting & ~axil_bvalid & ~axil_rvalid;
   assign write_pending = aw_full & w_full;
   assign word = write_pending ? aw_word : ar_word;
   assign lane_access = (word[9:8] == 2'b00) & (word[7] ^ word[6]);
@@ -143,6 +148,7 @@ module mlp_regs
   assign refuse = start & lane_access & ~core_up;
   assign local_write = write_ready & ~lane_access;
   assign local_read = read_ready & ~lane_access;
+  assign rate_write = local_write & (word == 10'h004);
 
   // Lane access in flight. The response side acts on a registered copy of core_up to
   // keep the core_clk path short. The copy is taken on the edge that issues a request,
@@ -161,7 +167,7 @@ module mlp_regs
       cfg_tick <= ~cfg_tick;
       core_seen_up <= core_up;
       bus_request <= issue;
-      rate_request <= local_write & (word == 10'h004);
+      rate_request <= rate_write;
       if (issue) begin
         waiting <= 1'b1;
         waiting_write <= write_start;
@@ -182,12 +188,32 @@ module mlp_regs
     end
   end
 
+  // RATE_SWITCH response. The command travels east one channel a core cycle and the
+  // switch state comes back west the same way, so lane 7's state reaches RATE_STATUS
+  // three cfg cycles after the command leaves. The response waits that long, so that
+  // a read issued after it sees every switch that the write started.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rate_waiting <= 1'b0;
+      rate_count <= '0;
+    end else if (rate_write) begin
+      rate_waiting <= 1'b1;
+      rate_count <= 2'(CHANNELS - 2);
+    end else if (rate_count != '0) begin
+      rate_count <= rate_count - 1'b1;
+    end else begin
+      rate_waiting <= 1'b0;
+    end
+  end
+
+  assign respond_write = (local_write & ~rate_write) | (rate_waiting & (rate_count == '0));
+
   // Write response
   always_ff @(posedge clk) begin
     if (reset) begin
       axil_bvalid <= 1'b0;
       write_error <= 1'b0;
-    end else if (local_write) begin
+    end else if (respond_write) begin
       axil_bvalid <= 1'b1;
       write_error <= 1'b0;
     end else if (refuse && write_start) begin
