@@ -30,6 +30,8 @@ module lane_read_path (
   logic [mlp_pkg::CRC_BITS-1:0] crc_difference;
   logic first_crc_error;
   logic second_half;
+  logic run_started;
+  logic paired_valid;
   logic [CODEWORD_BITS-1:0] codeword;
   logic codeword_valid;
   logic [mlp_pkg::CHECK_BITS-1:0] recomputed;
@@ -74,22 +76,34 @@ module lane_read_path (
 
   // A reset can cut a burst after its first half while the PHY goes on returning reads.
   // The pairing restarts in every cycle without valid, so the lone half is dropped there
-  // and cannot tear the bursts that follow.
+  // and cannot tear the bursts that follow. Out of reset, a run may still be streaming
+  // and its first valid cycle may be a second half, so we pair nothing until R1 has
+  // held a cycle without valid.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_started <= 1'b0;
+    end else if (!dfi_rddata_valid) begin
+      run_started <= 1'b1;
+    end
+  end
+
+  assign paired_valid = r1_valid & run_started;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       second_half <= 1'b0;
       codeword_valid <= 1'b0;
     end else begin
-      second_half <= r1_valid & ~second_half;
-      codeword_valid <= r1_valid & second_half;
+      second_half <= paired_valid & ~second_half;
+      codeword_valid <= paired_valid & second_half;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (r1_valid & ~second_half) begin
+    if (paired_valid & ~second_half) begin
       codeword[HALF_BITS-1:0] <= r1_data[HALF_BITS-1:0];
     end
-    if (r1_valid & second_half) begin
+    if (paired_valid & second_half) begin
       codeword[CODEWORD_BITS-1:HALF_BITS] <= r1_data[HALF_BITS-1:0];
       first_crc_error <= |crc_difference;
     end
