@@ -30,6 +30,7 @@ module lane_clock_mux (
   logic hi_gated_clk;
   logic lo_gated_clk;
   logic muxed_clk;
+  logic rate_lo_register;
 
   // control clocks
   clock_test_mux u_hi_test_mux (
@@ -139,13 +140,16 @@ module lane_clock_mux (
     .clk_out  (lane_clk)
   );
 
-  // rate to the PHY
+  // rate to the PHY. lane_clk has no edge while the mux hands over, and a lane reset then
+  // waits for the new gate, so the lo side's reset, whose clock runs, also clears the output.
   always_ff @(posedge lane_clk) begin
     if (lane_reset) begin
-      lane_rate_lo <= 1'b0;
+      rate_lo_register <= 1'b0;
     end else begin
-      lane_rate_lo <= rate_select;
+      rate_lo_register <= rate_select;
     end
   end
+
+  assign lane_rate_lo = rate_lo_register & ~lo_reset;
 
 endmodule

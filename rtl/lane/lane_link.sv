@@ -9,6 +9,7 @@ module lane_link (
   input  logic core_reset,
   input  logic lane_clk,
   input  logic lane_reset,
+  input  logic lane_rst_n,
   input  logic write_idle,
   input  logic rates_agree,
   output logic core_stop,
@@ -21,17 +22,31 @@ module lane_link (
   logic core_request;
   logic lane_request_seen;
   logic core_request_echo;
+  logic lane_pin_high;
   logic lane_running_seen;
   logic lane_request;
   logic core_request_seen;
   logic lane_request_echo;
   logic lane_running;
 
-  // core side. The request also rises while a lane request is seen. The core side can
-  // leave reset before lane_clk has run, and its first echo then comes from a lane flop
-  // not yet reset, so only an echo after the lane reset may end the request.
+  // The lane side takes its reset only on lane_clk edges, and lane_clk has none while the
+  // rate mux hands over. The core side therefore takes the reset pin itself, and it holds
+  // the request while the pin is seen low, so the link falls within the ports' bound.
+  sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_lane_pin_sync (
+    .clk     (core_clk),
+    .reset   (core_reset),
+    .data_in (lane_rst_n),
+    .data_out(lane_pin_high)
+  );
+
+  // core side. The request also rises while a lane request or the lane's reset pin is
+  // seen. The core side can leave reset before lane_clk has run, and its first echo then
+  // comes from a lane flop not yet reset, so only an echo after the lane reset may end
+  // the request.
   always_ff @(posedge core_clk) begin
-    if (core_reset || lane_request_seen) begin
+    if (core_reset || lane_request_seen || !lane_pin_high) begin
       core_request <= 1'b1;
     end else if (core_request_echo) begin
       core_request <= 1'b0;

@@ -128,6 +128,7 @@ module mlp_lane
     .core_reset        (core_reset),
     .lane_clk          (lane_clk),
     .lane_reset        (lane_reset),
+    .lane_rst_n        (lane_rst_n),
     .write_idle        (write_idle),
     .rates_agree       (ctl_rate_lo == ctl_phy_lo),
     .core_stop         (core_stop),
