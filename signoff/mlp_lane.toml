@@ -78,7 +78,7 @@ reason = "the chains are stitched after placement; scan_en and test_mode are 0 i
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "lane_rst_n"]
-reason = "asynchronous reset pins, each taken as data by two-flop reset synchronizers in every domain that it resets"
+reason = "asynchronous reset pins, each taken as data by two-flop synchronizers in every domain that it resets, and lane_rst_n also in core_clk, where it holds the link down"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,7 +117,7 @@ reason = "levels that stay until the other side has answered"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.quiet_window"]
-reason = "QUIET_WINDOW is a setting that software writes while the lane is quiet; its bits are synchronized apart and only a count start reads them"
+reason = "QUIET_WINDOW may be written while the window runs. Its bits are synchronized apart and compared with the count in every lane cycle, and the window passes only on two equal comparisons in a row. The constraints bound every bit to the first stage within half a lane_hi period, so a value caught half changed lasts one cycle at most"
 
 # The views that the repository keeps, compressed, equal the ones this layout gives
 [[rebuilt]]

@@ -88,6 +88,15 @@ set_false_path -hold -from [get_clocks {lane_hi lane_lo}] -to [get_clocks core_c
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_hi] 833.333
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_hi]
 
+# QUIET_WINDOW into lane_clk
+# Software may rewrite QUIET_WINDOW while the window runs, and the lane compares the count
+# with the synchronized value in every cycle. The window passes only when the comparison
+# holds in two consecutive cycles, which rejects a value caught half changed only if all 16
+# bits reach the first stage within half a lane_hi period of each other.
+set quiet_window_bits [get_cells {u_registers.quiet_window[*]*}]
+set quiet_window_first [get_pins {u_quiet_window.u_window_sync.first_stage[*]*/D}]
+set_max_delay -ignore_clock_latency -from $quiet_window_bits -to $quiet_window_first 416.667
+
 # Crossings between the mux's two sides
 # Each gate's enable and rate_select reach the other side only through two-flop synchronizers.
 set_max_delay -ignore_clock_latency -from [get_clocks lane_hi] -to [get_clocks lane_lo] 833.333

@@ -111,7 +111,8 @@ if {$level eq "top" && $::env(TOP_SPEF) ne "none"} {
 # Crossings inside the lanes
 # The top's constraints see each lane as its views, so they carry none of the lane's own
 # crossing bounds. Each lane's PHY clock and core_clk get them here as the lane's own
-# constraints give them: the shorter period, without clock latency, and no hold check.
+# constraints give them: the shorter period, without clock latency, and no hold check, and
+# half a lane_hi period from QUIET_WINDOW to its synchronizer.
 if {$level eq "top" && $mode ne "shift"} {
   set rate [expr {$mode eq "func_hi" ? "hi" : "lo"}]
   foreach instance $lane_instances {
@@ -122,6 +123,12 @@ if {$level eq "top" && $mode ne "shift"} {
     set_false_path -hold -from $lane_clock -to [get_clocks core_clk]
     set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to $lane_clock $bound
     set_false_path -hold -from [get_clocks core_clk] -to $lane_clock
+    set quiet_window_bits [get_cells "$instance/u_registers.quiet_window\[*\]*"]
+    set quiet_window_first [get_pins "$instance/u_quiet_window.u_window_sync.first_stage\[*\]*/D"]
+    if {[llength $quiet_window_bits] != 16 || [llength $quiet_window_first] != 16} {
+      error "flat design: QUIET_WINDOW crossing of $instance not found"
+    }
+    set_max_delay -ignore_clock_latency -from $quiet_window_bits -to $quiet_window_first 416.667
   }
 }
 
