@@ -6,7 +6,7 @@ ifndef MEASURE_SESSION
 MEASURE_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/measure.mk MEASURE_SESSION=1 \
   PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
 
-.PHONY: measure measure-flat measure-clocks measure-layout measure-latency measure-ports
+.PHONY: measure measure-flat measure-clocks measure-layout measure-latency measure-ports measure-dfi
 .PHONY: measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-latency-selftest
 .PHONY: measure-ports-selftest measure-selftest
 .PHONY: signoff
@@ -15,7 +15,7 @@ MEASURE_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/measure.mk M
 measure:
 	$(MEASURE_MAKE) -k all
 
-measure-flat measure-clocks measure-layout measure-latency measure-ports:
+measure-flat measure-clocks measure-layout measure-latency measure-ports measure-dfi:
 	$(MEASURE_MAKE) $(subst measure-,,$@)
 
 measure-flat-selftest measure-clocks-selftest measure-layout-selftest measure-latency-selftest measure-ports-selftest:
@@ -106,9 +106,9 @@ session_inputs = $(PROJECT_ROOT)/flow/common/flat_design.tcl $(LANE_NETLIST) $(s
 session_env = export MODE=$(1) VIEW_CORNER=$(2) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(subst %,$(2),$(LANE_SPEF)) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(subst %,$(2),$(TOP_SPEF))
 
-.PHONY: all flat clocks layout latency ports
+.PHONY: all flat clocks layout latency ports dfi
 
-all: flat clocks layout latency ports
+all: flat clocks layout latency ports dfi
 
 # Flat timing: setup at the slow corner and hold at the fast one, the lane alone for its own hold
 FLAT = $(MEASURE_DIR)/flat_timing
@@ -134,6 +134,21 @@ $(FLAT)/top_%_slow.txt: $(call session_inputs,slow) $(PROJECT_ROOT)/flow/common/
 $(FLAT)/top_%_fast.txt: $(call session_inputs,fast) $(PROJECT_ROOT)/flow/common/flat_timing.tcl $(PROJECT_ROOT)/constraints/top/%.sdc $(FLAT)/lane_%_fast.txt
 	$(call session_env,$*,fast) LEVEL=top MEASURE_DIR=$(FLAT) LANE_REFERENCE=$(FLAT)/lane_$*_fast.txt; \
 	  $(PNR) flow/common/flat_timing.tcl 2>&1 | tee $(MEASURE_DIR)/logs/flat_top_$*_fast.log
+
+# DFI output hold at the fast corner against the requirements' PHY insertion of 420 ps. The
+# constraints scale it to 237 ps there, an assumption that the integration notes list.
+DFI_HOLD = $(MEASURE_DIR)/dfi_hold
+
+dfi: $(MEASURE_DIR)/dfi_hold.txt
+
+$(MEASURE_DIR)/dfi_hold.txt: $(DFI_HOLD)/dfi_hold_func_hi_420.txt $(DFI_HOLD)/dfi_hold_func_lo_420.txt
+	cat $^ | grep -v '^run time' > $@.part
+	if grep -E 'worst -' $@.part; then echo "DFI hold with the PHY at 420 ps: negative slack"; exit 1; fi
+	mv $@.part $@
+
+$(DFI_HOLD)/dfi_hold_%_420.txt: $(call session_inputs,fast) $(PROJECT_ROOT)/flow/common/dfi_hold.tcl $(PROJECT_ROOT)/constraints/top/%.sdc
+	$(call session_env,$*,fast) LEVEL=top MEASURE_DIR=$(DFI_HOLD) PHY_INSERTION=420; \
+	  $(PNR) flow/common/dfi_hold.tcl 2>&1 | tee $(MEASURE_DIR)/logs/dfi_hold_$*_420.log
 
 # Clock insertion and skew of every clock, mode and corner
 CLOCKS = $(MEASURE_DIR)/clocks
