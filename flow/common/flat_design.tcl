@@ -112,7 +112,8 @@ if {$level eq "top" && $::env(TOP_SPEF) ne "none"} {
 # The top's constraints see each lane as its views, so they carry none of the lane's own
 # crossing bounds. Each lane's PHY clock and core_clk get them here as the lane's own
 # constraints give them: the shorter period, without clock latency, and no hold check, and
-# half a lane_hi period from QUIET_WINDOW to its synchronizer.
+# half a lane_hi period from QUIET_WINDOW to its synchronizer. The lo side's reset into the
+# PHY rate output is bounded without hold, as in the lane.
 if {$level eq "top" && $mode ne "shift"} {
   set rate [expr {$mode eq "func_hi" ? "hi" : "lo"}]
   foreach instance $lane_instances {
@@ -129,6 +130,12 @@ if {$level eq "top" && $mode ne "shift"} {
       error "flat design: QUIET_WINDOW crossing of $instance not found"
     }
     set_max_delay -ignore_clock_latency -from $quiet_window_bits -to $quiet_window_first 416.667
+    set lo_reset [get_cells "$instance/u_clock_mux.u_lo_reset_sync.second_stage*"]
+    if {[llength $lo_reset] != 1} {
+      error "flat design: lo side reset of $instance not found"
+    }
+    set_max_delay -ignore_clock_latency -from $lo_reset -to [get_ports lane${lane}_rate_lo] 833.333
+    set_false_path -hold -from $lo_reset -to [get_ports lane${lane}_rate_lo]
   }
 }
 
