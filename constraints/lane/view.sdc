@@ -33,13 +33,13 @@ set_false_path -hold -from [get_ports lane_rate_ack]
 
 # PHY rate output at a lane reset
 # The lo side's reset also clears lane_rate_lo, since lane_clk has no edge while the rate
-# mux hands over. It changes the output only while lane_rst_n is low, when the PHY slice is
-# in reset with the same pin and samples nothing, so that path has no hold check and is
-# bounded like the reset pin. The bench asserts that the output never changes that way with
-# lane_rst_n high.
-set lo_reset [get_cells {u_clock_mux.u_lo_reset_sync.second_stage*}]
-set_max_delay -ignore_clock_latency -from $lo_reset -to [get_ports lane_rate_lo] 833.333
-set_false_path -hold -from $lo_reset -to [get_ports lane_rate_lo]
+# mux hands over. In function it changes the output only while lane_rst_n is low, when the
+# PHY slice is in reset with the same pin and samples nothing, and the bench asserts that it
+# never does so with lane_rst_n high. The views leave that path out, so that the output's
+# arcs at the top are those of its lane_clk register. The modes bound it like the reset pin.
+# The timing model drops exceptions with -to, so this one names only the start, whose other
+# paths stay inside the lane.
+set_false_path -from [get_cells {u_clock_mux.u_lo_reset_sync.second_stage*}]
 
 # Crossings between the lane clocks and core_clk
 # Gray pointers, FIFO words qualified by them and synchronized levels, bounded to the faster
