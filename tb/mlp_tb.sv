@@ -167,6 +167,8 @@ module mlp_tb;
   real lo_phase [LANES];
   real hi_stretch [LANES];
   real lo_stretch [LANES];
+  real hi_rose_at [LANES];
+  real lo_rose_at [LANES];
   logic phy_lo [LANES];
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane_clocks
@@ -183,6 +185,8 @@ module mlp_tb;
       lane_hi_clk[n] = 1'b0;
       lane_lo_clk[n] = 1'b0;
       phy_clk[n] = 1'b0;
+      hi_rose_at[n] = -1.0;
+      lo_rose_at[n] = -1.0;
       wait (clocks_configured);
       next_hi = $realtime + hi_phase[n];
       next_lo = $realtime + lo_phase[n];
@@ -193,6 +197,9 @@ module mlp_tb;
         end
         if (next_hi <= next_edge) begin
           hi_level = ~hi_level;
+          if (hi_level) begin
+            hi_rose_at[n] = $realtime;
+          end
           lane_hi_clk[n] = hi_level;
           next_hi = next_hi + HI_PERIOD / 2.0;
           if (!hi_level) begin
@@ -202,6 +209,9 @@ module mlp_tb;
         end
         if (next_lo <= next_edge) begin
           lo_level = ~lo_level;
+          if (lo_level) begin
+            lo_rose_at[n] = $realtime;
+          end
           lane_lo_clk[n] = lo_level;
           next_lo = next_lo + LO_PERIOD / 2.0;
           if (!lo_level) begin
@@ -917,6 +927,45 @@ module mlp_tb;
       if (started && !switch_requested[n] && lane_rst_n[n] === 1'b1 && lane_rate_lo[n] === 1'b0 &&
           rate_expected[n] !== 1'b0) begin
         fail($sformatf("lane %0d rate_lo fell with no switch requested and no lane reset", n));
+      end
+    end
+
+    // Outside a lane reset lane_rate_lo is a lane_clk flop, and the lo reset's path to the pin
+    // is a false path in timing. So with lane_rst_n high the pin moves only as that flop can:
+    // up on a lane_hi_clk edge, down on a lane_lo_clk edge, and once for each rate that the
+    // PHY has followed. Test mode clocks both from scan_clk and is left out.
+    initial begin
+      logic old_value;
+      logic new_value;
+      logic pin_at_change;
+      logic phy_at_change;
+      real changed_at;
+      real edge_at;
+      string change;
+      forever begin
+        old_value = lane_rate_lo[n];
+        @(lane_rate_lo[n]);
+        changed_at = $realtime;
+        pin_at_change = lane_rst_n[n];
+        phy_at_change = phy_lo[n];
+
+        // Judge 1 ps later, so that a delta-cycle glitch between two settled values passes
+        #0.001;
+        new_value = lane_rate_lo[n];
+        if (new_value === old_value || pin_at_change !== 1'b1 || lane_rst_n[n] !== 1'b1 || test_mode !== 1'b0) begin
+          continue;
+        end
+
+        change = $sformatf("lane %0d rate_lo went %b to %b at %t with lane%0d_rst_n high", n, old_value, new_value,
+                           changed_at, n);
+        edge_at = (new_value === 1'b1) ? hi_rose_at[n] : lo_rose_at[n];
+        if (new_value !== 1'b0 && new_value !== 1'b1) begin
+          fail(change);
+        end else if (edge_at != changed_at) begin
+          fail($sformatf("%s, not on a lane_%s_clk edge (last at %t)", change, new_value ? "hi" : "lo", edge_at));
+        end else if (old_value !== phy_at_change) begin
+          fail($sformatf("%s, before the PHY followed rate_lo %b", change, old_value));
+        end
       end
     end
 
