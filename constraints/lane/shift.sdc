@@ -51,3 +51,11 @@ set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 1000
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports lane_rate_ack] 1000
 set_false_path -hold -from [get_ports lane_rate_ack]
+
+# PHY rate output from the lo side's reset
+# In shift the lo side's reset synchronizer is a scan flop, so its shift data reaches
+# lane_rate_lo through the gate that clears the output at a lane reset. The PHY holds its
+# clocks low while the chains shift and samples nothing, and the path exists for a lane
+# reset in function, so it has no hold check here. Padding it for hold would slow the
+# register's path to the pin in function.
+set_false_path -hold -from [get_cells {u_clock_mux.u_lo_reset_sync.second_stage*}] -to [get_ports lane_rate_lo]
