@@ -103,6 +103,14 @@ scheme = "synchroniser"
 from = ["u_clock_mux.hi_enable", "u_clock_mux.lo_enable", "u_clock_mux.lo_parked", "u_rate_select.rate_select"]
 reason = "gate enables, the lo side's parked state after a lane reset and the rate select are levels, each seen by the other clocks through two-flop synchronizers"
 
+# PHY rate output cleared by the lo side's reset
+[[crossing]]
+scheme = "other"
+from = ["u_clock_mux.u_lo_reset_sync.second_stage"]
+to = ["lane_rate_lo"]
+modes = ["func_hi"]
+reason = "the lo side's reset clears lane_rate_lo while lane_clk stops for a rate handover. It moves the pin only while lane_rst_n is low, when the PHY slice is in reset with the same pin and samples nothing, and the bench asserts that with the pin high lane_rate_lo moves only as its lane_clk register can"
+
 # Link handshake, rate requests and quiet window
 [[crossing]]
 scheme = "synchroniser"

@@ -80,10 +80,10 @@ set_false_path -hold -from [get_ports lane_rate_ack]
 # The lo side's reset also clears lane_rate_lo, since lane_clk has no edge while the rate
 # mux hands over. It changes the output only while lane_rst_n is low, when the PHY slice is
 # in reset with the same pin and samples nothing, so that path has no hold check and is
-# bounded like the reset pin. The bench asserts that the output never changes that way with
-# lane_rst_n high.
+# bounded to one lane_lo period. The bench asserts that the output never changes that way
+# with lane_rst_n high.
 set lo_reset [get_cells {u_clock_mux.u_lo_reset_sync.second_stage*}]
-set_max_delay -ignore_clock_latency -from $lo_reset -to [get_ports lane_rate_lo] 833.333
+set_max_delay -ignore_clock_latency -from $lo_reset -to [get_ports lane_rate_lo] 1125
 set_false_path -hold -from $lo_reset -to [get_ports lane_rate_lo]
 
 # Crossings between lane_lo and core_clk

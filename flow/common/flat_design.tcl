@@ -134,7 +134,7 @@ if {$level eq "top" && $mode ne "shift"} {
     if {[llength $lo_reset] != 1} {
       error "flat design: lo side reset of $instance not found"
     }
-    set_max_delay -ignore_clock_latency -from $lo_reset -to [get_ports lane${lane}_rate_lo] 833.333
+    set_max_delay -ignore_clock_latency -from $lo_reset -to [get_ports lane${lane}_rate_lo] [get_property $lane_clock period]
     set_false_path -hold -from $lo_reset -to [get_ports lane${lane}_rate_lo]
   }
 }
