@@ -101,8 +101,10 @@ whose misses are listed in the README and the pending list.
        core side, returns to lane_hi and the mux switches undrained while the
        PHY still sends at the lo rate.
      - serious
-     - The select sits beside the mux and only the lane reset clears it. A core
-       or cfg reset never changes a lane's rate.
+     - The select sits beside the mux and only the lane reset clears it. A cfg
+       reset never changes a lane's rate, and a core reset changes it only when
+       a switch in progress flips before the lane side sees its request fall
+       (PURUS-MLP interface, section Where requests meet).
      - ``+test=reset_core`` at each rate, ``+test=reset_cfg``
      - pass on the RTL
    * - DR-6

@@ -280,7 +280,8 @@ progress in bit 8+N, the PHY's lo rate in bit 16+N and the link up in bit
 24+N. A switch runs as follows:
 
 #. Software writes ``RATE_SWITCH``. The block closes ``wrN_ready`` and
-   ``tagN_ready``, and bit 8+N of ``RATE_STATUS`` rises.
+   ``tagN_ready``, and bit 8+N of ``RATE_STATUS`` rises before the write is
+   answered.
 #. The block waits until its port registers for the lane are empty, all write
    credits are back and no tag of the lane is outstanding.
 #. The lane waits until its FIFOs and pipelines are empty and its quiet window
@@ -304,8 +305,10 @@ after any reset, since the lane's link does not come up while
 A switch to the rate that the lane already runs closes, drains and reopens
 the ports without touching the clock. A switch requested while the lane is
 already switching, or while its link is down, is ignored for that lane. A
-core reset ends a switch without changing the rate, and a lane reset ends it
-with the lane and the PHY on the hi rate. The other lanes are not affected.
+core reset ends a switch, and the rate changes only if the lane flips before
+it sees the request fall (PURUS-MLP interface, section Where requests meet). A
+lane reset ends a switch with the lane and the PHY on the hi rate. The other
+lanes are not affected.
 The rate-switch test (``make rate-switch``) checks each direction with traffic
 on both sides.
 
@@ -330,8 +333,7 @@ measure-layout``, 70cb315). The chains are stitched in the layout, each within
 its level, so the RTL ties ``scan_out`` low and the final netlists give the
 chain order. ``make scan-shift-top`` shifts through all 208 chains of the
 placed netlists and passes (62662ab, whose placed netlists the release
-build keeps). Shift hold at the top is still open, and
-a slower ``scan_clk`` does not help it.
+build keeps).
 
 In test mode with one clock on every domain, the first read of a lane register
 returns the answer of the previous access, because the register bridge assumes
@@ -387,10 +389,11 @@ typical view. The top's mode files see each lane as its Liberty view and carry
 none of the lane's own crossing bounds, so a flat timing run must add them for
 each lane. From that lane's selected PHY clock to ``core_clk`` and back, the
 bound is the shorter of the two periods, set with ``set_max_delay
--ignore_clock_latency``, with no hold check. Clock groups must not stand in
-for these bounds, since they would leave the Gray pointers untimed. ``make
-measure-flat`` times the block this way, and the scripts behind it serve as an
-example.
+-ignore_clock_latency``, with no hold check. The lane's ``QUIET_WINDOW`` bits
+get the tighter bound of the PURUS-MLP specification, section Quiet window.
+Clock groups must not stand in for these bounds, since they would leave the
+Gray pointers untimed. ``make measure-flat`` times the block this way, and the
+scripts behind it serve as an example.
 
 The lane has a fourth file, ``constraints/lane/view.sdc``, from which its
 Liberty views are written, one corner at a time. In it ``lane_hi``,
@@ -503,10 +506,12 @@ list of the sign-off configuration holds the same misses.
        meets. The flat session counts the lanes' registers into the mean that
        the port budgets start from and uses the layout tool's timer; the
        difference is not traced.
-   * - PHY's DFI clock insertion
-     - 420, 304 and 237 ps assumed at SS, TT and FF
-     - The requirements give only 420 ps. The typical and fast figures are a
-       question for the PHY's owner (section DFI clock).
+   * - DFI hold at FF, PHY's DFI clock insertion
+     - met against 420, 304 and 237 ps assumed at SS, TT and FF
+     - The requirements give only 420 ps. DFI hold at FF is met only under the
+       assumption that the PHY's tree follows the corners as the lane's own
+       does. The typical and fast figures are a question for the PHY's owner
+       (section DFI clock).
    * - Size and buffers of the top
      - 45,600 own cells at synthesis against 16,000 planned; 52,455 buffers
        in the layout; 271,069 placed cells in the whole design against

@@ -171,7 +171,10 @@ first, and bursts may follow back to back. The PHY cannot be stalled, and the
 lane never refuses read data. It pairs the halves within each run of
 consecutive valid cycles, half 0 first. A half left alone at the end of a run
 is dropped and not counted anywhere, and the pairing starts afresh with the
-next valid cycle.
+next valid cycle. After the lane side leaves reset, the lane pairs no half
+until it has seen a cycle without ``dfiN_rddata_valid``. The valid cycles
+before that one, the tail of a run that streamed through the release, are
+discarded and not counted.
 
 The rate handshake with the PHY is given in the PURUS-MLP specification,
 section Rate switch. At the ports, ``laneN_rate_lo`` changes once per switch
@@ -298,11 +301,28 @@ Access
 
 The block is an AXI4-Lite slave on ``cfg_clk`` with 12-bit byte addresses and
 32-bit data. Address bits [1:0] and ``axil_wstrb`` are ignored, so every write
-writes the whole word. The block serves one access at a time, and takes a
-write when both its address and its data are valid, raising ``axil_awready``
-and ``axil_wready`` in the same cycle. Local registers answer in the next
-cycle, and a lane register access waits for the lane over the core_clk
-register bus.
+writes the whole word. The block holds one write address, one write data and
+one read address, each in a register whose ready (``axil_awready``,
+``axil_wready``, ``axil_arready``) is high while the register is empty. A
+write's address and data can therefore be taken in different cycles. The block
+serves one access at a time. A write starts once both its address and its data
+are held, and a held write goes before a held read. An access that waits
+behind another starts once that one's response has been taken.
+
+The handshake of a read is the ``cfg_clk`` edge at which its address is taken,
+and that of a write is the edge at which the later of its address and data is
+taken. With the block idle, ``axil_bvalid`` or ``axil_rvalid`` rises at the
+edge given below, counted from the handshake. A lane register access travels
+to its lane over the core_clk register bus, one channel a core cycle.
+
+======================================================  ====================
+Access                                                  Response rises at
+======================================================  ====================
+local register, except a write to ``RATE_SWITCH``       first edge
+lane register, refused before the register bus is up    first edge
+write to ``RATE_SWITCH``                                fourth edge
+lane register of channel C, register bus up             (5 + C)th edge
+======================================================  ====================
 
 Responses are OKAY (0b00) or SLVERR (0b10), and a read with SLVERR returns 0.
 A lane register access gets SLVERR until the register bus is up, which is two
@@ -340,8 +360,12 @@ Bits     ``RATE_STATUS``
 
 A write to ``RATE_SWITCH`` starts a switch for each lane N whose bit N of
 ``[7:0]`` is set, to the lo rate if bit 8+N is 1 and to the hi rate if it is
-0. Writes that meet a switch or a reset are listed in section Where requests
-meet.
+0. The write is answered only once the switch state of every lane that it
+started has reached ``RATE_STATUS`` (section Access gives the edge), so a
+``RATE_STATUS`` read issued after the response sees bit 8+N set for each such
+lane N until its switch ends. A write that is ignored for some or all of its
+lanes is answered at the same edge. Writes that meet a switch or a reset are
+listed in section Where requests meet.
 
 During a core reset and for about two core cycles after it, bits [7:0] and
 [23:16] of ``RATE_STATUS`` read 0 for every lane, because their synchronizers
@@ -369,8 +393,8 @@ The counters are 32 bits wide and saturate at 0xFFFFFFFF. They count every
 burst popped from the lane's read FIFO, whether it is delivered or dropped as
 unexpected. ``CRC_ERRORS`` counts half-bursts, so a burst with both halves in
 error adds 2. Poisoned bursts count nothing, and bursts that arrive while
-either side of the lane is in its reset handshake, or that are a lone half
-(section DFI), are discarded without being counted. The rule for
+either side of the lane is in its reset handshake, or that the lane does not
+pair (section DFI), are discarded without being counted. The rule for
 ``QUIET_WINDOW`` is given in the PURUS-MLP specification, section Quiet
 window.
 
@@ -380,7 +404,9 @@ Bits    ``STATUS``
 [0]     the lane runs on the lo clock
 [1]     the PHY reports the lo rate
 [2]     the link is up
-[3]     the lane accepts tags
+[3]     the lane accepts tags (section Handshakes), and it reads 0 also while
+        the top holds the lane's rate switch request, from the end of the
+        drain until the ports reopen
 [4]     the quiet window has passed since the link last came up
 [13:8]  tags outstanding (0 to 32)
 ======  =============================================================
@@ -417,7 +443,9 @@ Rate switch
 =====================================================  =================================================================
 Case                                                   Outcome
 =====================================================  =================================================================
-writes and tags offered to the lane during the switch  ``wrN_ready`` and ``tagN_ready`` are low, and the transfers wait
+writes and tags offered to the lane during the switch  ``wrN_ready`` and ``tagN_ready`` are low from the (7 + C)th
+                                                       ``core_clk`` edge after the ``RATE_SWITCH`` write's handshake at
+                                                       the latest, C being the lane's channel, and the transfers wait
 writes and tags accepted before the switch             completed at the old rate, none lost or repeated
 read data arriving during the switch                   no tag is outstanding, so it is dropped and counted as unexpected
 the other lanes                                        not affected
@@ -426,7 +454,11 @@ the other lanes                                        not affected
 ``RATE_SWITCH`` naming several lanes                   each lane is started or ignored on its own
 ``RATE_SWITCH`` to the rate the lane runs              the ports close, drain and reopen, the clock does not change
 ``RATE_SWITCH`` while the core side is in reset        answered OKAY and dropped
-core reset during a switch                             the switch ends, and the rate does not change
+core reset during a switch                             the switch ends, and ``laneN_rate_lo`` can still change up to
+                                                       one ``core_clk`` cycle and three lane cycles after the reset
+                                                       takes effect. If it does, the lane keeps that rate and its link
+                                                       comes up once ``laneN_rate_ack`` matches it. Otherwise the rate
+                                                       does not change
 lane reset during a switch                             the switch ends, and the lane comes back on the hi clock
 =====================================================  =================================================================
 
@@ -445,13 +477,20 @@ counter cleared by a write and an event in one cycle     the clear acts first, a
                                                          (at once if it is already past it); after the window has
                                                          passed, a new value acts from the next reset
 write to ``ID``, ``RATE_STATUS`` or a lane's ``STATUS``  OKAY, and the write is ignored
-write to an unmapped address or lane words 6 to 15       OKAY, and the write is ignored; a read returns 0 with OKAY
+access to an unmapped address                            OKAY, and the write is ignored; a read returns 0 with OKAY
+access to lane words 6 to 15                             answered like every word of a lane window, SLVERR at once
+                                                         while the register bus is down, else OKAY over the bus, with
+                                                         read data 0 and the write ignored
 lane register access while the lane is in reset          served as usual, since the lane registers are in the core side
 lane register access cut by a core reset                 SLVERR, read data 0, effect in the lane not defined
 lane register access before the register bus is up       SLVERR at once, read data 0
 access offered while the cfg side is in reset            not accepted, since the ready outputs are low; with its valids
                                                          held, it is accepted after the reset
-access in progress when ``cfg_rst_n`` is asserted        dropped without a response
+access in progress when ``cfg_rst_n`` is asserted        dropped without a response, and whether a write has taken
+                                                         effect is free. A local write acts at the edge at which its
+                                                         response is raised, a ``RATE_SWITCH`` write three edges
+                                                         earlier, and a lane write already on the register bus
+                                                         completes in the lane
 =======================================================  ============================================================
 
 Because a read returns the state before an event of its own cycle and a clear acts
@@ -488,29 +527,38 @@ waits with valid held, and is then accepted normally.
 
 A lane reset reaches the top's ports of lane N through the lane's link, so
 ``wrN_ready`` and ``tagN_ready`` are low from the ninth ``core_clk`` edge after
-``laneN_rst_n`` falls at the latest. A write accepted before then is discarded,
+``laneN_rst_n`` falls at the latest. While the rate mux hands over from one PHY clock to
+the other, lane_clk has no edge, and the lane side's own reset waits for the
+new clock. The link and ``laneN_rate_lo`` do not wait, because the lane's core
+side and its PHY rate output also take the pin on clocks that keep running. A write accepted before then is discarded,
 and a tag comes back as a poisoned line, as given in section Handshakes. A
 line whose last half-burst reached the pins less than 12 ns before
 ``laneN_rst_n`` fell may still be inside the lane when the reset takes effect,
-and then leaves poisoned, else whole. The PHY's read data cannot be refused, so
-read data that arrives while either side of the lane is in reset is ignored and
-not counted. What each reset does inside is given in the PURUS-MLP
-specification, section Reset of each domain alone.
+and then leaves poisoned, else whole. A line whose last half-burst is on the
+pins when ``laneN_rst_n`` falls, or later, leaves poisoned. The PHY's read
+data cannot be refused, so read data that arrives while either side of the
+lane is in reset is ignored and not counted, and so is the tail of a run that
+is still streaming when the lane side leaves reset (section DFI). What each
+reset does inside is given in the PURUS-MLP specification, section Reset of
+each domain alone.
 
 Core reset
 ----------
 
-==================  ================  ============================================================
-Port                During the reset  After it
-==================  ================  ============================================================
-``wrN_ready``       low               rises once the lane's link is up and its credits are granted
-``tagN_ready``      low               rises once the lane's quiet window has passed
-``lineC_valid``     low               rises with the first line completed after the reset
-``dfiN_wrdata_en``  low (see below)   follows new writes
-``dfiN_rddata``     ignored           bursts with no outstanding tag are dropped and counted
-``laneN_rate_lo``   unchanged         unchanged
-lane registers      SLVERR            SLVERR until the register bus is up, then normal
-==================  ================  ============================================================
+==================  =========================  ============================================================
+Port                During the reset           After it
+==================  =========================  ============================================================
+``wrN_ready``       low                        rises once the lane's link is up and its credits are granted
+``tagN_ready``      low                        rises once the lane's quiet window has passed
+``lineC_valid``     low                        rises with the first line completed after the reset
+``dfiN_wrdata_en``  low (see below)            follows new writes
+``dfiN_rddata``     ignored                    bursts with no outstanding tag are dropped and counted
+``laneN_rate_lo``   unchanged, unless a        unchanged
+                    switch was in progress
+                    (section Where requests
+                    meet, Rate switch)
+lane registers      SLVERR                     SLVERR until the register bus is up, then normal
+==================  =========================  ============================================================
 
 A core reset loses the writes that the lane side has not yet taken from its
 FIFO, and the lines not yet released. A write that the lane side has taken is
@@ -547,8 +595,12 @@ Port                During the reset      After it
 ``wrN_ready``       low                   rises once the lane's link is up and its credits are granted
 ``tagN_ready``      low                   rises once the lane's quiet window has passed
 ``dfiN_wrdata_en``  low                   follows new writes
-``dfiN_rddata``     ignored               bursts with no outstanding tag are dropped and counted
-``laneN_rate_lo``   0                     0, the lane runs on the hi clock
+``dfiN_rddata``     ignored               a run still streaming at the release is discarded uncounted
+                                          (section DFI), then bursts with no outstanding tag are
+                                          dropped and counted
+``laneN_rate_lo``   0 from the third      0, the lane runs on the hi clock
+                    ``laneN_lo_clk``
+                    edge at the latest
 ``lineC_valid``     poisoned lines leave  normal
 ==================  ====================  ============================================================
 

@@ -269,9 +269,17 @@ Registers.
 
 The bus runs east through the channels, one channel a core cycle, and its
 responses come back west the same way, so no single cycle crosses more than one
-channel pitch (about 170 um). A lane register access in channel C therefore
-takes 4 + C cfg cycles from issue to response, and the block starts no lane
-access while one is in flight.
+channel pitch (about 170 um). A lane register access therefore takes one cfg
+cycle longer for each channel further east, and the block starts no lane
+access while one is in flight. The response edges are given in the PURUS-MLP
+interface, section Access.
+
+Rate commands take the same path east to each channel's rate switch logic, and
+each lane's switch state comes back west with the status, so the state of a
+lane in channel 3 reaches ``RATE_STATUS`` three cfg cycles after the command
+leaves the block. The block holds the response to a ``RATE_SWITCH`` write
+until then, so that a read issued after the response sees every switch that
+the write started.
 
 A register (``cfg_tick``) toggles on every cfg_clk edge, so the core side
 knows which of the two core cycles it is in. It takes register requests and
@@ -529,9 +537,11 @@ stays up through the switch, since the top has closed its own ports.
 A switch to the rate that the lane already runs still closes, drains and
 reopens the ports, without touching the clock. A start for a lane that is
 already switching, or whose link is down, is ignored for that lane. A core
-reset drops the request without changing the rate. A lane reset (seen at the
-top as the lane's link falling) ends a switch in progress, and the lane comes
-back on lane_hi.
+reset drops the request, but the lane side can still flip in the few lane
+cycles before it sees the request fall, and then keeps the new rate (the
+PURUS-MLP interface gives the bound in section Where requests meet). A lane
+reset (seen at the top as the lane's link falling) ends a switch in progress,
+and the lane comes back on lane_hi.
 
 Reset of each domain alone
 ==========================
@@ -557,16 +567,19 @@ after that.
 Reset handshake
 ---------------
 
-The two sides of a lane are reset apart, so the crossing FIFOs are flushed by
-a handshake between them (``lane_link``). A reset on either side raises a
-request that holds until the other side echoes it back. The core side also
-raises its request while it sees a lane request, because it can leave reset
-before ``lane_clk`` has run, and its first echo would then come from a lane
-flop that is not yet reset. While a request or its
-echo is seen, both sides stop moving their pointers, and each side clears its
-pointers only once it knows that the other has stopped, so neither ever sees
-the other's pointers jump. Read bursts that arrive while either side is
-stopped are discarded and not counted.
+The two sides of a lane are reset apart, so the crossing FIFOs are flushed by a
+handshake between them (``lane_link``). A reset on either side raises a request
+that holds until the other side echoes it back. The core side also raises its
+request while it sees a lane request, because it can leave reset before
+``lane_clk`` has run, and its first echo would then come from a lane flop that
+is not yet reset. It takes ``lane_rst_n`` as well, through a synchronizer of
+its own in core_clk, and holds its request while the pin is low, so the link
+falls and the ports close within the bound of the PURUS-MLP interface, section
+Resets, also while ``lane_clk`` has no edge, as in a rate handover. While a
+request or its echo is seen, both sides stop moving their pointers, and each
+side clears its pointers only once it knows that the other has stopped, so
+neither ever sees the other's pointers jump. Read bursts that arrive while
+either side is stopped are discarded and not counted.
 
 The lane side starts running once the handshake is done and its L pipeline is
 empty. A codeword that L1 read before a core reset is therefore still driven
@@ -602,30 +615,46 @@ tags or flip ``rate_select``. Without the window, a tag accepted in the first
 cycle after a reset would take the first stale line, and every later line
 would be shifted by one.
 
-``QUIET_WINDOW`` is a core_clk register, and it reaches the lane side through
-a two-flop bus synchronizer. The count must reach the synchronized value in
-two consecutive cycles before the window passes, so a value caught half
-changed cannot open it early. ``QUIET_WINDOW`` must be longer than the longest
-DRAM read latency in lane cycles. A value of 0 removes both protections, the
-refusal of tags and the wait before a flip.
+``QUIET_WINDOW`` is a core_clk register, and software can write it at any time,
+also while the window runs. Its 16 bits reach the lane side through a two-flop
+bus synchronizer, and the count is compared with the synchronized value in
+every lane cycle. The window passes only when the comparison holds in two
+consecutive cycles, which rejects a value caught half changed if that value
+lasts a single lane cycle. To keep it to one cycle, the constraints bound the
+path of every bit from the ``QUIET_WINDOW`` register to the synchronizer's
+first stage to half a lane_hi period (416.7 ps), in every functional mode and
+in the lane's view constraints.
+
+``QUIET_WINDOW`` must be longer than the longest DRAM read latency in lane
+cycles. A value of 0 removes both protections, the refusal of tags and the wait
+before a flip.
 
 Core reset alone
 ----------------
 
 The top's core logic and every lane's core side are reset, and through the
 handshake each lane's lane side stops and flushes too. ``rate_select`` and the
-mux are untouched, so no lane changes rate. Both FIFOs empty, the tag queues
-empty and the top's credit counters go to zero. Accepted writes that L1 has
-not yet read are discarded, and lines not yet released are lost. Stale bursts
-that reach the read FIFO after the handshake find no tag outstanding, and are
-dropped and counted as unexpected.
+mux are not reset, so a lane changes rate only when a switch in progress flips
+before the lane side sees its request fall (section Rate switch). Both FIFOs
+empty, the tag queues empty and the top's credit counters go to zero. Accepted
+writes that L1 has not yet read are discarded, and lines not yet released are
+lost. Stale bursts that reach the read FIFO after the handshake find no tag
+outstanding, and are dropped and counted as unexpected.
 
 Lane reset alone
 ----------------
 
 Lane N's lane side and its clock mux are reset, and the lane returns to
-lane_hi, as the PHY does with the same reset. The lane's core side is not
-reset. It sees the handshake, drops ``ctl_link_up``, which forces the top's
+lane_hi, as the PHY does with the same reset. While the mux hands over between
+the PHY clocks, ``lane_clk`` has no edge and the lane side's reset waits for
+the new clock, so the PHY rate output is also cleared by the mux's lo-side
+reset, whose clock keeps running. The path from the lo-side reset to
+``lane_rate_lo`` is bounded like the reset pin and has no hold check, since it
+changes the output only while ``lane_rst_n`` is low and the PHY slice is in
+reset with the same pin. The
+testbench asserts that, while the pin is high, ``lane_rate_lo`` moves only as
+its lane_clk register can: a rise on a ``lane_hi_clk`` edge, a fall on a
+``lane_lo_clk`` edge, and once for each switch. The lane's core side is not reset. It sees the handshake, drops ``ctl_link_up``, which forces the top's
 credit counter for the lane to zero, and enters poison mode. In poison mode
 every outstanding tag is returned as a poisoned burst (data and meta zero,
 flags 1111), one a core cycle, ahead of any data. That includes the missing
@@ -643,9 +672,11 @@ A lane reset can end a write burst after its first half, and writes accepted
 for the lane but not yet on DFI are lost with the PHY's own state. The read
 pairing restarts in every lane cycle with ``dfi_rddata_valid`` low, so a
 half-burst left alone by the reset is dropped uncounted and the next burst
-pairs correctly (CE2). When the handshake is done the link comes up, the lane
-grants ``FIFO_DEPTH`` credits, and tags are taken again after the quiet
-window.
+pairs correctly (CE2). Out of reset the lane side pairs nothing until it has
+seen a cycle without ``dfi_rddata_valid``, because a run may still be streaming
+through the release and its first valid cycle may carry a second half. When the
+handshake is done the link comes up, the lane grants ``FIFO_DEPTH`` credits,
+and tags are taken again after the quiet window.
 
 Cfg reset alone
 ---------------

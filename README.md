@@ -54,9 +54,10 @@ and from the top's registers.
 | Lane DRC, LVS, IR drop | 0, pass, 0.8% | 0, pass, 0.45% | lane sign-off, 70cb315 |
 | Top DRC, LVS | 0, pass | 0, pass | top sign-off, 70cb315 |
 | Top setup, every mode | 0 ps | +34.2 ps at SS | top sign-off, 70cb315 |
-| Top hold, func_hi and func_lo | 0 ps | +10.4 ps at FF | top sign-off, 70cb315 |
+| Top hold, func_hi and func_lo | 0 ps | +10.4 ps at FF, met against the assumed PHY insertion (420, 304 and 237 ps at SS, TT and FF) | top sign-off, 70cb315 |
+| DFI hold at FF, against the requirements' 420 ps PHY insertion (237 ps assumed in sign-off) | 0 ps | -141 ps in the first routed top | top sign-off, 0efa552 | <!-- DFI420 -->
 | Top hold, shift | 0 ps | +9.0 ps at FF | top sign-off, 70cb315 |
-| Top slew | 320 ps | no pin over at any corner (2 pins at SS in the run at 70cb315) | top sign-off, 70cb315 |
+| Top slew | 320 ps | no pin over at any corner (2 pins at SS in the run at cec5024) | top sign-off, 70cb315 |
 | Top IR drop | 1.2% | 1.12% VDD, 0.79% VSS (estimate) | top sign-off, 70cb315 |
 | lane_clk insertion, skew (SS) | 420 ps, 80 ps | 430.0 ps, 7.3 ps | `make measure-clocks`, 70cb315 |
 | core_clk insertion, skew (SS, top and lanes) | 590 ps, 100 ps | 592.5 ps, 38.3 ps | `make measure-clocks`, 70cb315 |
@@ -99,6 +100,11 @@ which rests on estimated SRAM power.
   slower than sign-off's on the same parasitics, so the flow's shift hold
   between the lanes and the top (-45 ps at FF after the ECO) does not match
   sign-off's (met); the lead is set from sign-off's figures (run record).
+- DFI hold at FF is met only under the assumption that the PHY's clock
+  insertion to its DFI flops scales over the corners as the lane's own DFI
+  tree does (the assumed figures are in the targets table). Timed against the
+  requirements' 420 ps at FF it fails, and the PHY's figures at TT and FF are
+  a question for its owner (integration notes, section DFI clock).
 - The whole design has 271,069 placed cells against the requirements'
   208,000, most of the excess in 52,455 buffers at the top.
 - Two control mutants survive the bench, both in the lanes' 32-bit event
