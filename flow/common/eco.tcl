@@ -38,6 +38,29 @@ extract_wires $::env(PLATFORM_DIR)/rcx_patterns.rules
 puts $report "eco, mode $mode, from $source.odb"
 puts $report [eco_slack "routed"]
 
+# Buffer chains on failing setup paths, in a session of one mode after the session of every
+# mode. Repair can string a net with repair buffers that no later round takes out: on the
+# eighth top, 24 of them, from an SRAM's read data to the line buffer, held one endpoint
+# 84 ps short through every round. The repair buffers on the worst failing paths are
+# removed, so that the rounds below buffer those nets afresh.
+if {$mode ne "all"} {
+  set chain_buffers {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne "" && [regexp {^(rebuffer|load_slew|max_length|split)} [get_full_name $cell]]
+          && [string match BUF* [get_property $cell ref_name]]} {
+        lappend chain_buffers [get_full_name $cell]
+      }
+    }
+  }
+  set chain_buffers [lsort -unique $chain_buffers]
+  puts $report "repair buffers removed from failing setup paths: [llength $chain_buffers]"
+  if {[llength $chain_buffers] > 0} {
+    remove_buffers {*}$chain_buffers
+  }
+}
+
 # Repair on the extracted wires in rounds, each placed, routed and extracted again, and
 # kept only where it gains. Slew and load are repaired in the main mode or in the session
 # of every mode, setup and hold in each. The margins on slew and load are small here: on

@@ -95,5 +95,8 @@ export DETAILED_ROUTE_TIME_LIMIT = 1800
 
 # ECO on the routed top, on extracted wires, with slew and load, in one session of every
 # mode at both corners. A session of shift alone once put hold buffers on func_hi's paths
-# and took func_hi's setup from -42 to -401 ps.
-export ECO_MODES = all
+# and took func_hi's setup from -42 to -401 ps. A session of func_hi follows, which first
+# takes the repair buffers off the paths still failing setup. On the eighth top the
+# session of every mode undid such a round for 1.4 ps of shift hold as the layout tool
+# reads it, which sign-off reads about 70 ps better there.
+export ECO_MODES = all func_hi
