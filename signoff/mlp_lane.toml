@@ -111,6 +111,11 @@ to = ["lane_rate_lo"]
 modes = ["func_hi"]
 reason = "the lo side's reset clears lane_rate_lo while lane_clk stops for a rate handover. It moves the pin only while lane_rst_n is low, when the PHY slice is in reset with the same pin and samples nothing, and the bench asserts that with the pin high lane_rate_lo moves only as its lane_clk register can"
 
+# The lo side's reset synchronizer reaches lane_rate_lo from the mux's lo control clock
+[[timing.offset]]
+name = ["u_clock_mux.u_lo_reset_sync.second_stage*"]
+reason = "clocked by the rate mux's lo control clock, ahead of lane_clk's tree, since it must run while lane_clk stops for a handover. Its path to lane_rate_lo clears the pin only during a lane reset, when the PHY slice is in reset with the same pin, and is bounded without hold in the modes"
+
 # Link handshake, rate requests and quiet window
 [[crossing]]
 scheme = "synchroniser"
