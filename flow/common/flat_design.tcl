@@ -139,6 +139,19 @@ if {$level eq "top" && $mode ne "shift"} {
   }
 }
 
+# In shift, as in the lane's own shift constraints, the lo side's reset has no hold check
+# into the PHY rate output
+if {$level eq "top" && $mode eq "shift"} {
+  foreach instance $lane_instances {
+    regexp {(\d+)$} $instance -> lane
+    set lo_reset [get_cells "$instance/u_clock_mux.u_lo_reset_sync.second_stage*"]
+    if {[llength $lo_reset] != 1} {
+      error "flat design: lo side reset of $instance not found"
+    }
+    set_false_path -hold -from $lo_reset -to [get_ports lane${lane}_rate_lo]
+  }
+}
+
 set unannotated [unannotated_drivers $annotated]
 if {$unannotated > 0} {
   error "flat design: $unannotated loaded drivers have no parasitics"
