@@ -145,7 +145,9 @@ whose misses are listed in the README and the pending list.
        sign-off run. The seventh top (release run, cec5024) has the branch
        57.5 ps ahead at SS (38.4 ps at FF) after routing, 2.5 ps short of the
        range (open); 13,605 buffers stand in front of the SRAM inputs, and
-       function hold passes at every corner in its sign-off run
+       function hold passes at every corner in its sign-off run. The eighth top
+       (release run, 083d187) has it 73.0 ps ahead at SS (50.1 ps at FF),
+       inside the range; 21,315 buffers stand in front of the SRAM inputs
    * - DR-8
      - A lane reset between the two bursts of a line. The first burst held in
        the bank kept real data, and only the second was poisoned.

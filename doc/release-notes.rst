@@ -15,10 +15,11 @@ record of the fourth top layout; the commits after it up to the tag change
 documents and run records only. The RTL has not changed since commit 166607f,
 where RTL freeze was declared.
 
-Since release 1.0, a later release run (``make signoff`` on commit cec5024,
-run record of the seventh top layout) closed shift hold at the top and took
-slew from 26 pins to 2; its figures and open items are in the README and the
-integration notes. The figures below are release 1.0's.
+Since release 1.0, later release runs closed shift hold and slew at the top
+(commit cec5024, run record of the seventh top layout) and laid both levels
+out again with three RTL repairs and a constraint repair (commit 083d187, run
+record of the eighth top layout); their figures and open items are in the
+README and the integration notes. The figures below are release 1.0's.
 
 Contents
 ========

@@ -63,6 +63,14 @@ cec5024     top       sign-off         +34.3       0             +8.8    --     
 7dc89dc     top       slack only       +34.2       --            +9.0    --        --   45,600   --         seventh-top-layout
 70cb315     lane      sign-off         +20.3       0             +7.9    0         0    18,328   3,720      seventh-top-layout
 70cb315     top       sign-off         +34.2       0             +9.0    --        0    45,600   12,116     seventh-top-layout
+a042123     top       ECO              +3.9        0             -13.0   4,237     0    --       --         eighth-top-layout
+5d3dced     top       global route     -146.3      -1,010        -129.0  11,393    --   44,540   --         eighth-top-layout
+5d3dced     top       ECO              -83.9       -87           -69.4   --        0    44,540   --         eighth-top-layout
+5d3dced     top       slack only       -83.1       --            +7.2    --        --   44,540   --         eighth-top-layout
+cf3a2a1     top       ECO              -4.2        -4            --      --        0    44,540   --         eighth-top-layout
+cf3a2a1     top       slack only       +4.6        --            +10.7   --        --   44,540   --         eighth-top-layout
+083d187     lane      sign-off         +14.6       0             +10.6   0         0    18,297   3,732      eighth-top-layout
+083d187     top       sign-off         +4.6        0             +10.7   --        0    44,540   14,914     eighth-top-layout
 ==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
 
 From commit 0efa552 on, cells are the synthesized count and overflow the
