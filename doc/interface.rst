@@ -406,7 +406,8 @@ Bits    ``STATUS``
 [2]     the link is up
 [3]     the lane accepts tags (section Handshakes), and it reads 0 also while
         the top holds the lane's rate switch request, from the end of the
-        drain until the ports reopen
+        drain until the ports reopen; it is registered, so it follows bits 2
+        and 4 one core_clk cycle later
 [4]     the quiet window has passed since the link last came up
 [13:8]  tags outstanding (0 to 32)
 ======  =============================================================
