@@ -40,7 +40,7 @@ export ROUTE_LOGS = $(ROUTE_RESULTS)/logs
 export ROUTE_REPORTS = $(ROUTE_RESULTS)/reports
 ROUTE_PNR = cd $(PROJECT_ROOT) && mkdir -p $(ROUTE_LOGS) $(ROUTE_REPORTS) && $(PNR_CMD)
 export ROUTE_COMMANDS = tools/route_commands.tcl
-ROUTE_COMMON = $(COMMON) $(ROUTE_COMMANDS) $(addprefix flow/common/,corners.tcl port_nets.tcl clock_report.tcl routing_layers.tcl net_lengths.tcl) $(MODE_SDC_FILES) \
+ROUTE_COMMON = $(COMMON) $(ROUTE_COMMANDS) $(OUTPUT_HOLD_REFERENCE) $(addprefix flow/common/,corners.tcl port_nets.tcl clock_report.tcl routing_layers.tcl net_lengths.tcl) $(MODE_SDC_FILES) \
   $(wildcard $(dir $(DESIGN_CONFIG))route.mk) $(LEVEL_SETTINGS) $(BLOCK_VIEWS)
 
 .PHONY: cts global-route route eco

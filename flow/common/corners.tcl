@@ -3,6 +3,11 @@
 source flow/common/views.tcl
 source flow/common/port_nets.tcl
 
+# A level may name a script that adjusts how the router reads the constraints' port delays
+if {[env_or OUTPUT_HOLD_REFERENCE ""] ne ""} {
+  source $::env(OUTPUT_HOLD_REFERENCE)
+}
+
 proc read_corner_views {} {
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(SC_LEF) [env_list MACRO_LEFS] [env_list ADDITIONAL_LEFS]] {
@@ -51,12 +56,13 @@ proc define_mode_scenes {modes} {
       set_mode $scene
       define_scene $scene -mode $scene -liberty [corner_libs $corner]
       set ::SIGNOFF_ROLE $corner
+      set ::sdc_scene $scene
       read_sdc $::env(SDC_DIR)/$mode.sdc
       set_propagated_clock [all_clocks]
       lappend scenes $scene
     }
   }
-  unset ::SIGNOFF_ROLE
+  unset ::SIGNOFF_ROLE ::sdc_scene
   return $scenes
 }
 

@@ -100,3 +100,8 @@ export DETAILED_ROUTE_TIME_LIMIT = 1800
 # session of every mode undid such a round for 1.4 ps of shift hold as the layout tool
 # reads it, which sign-off reads about 70 ps better there.
 export ECO_MODES = all func_hi
+
+# Output hold is read against the early arrival of each port budget's reference register,
+# as sign-off reads it. The router reads the late one, and its repair stages then delayed
+# every top output by about the spread of the tree's arrivals (63 ps at FF).
+export OUTPUT_HOLD_REFERENCE = tools/output_hold_reference.tcl
