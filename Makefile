@@ -3,10 +3,11 @@
 PROJECT_ROOT := $(CURDIR)
 NUM_CORES ?= 4
 
-.PHONY: test bench rate-switch gray-code model
+.PHONY: test bench rate-switch gray-code lane-reset counter-preload model
 
-# Own tests: the top-level bench, the rate-switch pulse test and the FIFO pointer codes
-test: bench rate-switch gray-code
+# Own tests: the top-level bench, the rate-switch pulse test, the FIFO pointer codes, the
+# lane's core-side outputs in a core reset and the event counters from preloaded values
+test: bench rate-switch gray-code lane-reset counter-preload
 
 bench:
 	tb/run.sh
@@ -16,6 +17,12 @@ rate-switch:
 
 gray-code:
 	tests/gray_code/run.sh
+
+lane-reset:
+	tests/lane_reset/run.sh
+
+counter-preload:
+	tests/counter_preload/run.sh
 
 # Protocol models, outside CI
 model:

@@ -132,6 +132,14 @@ scheme = "synchroniser"
 from = ["u_registers.quiet_window"]
 reason = "QUIET_WINDOW may be written while the window runs. Its bits are synchronized apart and compared with the count in every lane cycle, and the window passes only on two equal comparisons in a row. The constraints bound every bit to the first stage within half a lane_hi period, so a value caught half changed lasts one cycle at most"
 
+# The lane alone, for its core-side outputs during a core reset, which the top reads only
+# with their valid
+[[extra_bench]]
+top = "lane_reset_tb"
+files = ["tb/mlp_ref_pkg.sv", "tb/cells/AO22x2_ASAP7_75t_R.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv",
+         "tb/cells/INVx1_ASAP7_75t_R.sv", "tb/cells/OR2x2_ASAP7_75t_R.sv", "tests/lane_reset/lane_reset_tb.sv"]
+plusargs = ["+test=core_reset"]
+
 # The views that the repository keeps, compressed, equal the ones this layout gives
 [[rebuilt]]
 committed = "views/mlp_lane*.gz"
