@@ -210,10 +210,7 @@
       "+test=ordering +seed=9",
       "+test=registers +seed=10",
       "+test=protocol +seed=11",
-      "+test=limits +seed=12",
-      "+test=rate_status_poll +seed=13",
-      "+test=reset_lane_stream +seed=14",
-      "+test=reset_lane_flip +seed=15"
+      "+test=limits +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2593,6 +2593,31 @@ module mlp_tb;
     end
   endtask
 
+  // Lane clocks, acknowledgements and read latency back at their defaults after a sequence
+  task automatic settle_after_flips();
+    for (int n = 0; n < LANES; n++) begin
+      ack_delay_ns[n] = 20.0 + 3.0 * n;
+      hi_stretch[n] = 0.0;
+      lo_stretch[n] = 0.0;
+    end
+    core_wait(300);
+  endtask
+
+  task automatic settle_after_stream();
+    tag_cap = 16;
+    for (int n = 0; n < LANES; n++) begin
+      read_latency_ns[n] = 20.0;
+      for (int a = 0; a < 4; a++) begin
+        write_ok(lane_register(n, a), 32'h0);
+      end
+      expect_crc[n] = 0;
+      expect_corrected[n] = 0;
+      expect_uncorrectable[n] = 0;
+      expect_unexpected[n] = 0;
+    end
+    core_wait(300);
+  endtask
+
   task automatic run_reset_lane_flip();
     int late;
     int trials;
@@ -2918,6 +2943,15 @@ module mlp_tb;
     // at all ones, which is where this window passes.
     traffic(0, 0);
     core_wait(50);
+
+    // Meanwhile CRC_ERRORS of the other lanes goes past 65,536 on bursts with both CRC
+    // fields wrong and no tag. It is read while its third byte holds 1, as in the errors run.
+    for (int n = 1; n < LANES; n++) begin
+      write_ok(lane_register(n, 0), 32'h0);
+      expect_crc[n] = 0;
+    end
+    queue_crc_bursts(8'hFE, 32800);
+
     window_ns = 65535.0 * HI_PERIOD;
     write_ok(lane_register(0, 4), 32'h0000_FFFF);
     lane_rst_n[0] = 1'b0;
@@ -2941,6 +2975,33 @@ module mlp_tb;
     $display("  lane 0 took tags %0.1f ns after its reset with a window of %0.1f ns", opened, window_ns);
     core_wait(100);
     write_ok(lane_register(0, 4), 32'd256);
+
+    for (int tries = 0; tries < 100 && phy_extra[LANES - 1].size() > 0; tries++) begin
+      core_wait(100);
+    end
+    core_wait(40);
+    for (int n = 1; n < LANES; n++) begin
+      if (expect_crc[n] / 65536 != 1) begin
+        fail($sformatf("lane %0d CRC_ERRORS expected at %0d, not between 65,536 and 131,071", n, expect_crc[n]));
+      end
+    end
+    $display("  lanes 1 to 7 read with CRC_ERRORS expected at %0d to %0d", expect_crc[1], expect_crc[LANES - 1]);
+    check_counters(8'hFE);
+  endtask
+
+  // A few bursts reused, since building tens of thousands of them costs more than simulating them
+  task automatic queue_crc_bursts(logic [7:0] lanes, int count);
+    read_burst bursts [8];
+    for (int k = 0; k < 8; k++) begin
+      payload_t payload;
+      payload = rand_payload();
+      bursts[k] = new(payload, INJECT_CRC_BOTH, k, k + 40, 0);
+    end
+    for (int n = 0; n < LANES; n++) begin
+      for (int k = 0; k < count && lanes[n]; k++) begin
+        phy_extra[n].push_back(bursts[k % 8]);
+      end
+    end
   endtask
 
   // DR-2: both lanes of each channel stream reads in phase with lineC_ready high. The channel
@@ -3123,6 +3184,12 @@ module mlp_tb;
     read_expect(12'h008, '1, 32'h0, "IRQ_ENABLE after writes to unmapped addresses");
     read_expect(lane_register(2, 5), 32'h0000_3F1F, 32'h0000_001C, "lane 2 STATUS after a write");
     read_expect(lane_register(0, 4), '1, 32'd256, "lane 0 QUIET_WINDOW after writes to unmapped addresses");
+
+    // a write to any other word of a lane leaves its QUIET_WINDOW
+    write_ok(lane_register(5, 1), 32'h0000_0077);
+    read_expect(lane_register(2, 4), '1, 32'd256, "lane 2 QUIET_WINDOW after a write to its STATUS");
+    read_expect(lane_register(5, 4), '1, 32'd256, "lane 5 QUIET_WINDOW after a write to its ECC_CORRECTED");
+    read_expect(lane_register(7, 4), '1, 32'd256, "lane 7 QUIET_WINDOW after a write to its word 9");
     read_expect(12'h300, '1, 32'h0, "unmapped 300 after a write");
     read_expect(12'h408, '1, 32'h0, "unmapped 408 after a write");
 
@@ -3997,13 +4064,22 @@ module mlp_tb;
     case (test_name)
       "workload": run_workload();
       "lane_lo": run_lane_lo();
-      "rate_switch": run_rate_switch();
-      "rate_status_poll": run_rate_status_poll();
-      "reset_lane_stream": run_reset_lane_stream();
-      "reset_lane_flip": run_reset_lane_flip();
+      // Sign-off takes at most twelve runs, so the later sequences share a run with the
+      // nearest one, each starting from idle lanes at lane_hi
+      "rate_switch": begin
+        run_rate_status_poll();
+        run_reset_lane_flip();
+        settle_after_flips();
+        run_rate_switch();
+      end
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
-      "reset_lane": run_reset_lane();
+      "reset_lane": begin
+        run_reset_lane_stream();
+        finish_traffic();
+        settle_after_stream();
+        run_reset_lane();
+      end
       "errors": run_errors();
       "backpressure": run_backpressure();
       "ordering": run_ordering();
@@ -4049,6 +4125,9 @@ module mlp_tb;
   initial begin
     #30000;
     if (test_name == "backpressure") begin
+      #60000;
+    end
+    if (test_name inside {"rate_switch", "reset_lane"}) begin
       #60000;
     end
     fail("watchdog: run did not end in time");

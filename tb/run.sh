@@ -19,9 +19,7 @@ runs=(
   "+test=registers +seed=10"
   "+test=protocol +seed=11"
   "+test=limits +seed=12"
-  "+test=rate_status_poll +seed=13"
-  "+test=reset_lane_stream +seed=14"
-  "+test=reset_lane_flip +seed=15"
+
 )
 
 # MLP_TOP_SOURCES replaces the lane and top RTL, for a trial copy of it
