@@ -100,8 +100,11 @@ export CORE_CLOCK_SKEW = 100
 export SRAM_CLOCK_OFFSET = 60 80
 export INSERTION_TOLERANCE = 30
 
+# Flat sessions read output hold against the reference register's early arrival, as the
+# top's flow does
+export OUTPUT_HOLD_REFERENCE = tools/output_hold_reference.tcl
 PNR = cd $(PROJECT_ROOT) && mkdir -p $(MEASURE_DIR)/logs && $(PNR_CMD)
-session_inputs = $(PROJECT_ROOT)/flow/common/flat_design.tcl $(LANE_NETLIST) $(subst %,$(1),$(LANE_SPEF)) \
+session_inputs = $(PROJECT_ROOT)/flow/common/flat_design.tcl $(PROJECT_ROOT)/$(OUTPUT_HOLD_REFERENCE) $(LANE_NETLIST) $(subst %,$(1),$(LANE_SPEF)) \
   $(TOP_NETLIST) $(filter-out none,$(subst %,$(1),$(TOP_SPEF)))
 session_env = export MODE=$(1) VIEW_CORNER=$(2) LANE_NETLIST=$(LANE_NETLIST) LANE_SPEF=$(subst %,$(2),$(LANE_SPEF)) \
   TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(subst %,$(2),$(TOP_SPEF))

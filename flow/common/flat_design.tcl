@@ -98,6 +98,10 @@ if {$level eq "top"} {
 # The constraints take the corner as sign-off names it, for the PHY's clock at the top
 set ::SIGNOFF_ROLE $corner
 set ::clock_tree_built 1
+# Output hold counts from the reference register's early arrival, as in sign-off
+if {[env_or OUTPUT_HOLD_REFERENCE ""] ne ""} {
+  source $::env(OUTPUT_HOLD_REFERENCE)
+}
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
