@@ -147,7 +147,12 @@ whose misses are listed in the README and the pending list.
        range (open); 13,605 buffers stand in front of the SRAM inputs, and
        function hold passes at every corner in its sign-off run. The eighth top
        (release run, 083d187) has it 73.0 ps ahead at SS (50.1 ps at FF),
-       inside the range; 21,315 buffers stand in front of the SRAM inputs
+       inside the range; 21,315 buffers stand in front of the SRAM inputs.
+       The ninth top (release run, d42a249) has it 72.0 ps ahead at SS
+       (50.9 ps at FF), inside the range; 13,767 buffers stand in front of
+       the SRAM inputs (``scripts/sram_input_buffers.py`` on the final
+       netlist), and function hold passes at every corner in its sign-off
+       run
    * - DR-8
      - A lane reset between the two bursts of a line. The first burst held in
        the bank kept real data, and only the second was poisoned.

@@ -11,8 +11,8 @@ interface, and the design in the PURUS-MLP specification.
 ``mlp_lane`` is signed off. ``mlp_top`` is not signed off yet: its release run
 passes every sign-off check but electrical, and section Open items lists what
 it still misses. Figures below name the build they come from: both levels'
-layouts are the release run's build (commit 083d187, the top's layout of
-commit cf3a2a1, the lane's of commit 5d3dced), and the RTL differs from that
+layouts are the release run's build (commit d42a249, the top's layout of
+commit 83af4a6, the lane's of commit 5d3dced), and the RTL differs from that
 of commit 166607f only by the repairs of 7d07e38, f1a8db4 and a042123.
 
 Instantiation
@@ -93,7 +93,7 @@ top's south pins lies straight below the lane pin that it joins, on the same
 layer, 2.16 um away. The DFI and rate pins are joined by a bare stub with no
 buffer of the top's, so the PHY drives, or is loaded by, the lane's own port
 buffer. ``make measure-ports`` finds that buffer alone behind each of the
-2,352 top ports that reach a lane pin straight (build of 083d187, 0
+2,352 top ports that reach a lane pin straight (build of d42a249, 0
 failures).
 
 On the north edge each channel has one row over lanes 2C and 2C+1: lane 2C's
@@ -119,8 +119,8 @@ lane's own, the limit is shared between the levels:
 =========  ========  ==========================  ========================
 Level      Share     Measured                    Run
 =========  ========  ==========================  ========================
-mlp_lane   0.8%      0.50%                       lane sign-off, 083d187
-mlp_top    1.2%      1.12% (VDD), 0.79% (VSS)    top sign-off, 083d187
+mlp_lane   0.8%      0.50%                       lane sign-off, d42a249
+mlp_top    1.2%      1.11% (VDD), 0.79% (VSS)    top sign-off, d42a249
 =========  ========  ==========================  ========================
 
 The top's drop rests on estimated SRAM power (4 mW for each 64x256 and 1 mW
@@ -157,8 +157,8 @@ edges coincide with every second rising edge of ``core_clk``. The constraints
 create both clocks on their pins without latency, so the pair is timed as one
 synchronous domain, and the SoC must deliver the two pins with aligned rising
 edges. Inside the block the ``cfg_clk`` tree is padded to meet
-``core_clk`` at the interface registers between the two. It lands 6.1 ps
-late at SS and 12.9 ps early at FF (``make measure-clocks``, 083d187), which
+``core_clk`` at the interface registers between the two. It lands 5.9 ps
+late at SS and 12.7 ps early at FF (``make measure-clocks``, d42a249), which
 the related-clock timing of the function modes covers. Any skew that the SoC
 adds between the two pins adds to this, and must be covered by timing the pair
 at chip level.
@@ -205,12 +205,12 @@ Insertion inside the block
 Clock                            Target                  Measured at SS                Run
 ===============================  ======================  ============================  ==========================
 lane_clk, pin to lane flops      420 ps, skew <= 80 ps   438.7 ps (func_hi),           ``make measure-clocks``,
-                                                         442.4 ps (func_lo),           083d187
+                                                         442.4 ps (func_lo),           d42a249
                                                          skew 8.2 ps
-core_clk, top and lane flops     590 ps, skew <= 100 ps  592.7 ps mean, 572.5 to       ``make measure-clocks``,
-                                                         618.8 ps (skew 46.3 ps)       083d187
-scan_clk in shift, every flop    none                    627.0 to 801.2 ps             ``make measure-clocks``,
-                                                                                       083d187
+core_clk, top and lane flops     590 ps, skew <= 100 ps  591.6 ps mean, 573.0 to       ``make measure-clocks``,
+                                                         618.1 ps (skew 45.1 ps)       d42a249
+scan_clk in shift, every flop    none                    658.2 to 812.1 ps             ``make measure-clocks``,
+                                                                                       d42a249
 ===============================  ======================  ============================  ==========================
 
 At the fast corner core_clk reaches every flop at 356.0 ps on average (skew
@@ -329,10 +329,10 @@ top        48      160 to 207                      211 to 265 (limit 300)
 =========  ======  ==============================  ===============================
 
 A full load takes 285 shift cycles, the longest chain (``make
-measure-layout``, 083d187). The chains are stitched in the layout, each within
+measure-layout``, d42a249). The chains are stitched in the layout, each within
 its level, so the RTL ties ``scan_out`` low and the final netlists give the
 chain order. ``make scan-shift-top`` shifts through all 208 chains of the
-placed netlists and passes (build of 083d187).
+placed netlists and passes (build of d42a249).
 
 In test mode with one clock on every domain, the first read of a lane register
 returns the answer of the previous access, because the register bridge assumes
@@ -470,7 +470,7 @@ The tools behind each step and their versions are listed in ``tools/``.
 Open items
 ==========
 
-These stand as of the release run, ``make signoff`` on commit 083d187: the
+These stand as of the release run, ``make signoff`` on commit d42a249: the
 top's whole sign-off run and the own measurements of the same build. The lane
 has none. Each row is updated when a later build is recorded, and the pending
 list of the sign-off configuration holds the same misses.
@@ -480,7 +480,7 @@ list of the sign-off configuration holds the same misses.
    :widths: 22 30 48
 
    * - Item
-     - Figure (release run, 083d187)
+     - Figure (release run, d42a249)
      - Cause and next step
    * - DFI ports without a top buffer
      - 2,336 ports flagged by sign-off; 2,352 pass ``make measure-ports``
@@ -492,14 +492,6 @@ list of the sign-off configuration holds the same misses.
      - Shift captures none of them (PURUS-MLP specification, section Port
        budgets, drivers and loads). The SoC's test mode must hold the PHY's
        clocks low while the chains shift, as the constraints assume.
-   * - Flat timing
-     - func_hi setup -4.6 ps at SS, shift hold -44.4 ps at FF
-       (``make measure-flat``)
-     - The setup path (channel 0's bank 0 data SRAM into the line buffer)
-       meets in sign-off by levels at +4.6 ps. The shift figure came from the
-       lo side's reset into ``laneN_rate_lo``, which the flat session timed
-       without the lane's shift exception; it now adds it (next worst path
-       -0.1 ps). Function hold passes (+10.4 ps).
    * - DFI hold at FF, PHY's DFI clock insertion
      - met against 420, 304 and 237 ps assumed at SS, TT and FF; -145.9 ps
        at FF against 420 ps (``make measure-dfi``)
@@ -508,9 +500,10 @@ list of the sign-off configuration holds the same misses.
        does. The typical and fast figures are a question for the PHY's owner
        (section DFI clock).
    * - Size and buffers of the top
-     - 44,540 own cells at synthesis against 16,000 planned; 85,675 buffers
-       in the layout; 306,038 placed cells in the whole design against
+     - 44,540 own cells at synthesis against 16,000 planned; 62,885 buffers
+       in the layout; 283,244 placed cells in the whole design against
        208,000
      - Inverters after the kit's single-output flops and enable
-       multiplexers; the buffers are mostly slew repair on the global routes,
-       setup repair and hold repair.
+       multiplexers; the buffers are mostly slew repair on the global routes
+       (19,561 inserted there), hold repair (15,444) and port buffers
+       (4,052).

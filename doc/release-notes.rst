@@ -18,8 +18,10 @@ where RTL freeze was declared.
 Since release 1.0, later release runs closed shift hold and slew at the top
 (commit cec5024, run record of the seventh top layout) and laid both levels
 out again with three RTL repairs and a constraint repair (commit 083d187, run
-record of the eighth top layout); their figures and open items are in the
-README and the integration notes. The figures below are release 1.0's.
+record of the eighth top layout), and laid the top out again with output hold
+read as sign-off reads it (commit d42a249, run record of the ninth top
+layout); their figures and open items are in the README and the integration
+notes. The figures below are release 1.0's.
 
 Contents
 ========

@@ -71,6 +71,13 @@ cf3a2a1     top       ECO              -4.2        -4            --      --     
 cf3a2a1     top       slack only       +4.6        --            +10.7   --        --   44,540   --         eighth-top-layout
 083d187     lane      sign-off         +14.6       0             +10.6   0         0    18,297   3,732      eighth-top-layout
 083d187     top       sign-off         +4.6        0             +10.7   --        0    44,540   14,914     eighth-top-layout
+83af4a6     top       tree             +29.7       0             +10.0   --        --   44,540   --         ninth-top-layout
+83af4a6     top       global route     +15.5       0             +11.0   3,460     --   44,540   --         ninth-top-layout
+83af4a6     top       detailed route   -7.1        -7            --      --        0    44,540   --         ninth-top-layout
+83af4a6     top       ECO              +23.7       0             +10.8   --        0    44,540   --         ninth-top-layout
+d42a249*    lane      detailed route   -0.8        -1            +10.2   --        0    18,297   --         ninth-top-layout
+d42a249     lane      sign-off         +14.6       0             +10.6   0         0    18,297   3,732      ninth-top-layout
+d42a249     top       sign-off         +11.7       0             +10.4   --        0    44,540   12,944     ninth-top-layout
 ==========  ========  ===============  ==========  ============  ======  ========  ===  =======  =========  ========================
 
 From commit 0efa552 on, cells are the synthesized count and overflow the
@@ -105,3 +112,14 @@ sign-off row comes from a whole run stopped after its slack and electrical
 checks, the b170d47 slack-only row from sign-off's slack and electrical checks
 alone. Overflow is the tracks over the adjusted capacity that the global
 router reported before repair, all on edges with free tracks.
+
+The ninth-top-layout rows read output hold as sign-off does in every flow
+stage (83af4a6), so their hold is the worst of every mode at FF, shift
+included. The tree, global route and ECO rows come from the session of every
+mode after its repair; the detailed route row is func_hi's after the route
+stage's repair, whose hold figure (-146.7 ps) is left out: it matches the DFI
+outputs timed against 420 ps at FF, which ``make measure-dfi`` reads at
+-145.9 ps. The top's stages of 83af4a6 were run
+again unchanged in the release run of d42a249 and gave the same figures. The
+row marked d42a249* is a trial of the lane's route stages with the same
+correction, not committed (record: Lane with the correction).

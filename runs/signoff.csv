@@ -22,16 +22,16 @@ mlp_top,bench_dfi_rate_pct,100
 mlp_top,bench_inphase_line_rate_pct,100
 mlp_top,bench_inphase_lo_line_rate_pct,100
 mlp_top,bench_line_rate_pct,100
-mlp_top,cell_area_um2,14913.5
+mlp_top,cell_area_um2,12944
 mlp_top,core_area_um2,140017
 mlp_top,die_area_um2,142678
 mlp_top,excepted_endpoints,4124
 mlp_top,exceptions,46
-mlp_top,hold_slack_ns,0.010669
+mlp_top,hold_slack_ns,0.010411
 mlp_top,max_delays_ns,13.8333
 mlp_top,period_ns,1
-mlp_top,power_mw,316.106
-mlp_top,setup_slack_ns,0.004627
+mlp_top,power_mw,312.347
+mlp_top,setup_slack_ns,0.011736
 mlp_top,synth_cells,44540
 mlp_top,timed_endpoints,111172
-mlp_top,wire_length_um,1.84544e+06
+mlp_top,wire_length_um,1.79803e+06
