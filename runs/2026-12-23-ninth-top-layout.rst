@@ -106,7 +106,8 @@ the trial build's (routed func_hi setup -7.1 ps, ECO +23.7 ps and +14.1 ps,
 
 * ``mlp_lane``: SIGNOFF PASS, 28 checks; setup +14.6 ps, hold +10.6 ps, IR
   drop 0.50% and 0.42%, coverage 97.9% and 98.5%, mutants 90% and 95% by its
-  own bench. Survivors 1 (a carry of the ECC_UNCORRECTABLE counter), 11
+  own bench. Survivors 1 (the carry into the top byte of the ECC_UNCORRECTABLE
+  counter, which acts only after 16,711,680 events), 11
   (``~lo_parked`` stuck at 1) and 28 (the write path's idle term stuck at 1).
 * ``mlp_top``: SIGNOFF OPEN, 29 checks passed, electrical open on the port
   buffer 'tool:' row alone (2,336 ports, unchanged with signoff 1.6d); setup

@@ -114,8 +114,9 @@ which rests on estimated SRAM power.
   lanes' 32-bit event counters: the saturation flag of lane 4's UNEXPECTED
   counter acts only after 2^32 - 1 events, and bit 22 of lane 0's CRC_ERRORS
   first shows after 4,259,840 events (at least 3.5 ms of simulated time). Lane
-  (by its own bench): a carry of the ECC_UNCORRECTABLE counter (the same long
-  count), `~lo_parked` stuck at 1 in the clock mux, which shows only for a
+  (by its own bench): the carry into the top byte of the ECC_UNCORRECTABLE
+  counter, inverted where it is read, which acts only after 16,711,680 events,
+  `~lo_parked` stuck at 1 in the clock mux, which shows only for a
   lane reset shorter than the interface allows, and the write path's idle
   term stuck at 1, which shows only for a rate request that the interface
   forbids while writes drain. `make test` runs a bench that preloads the
