@@ -103,7 +103,8 @@ flow 2,211 s (the lane trial below ran beside it at 4 threads), measurements
 492 s (exit 2), top sign-off 3,845 s. The top's routed and ECO figures equal
 the trial build's (routed func_hi setup -7.1 ps, ECO +23.7 ps and +14.1 ps,
 3,460 tracks over capacity), and the compressed views of both levels came
-out byte for byte equal to those committed under ``views/`` (6a15e10).
+out byte for byte equal to those committed under ``views/`` (the top's in
+6a15e10).
 
 * ``mlp_lane``: SIGNOFF PASS, 28 checks; setup +14.6 ps, hold +10.6 ps, IR
   drop 0.50% and 0.42%, coverage 97.9% and 98.5%, mutants 90% and 95% by its
