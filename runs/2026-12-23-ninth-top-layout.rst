@@ -121,7 +121,9 @@ out byte for byte equal to those committed under ``views/`` (the top's in
   (d42a249), passes for the first time: func_hi setup +16.4 ps at SS, hold
   +10.4 ps at FF in every mode (the eighth's release read -4.6 ps and
   -44.4 ps). DFI hold against the requirements' 420 ps at FF stays at
-  -145.9 ps (func_hi) and -145.0 ps (func_lo), the one failing measurement.
+  -145.9 ps (func_hi) and -145.0 ps (func_lo), the one failing measurement;
+  after the run it was entered in the pending list under ``measure-dfi``
+  (issue 27), where it stands while ``make measure-dfi`` fails.
   lane_clk 438.7 ps, skew 8.2 ps; core_clk 591.6 ps, skew 45.1 ps; SRAM lead
   72.0 ps at SS; 2,352 straight ports, 0 fail; scan shift through 208 chains
   and known outputs after reset pass on this build.

@@ -90,7 +90,8 @@ which rests on estimated SRAM power.
   tree does (237 ps at FF). Timed against the requirements' 420 ps at FF it
   fails by 145.9 ps on all 1,168 DFI and rate outputs (`make measure-dfi`),
   and the PHY's figures at TT and FF are a question for its owner
-  (integration notes, section DFI clock).
+  (integration notes, section DFI clock). The miss stands in
+  `signoff/pending` under the key `measure-dfi`.
 - Own measurements that fail in the release run (`make measure`, exit 2):
   DFI hold against 420 ps (above) only. Flat timing of both netlists now
   reads output hold as sign-off does and passes: func_hi setup +16.4 ps at SS,
