@@ -124,6 +124,9 @@ out byte for byte equal to those committed under ``views/`` (the top's in
   -145.9 ps (func_hi) and -145.0 ps (func_lo), the one failing measurement;
   after the run it was entered in the pending list under ``measure-dfi``
   (issue 27), where it stands while ``make measure-dfi`` fails.
+* The port buffer 'tool:' row was tried once more after the run, with
+  ``signoff run --only electrical`` (signoff 1.6d) on this build: 18 of 19
+  items passed, port_buffers unchanged at 2,336 ports (671 s).
   lane_clk 438.7 ps, skew 8.2 ps; core_clk 591.6 ps, skew 45.1 ps; SRAM lead
   72.0 ps at SS; 2,352 straight ports, 0 fail; scan shift through 208 chains
   and known outputs after reset pass on this build.
