@@ -2047,6 +2047,7 @@ module mlp_tb;
     read_expect(12'h004, '1, irq_expected, "IRQ_STATUS after a core reset");
     read_expect(12'h00C, '1, 32'hFF0000AA | 32'h00AA0000, "RATE_STATUS after a core reset");
     run_switch_reset_race();
+    run_quiet_window_reset();
   endtask
 
   // true when no edge of the lane's clock falls within 0.1 ns of the time given
@@ -2132,6 +2133,46 @@ module mlp_tb;
     read_expect(12'h00C, 32'h0000_FFFF, {16'h0, 8'h00, rates}, "RATE_STATUS after a core reset ended the switches");
     race_core_edge = 0.0;
     $display("  switch held by reads and ended by a core reset: %0d lanes with reads ending at the reset", judged);
+  endtask
+
+  // A core reset returns every lane's QUIET_WINDOW to 256, also when the last lane register
+  // access before it was a write to QUIET_WINDOW. The write to lane 7 passes every channel's
+  // request stage, so each lane's register input still holds that write through the reset.
+  task automatic run_quiet_window_reset();
+    for (int n = 0; n < LANES; n++) begin
+      write_ok(lane_register(n, 4), 32'h0000_0120 + 32'(n));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      read_expect(lane_register(n, 4), '1, 32'h0000_0120 + 32'(n), $sformatf("lane %0d QUIET_WINDOW before a core reset", n));
+    end
+    write_ok(lane_register(7, 4), 32'h0000_0140);
+    core_wait(10);
+    @(posedge core_clk);
+    #0.25;
+    core_rst_n = 1'b0;
+    core_wait(16);
+    #0.25;
+    core_rst_n = 1'b1;
+    core_reset_release = $realtime;
+    for (int n = 0; n < LANES; n++) begin
+      write_epoch[n]++;
+      foreach (phy_pending[n][k]) begin
+        phy_pending[n][k].stale = 1;
+      end
+      expect_crc[n] = 0;
+      expect_corrected[n] = 0;
+      expect_uncorrectable[n] = 0;
+      expect_unexpected[n] = 0;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_expected[c].delete();
+    end
+    wait_link_up();
+    for (int n = 0; n < LANES; n++) begin
+      read_expect(lane_register(n, 4), '1, 32'd256,
+                  $sformatf("lane %0d QUIET_WINDOW after a core reset that followed a write to it", n));
+    end
+    $display("  QUIET_WINDOW of every lane back at 256 after a core reset that followed a write to lane 7's");
   endtask
 
   task automatic run_reset_cfg();
