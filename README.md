@@ -21,7 +21,13 @@ so their places stay empty.
 
 Release run: `make signoff` from a clean checkout of commit d42a249 into an
 empty build folder, so every stage ran (run record: Ninth top layout). The
-commits after it change documents and run records only.
+commits after it change documents and run records, and add one bench check
+(9e4cde8): `+test=reset_core` ends with a core reset right after a write to
+`QUIET_WINDOW` and expects 256 in every lane (issue 30; run record: Bench and
+mutants). It passes on the RTL in `make test` and in sign-off's bench,
+coverage and mutant check in CI at 9e4cde8 (bench 33 of 33, mutants 30 of 30
+and 18 of 20, the same survivors); sign-off's bench on the netlists has not
+run with it yet.
 
 **`mlp_lane` is signed off**: SIGNOFF PASS, 28 checks, all three modes at
 every corner, in the release run.
@@ -148,7 +154,7 @@ OpenROAD-flow-scripts.
 | `make views-commit` | copies the compressed views of both levels to `views/` |
 | `make equiv-lane`, `make scan-shift-top`, `make reset-x-placed` | equivalence of the placed lane, scan shift through every chain, known outputs after reset |
 | `make model` | both Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `bash .ci/run` | the whole CI ("ci: 10 passed, 0 failed" in 16.4 minutes at commit d42a249, on a clean clone with an empty HOME) |
+| `bash .ci/run` | the whole CI ("ci: 10 passed, 0 failed" in 17.5 minutes at commit 9e4cde8, on a clean clone with an empty HOME) |
 
 Each stage reruns when its inputs' content changes. `build/` is a link to a
 folder under /var/cache, made by hand and never committed.
