@@ -134,5 +134,22 @@ cycles), and so does sign-off's check of the bench, coverage and mutants in
 CI at 9e4cde8 (``signoff run signoff/mlp_top.toml --only
 lock,design,bench,mutants,coverage``: bench 33 of 33, mutants 30 of 30 and 18
 of 20 in control, survivors 95 and 101 as before). The RTL did not change.
-Sign-off's bench on the synthesized and final netlists has not run with this
-check yet; its last run is the release run of d42a249.
+
+``make signoff NUM_CORES=8`` from a clean clone of 9e4cde8 into an empty
+build folder then ran every stage and both sign-offs with the new bench (lane
+flow 85 s, lane sign-off 1,159 s, top flow 2,155 s, measurements 473 s, top
+sign-off 3,643 s):
+
+* ``mlp_lane``: SIGNOFF PASS, 27 checks passed; bench 18 of 18, gatesim 24 of
+  24 on the synthesized and final netlists; setup +14.6 ps, hold +10.6 ps.
+* ``mlp_top``: SIGNOFF OPEN, 28 checks passed, electrical open on the port
+  buffer 'tool:' row alone (2,336 ports); bench 33 of 33, gatesim 24 of 24,
+  mutants 2 of 2 items; setup +11.7 ps, hold +10.4 ps, 12,944 um2 of cells.
+* Measurements: exit 2 on DFI hold against 420 ps alone, -145.9 ps
+  (func_hi) and -145.0 ps (func_lo), as in the release run.
+
+The lock check had no locked limits to compare in that clone, so it stood
+not applicable at both levels (the release run counted it as passed, hence
+28 and 29 checks there); ``signoff lock`` on this checkout passes, with 0 of
+2 locked files missing or changed. Every other figure equals the release
+run's.

@@ -26,8 +26,11 @@ commits after it change documents and run records, and add one bench check
 `QUIET_WINDOW` and expects 256 in every lane (issue 30; run record: Bench and
 mutants). It passes on the RTL in `make test` and in sign-off's bench,
 coverage and mutant check in CI at 9e4cde8 (bench 33 of 33, mutants 30 of 30
-and 18 of 20, the same survivors); sign-off's bench on the netlists has not
-run with it yet.
+and 18 of 20, the same survivors). `make signoff NUM_CORES=8` from a clean
+clone of 9e4cde8 into an empty build folder (5,884 s) gave the same verdicts
+and figures as the release run, and its netlist simulations ran the check:
+gatesim 24 of 24 at both levels. The locked-limit comparison had nothing to
+compare in that clone, and `signoff lock` on this checkout passes.
 
 **`mlp_lane` is signed off**: SIGNOFF PASS, 28 checks, all three modes at
 every corner, in the release run.
