@@ -110,22 +110,20 @@ two survivors. All 30 mutants of the draw over all modules are caught.
 Request valid held through a core reset (issue 30)
 --------------------------------------------------
 
-A one-line fault, outside sign-off's draw, passed every test in CI at
-1fab2ee: ``request_valid`` in ``lane_registers`` (line 55) reset to 1
-instead of 0. The lane's request stage then holds a valid request through a
-core reset, and in the first cycle after it the lane acts on the write,
-address and data registers, which take no reset and still hold the last
-request that passed the channel. No run had a core reset follow a write to
-``QUIET_WINDOW``, the one register that a replayed write changes, and no
-port showed the responses of replayed reads.
+The lane's request registers for write, address and data take no reset, so
+through a core reset they hold the last request that passed the channel, and
+only the reset of ``request_valid`` in ``lane_registers`` (line 55) keeps the
+lane from acting on it afterwards. A replayed write changes only
+``QUIET_WINDOW``.
 
-``+test=reset_core`` now ends with such a reset: it writes each lane's
-``QUIET_WINDOW`` (0x120 to 0x127) and reads it back, writes 0x140 to lane
-7's last, which passes every channel's request stage, holds the core reset
-for 16 cycles, waits for the links and reads every lane's ``QUIET_WINDOW``,
-expecting 256. We made the fault by hand in a copy of the lane RTL under
-``build/`` and ran ``tb/run.sh reset_core`` on it through
-``MLP_TOP_SOURCES``. The copy fails on all eight lanes; lane 0's line::
+``+test=reset_core`` ends with a core reset right after such a write: it
+writes each lane's ``QUIET_WINDOW`` (0x120 to 0x127) and reads it back,
+writes 0x140 to lane 7's last, which passes every channel's request stage,
+holds the core reset for 16 cycles, waits for the links and reads every
+lane's ``QUIET_WINDOW``, expecting 256. With ``request_valid`` reset to 1
+instead, made by hand in a copy of the lane RTL under ``build/``, ``tb/run.sh
+reset_core`` run on the copy through ``MLP_TOP_SOURCES`` fails on all eight
+lanes; lane 0's line::
 
     lane 0 QUIET_WINDOW after a core reset that followed a write to it (110): read 00000140, expected 00000100 under mask ffffffff
 
@@ -133,10 +131,10 @@ On the RTL the run passes (``tb/run.sh reset_core`` at 9e4cde8, 3,910 core
 cycles), and so does sign-off's check of the bench, coverage and mutants in
 CI at 9e4cde8 (``signoff run signoff/mlp_top.toml --only
 lock,design,bench,mutants,coverage``: bench 33 of 33, mutants 30 of 30 and 18
-of 20 in control, survivors 95 and 101 as before). The RTL did not change.
+of 20 in control, survivors 95 and 101 as before). The RTL is unchanged.
 
 ``make signoff NUM_CORES=8`` from a clean clone of 9e4cde8 into an empty
-build folder then ran every stage and both sign-offs with the new bench (lane
+build folder ran every stage and both sign-offs with this bench (lane
 flow 85 s, lane sign-off 1,159 s, top flow 2,155 s, measurements 473 s, top
 sign-off 3,643 s):
 
